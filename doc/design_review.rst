@@ -1,0 +1,200 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before the RTL was written, and
+a second set of cases was worked through later. Each row below is a failing
+case that was shown on the plan, the fix that the specification now carries,
+and the bench run or flow run that covers it. Bench runs are named by their
+``+test`` plusarg.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - Slice 7's last column turns dynamic. Its record needs eight up-chain
+       hops, but ``st_done`` reaches the top in two cycles, so frame-done and
+       ``irq`` came before the record was written.
+     - serious
+     - Each slice queues an end word behind its last record. Frame-done waits
+       for all eight end words and the response of the last list write.
+     - ``+test=review``: a frame whose last column in slice 7 turns dynamic;
+       the list read at ``irq`` is complete.
+   * - DR-02
+     - ``depth_tready`` rose when the slices were done, before frame-done. The
+       next frame's snapshot switched the list address while the last list
+       beat was still to be written, and a pending scroll had no slot.
+     - serious
+     - ``depth_tready`` stays low until frame-done and any scroll have
+       finished.
+     - ``+test=workload``: back-to-back frames with a list address change and
+       a scroll between them.
+   * - DR-03
+     - After five +y scrolls a lane stepping from physical y = 0 computed
+       window y from 64 to 122 for 59 columns.
+     - serious
+     - Lanes step window coordinates and subtract 64 times the matrix column
+       where a window coordinate wraps.
+     - ``+test=workload``: carves after scrolls in x and y by several voxels,
+       evicted tiles checked bit for bit against the model.
+   * - DR-04
+     - Camera rolled 90 degrees at f = 40 px: neighbouring y columns land two
+       rows apart in one beat column, and a cycle model gave about 4,840
+       cycles against 4,600.
+     - serious
+     - Frame setup chooses the lane pairing per frame, and the voxel banks
+       are a checkerboard so that either pairing keeps the lanes apart. The
+       specification states the envelope of the budget.
+     - ``+test=workload`` at the envelope's corners, rolled cameras included,
+       printing ``FIGURE carve_cycles``.
+   * - DR-05
+     - The ISP left reset a cycle before this block's synchronized reset and
+       sent a flit that a stage still in reset dropped, so a credit was lost.
+     - serious
+     - The pass-through stages have no reset. The neighbours hold valid and
+       credit low in reset, which flushes both stages.
+     - ``+test=resets``: ``rst_n`` with the link busy, flits and credits
+       counted across the release.
+   * - DR-06
+     - A write in the first ``hclk`` cycle after ``hresetn`` was lost while
+       ``ahb_hreadyout`` was high in the synchronized reset.
+     - serious
+     - The address phase is registered without reset, and the transfer is
+       held with ``ahb_hreadyout`` low until the synchronized reset ends.
+     - ``+test=resets``: write and read-back in the first cycle after
+       ``hresetn``, at the minimum length.
+   * - DR-07
+     - ``rst_n`` alone reset the ``clk``-side snapshot while the register file
+       still showed the committed pose.
+     - serious
+     - The ``hclk`` side sends its shadow again when ``rst_n`` ends, and no
+       frame is accepted before a snapshot is applied.
+     - ``+test=resets``: ``rst_n`` alone mid-frame, then a frame checked
+       against the model with the old configuration.
+   * - DR-08
+     - A pose write right after a commit changed the field while the
+       ``clk`` side was loading the snapshot.
+     - serious
+     - A commit copies the working registers into a shadow that is held until
+       acknowledged, and a second commit waits.
+     - ``+test=registers``: commit followed at once by writes in every phase of
+       the handshake, with a random ``hclk`` phase.
+   * - DR-09
+     - With three lanes the carve budget is 3,067 cycles, but a goal fixed at
+       4,600 would pass 4,000.
+     - serious
+     - The goal is ``bench_carve_cycles * bench_lanes / 2``, with ``LANES``
+       read from ``CONFIG``.
+     - Sign-off goal ``carve_cycles_at_two_lanes``.
+   * - DR-10
+     - 24,000 cells in a 92 x 184 um core reached 55.5 to 59% once hold
+       buffers, taps and routing growth were counted.
+     - serious
+     - The slice is sized from the routed estimate (96 x 192 um) and the
+       outline is fixed from the measured routed utilization.
+     - Utilization check on the routed slice.
+   * - DR-11
+     - The platform's SRAM models OR each write into the old word and drive X
+       while ``ce_in`` is low.
+     - minor
+     - Simulation uses the project's overwrite models, and the wrappers
+       register every read word.
+     - Every bench run, and gate-level runs from random SRAM contents.
+   * - DR-12
+     - Seven channels for eight up-chain stages.
+     - minor
+     - Stage 0 is at the east edge of the west region, stages 1 to 7 in the
+       channels.
+     - Floorplan check on the placed top.
+   * - DR-13
+     - ``m_axi_awready`` low for 800 cycles filled the up queues and stalled
+       every lane.
+     - minor
+     - Superseded by R2-1: records are held, never dropped, below 1,024
+       indices, and the top buffers 32 records.
+     - ``+test=axi``: write back-pressure during a carve, carve cycles within
+       budget, nothing lost.
+   * - DR-14
+     - The pass-through margin assumed faster flops than SS SDFHx1, and the
+       stage 2 clock-gate enable crosses the same 890 um.
+     - minor
+     - The bus plan records the enable path, and stage 2 is left ungated if
+       its slack falls below 30 ps.
+     - Flat timing run and bus plan (not run yet).
+   * - DR-15
+     - One source point per bump read 2.7% of drop at the top against a 2.0%
+       share.
+     - minor
+     - Bumps are modelled by their pad footprint on the M9 straps.
+     - Top-level IR run (not run yet).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - 60 columns of one slice turn dynamic (960 voxels, a legal list) while
+       ``m_axi_wready`` is low for 300 cycles. A 16-record queue that drops
+       when full lost about 340 voxels, and a voxel is listed only once.
+     - serious
+     - No record is dropped below the frame's 1,024th index. A lane waits when
+       its queue is full, and the top buffers 32 records, which covers a
+       300-cycle stall at the highest rate of one slice.
+     - ``+test=axi``: the 300-cycle stall lists all 960 voxels.
+   * - R2-2
+     - The pose was applied at a frame start and the scroll after the next
+       frame-done, so one frame was carved with the new pose on the old
+       origin.
+     - serious
+     - The scroll is part of the commit. It runs before the next frame's first
+       beat, and the committed pose applies to that frame.
+     - ``+test=workload``: pose and scroll of one commit checked on the same
+       frame against the model.
+   * - R2-3
+     - The pass-through exit cannot meet 424 ps against the ``clk`` pin, and
+       no other clock reference was specified.
+     - serious
+     - East-edge ports are timed against the mean clock arrival at the exit
+       registers, and the integration notes give the latency that the NPU's
+       clock must have.
+     - Top timing run with extracted parasitics (not run yet); the latency
+       figure stays open until the top's clock tree exists.
+   * - R2-4
+     - Isolated noisy hits among misses added up, made a free voxel occupied
+       and then dynamic.
+     - serious
+     - A miss on a free voxel takes one from the hit count.
+     - ``+test=review``: hits separated by misses never set occupancy.
+   * - R2-5
+     - With ``rst_n`` held low, a commit followed by another write hung the
+       AHB bus, and the write that would release ``rst_n`` could not be
+       issued.
+     - serious
+     - The ``clk`` side acknowledges on capture, not on apply. While the
+       ``clk`` domain is in reset a commit completes at once and the latest
+       shadow is sent when the reset ends.
+     - ``+test=resets``: commit and a following write with ``rst_n`` low,
+       latest shadow applied afterwards.
+   * - R2-6
+     - The list did not say whether indices are physical or window
+       coordinates, and after a scroll the two differ.
+     - serious
+     - Indices are window coordinates under the origin that the frame was
+       carved with.
+     - ``+test=workload``: lists after scrolls in both axes.

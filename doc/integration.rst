@@ -1,0 +1,73 @@
+Integration notes
+=================
+
+The unit is delivered as one hard macro (``fsc_top``) that contains eight
+copies of the hardened slice (``fsc_slice``). This document lists what the
+chip's integration needs beyond the port list in the interface document.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Level
+     - Made by
+   * - GDS
+     - ``fsc_top`` with the slices merged, and ``fsc_slice``
+     - ``make signoff``
+   * - LEF abstract
+     - ``fsc_top``, ``fsc_slice``
+     - ``make views``
+   * - Liberty (SS, TT, FF)
+     - ``fsc_top``, ``fsc_slice``, one corner per session
+     - ``make views``
+   * - Netlist and SPEF
+     - both levels
+     - ``make views``
+   * - SDC
+     - ``constraints/top/func.sdc`` and ``constraints/top/shift.sdc``
+     - committed
+   * - Bus plan and port budgets
+     - top and slice
+     - the bus plan and the port budget documents
+
+Clocks
+------
+
+``clk`` and ``hclk`` are asynchronous. No path between them needs timing at the
+chip level: the only crossings are the two handshakes and the reset
+indications inside the block, which are bounded to one ``clk`` period inside
+the block's own constraints.
+
+The west-edge ports are timed against the mean clock arrival at their port
+registers. So are the east-edge pass-through ports, whose registers sit about
+890 um east of the ``clk`` pin. The NPU must therefore receive its clock with
+the same latency, at every corner, as the block's exit registers. That latency
+is measured on the routed top and will be stated here with its corner values
+once the top's clock tree has been built.
+
+Resets
+------
+
+``rst_n`` and ``hresetn`` are asynchronous and may be asserted alone. Their
+minimum lengths and what each does alone are in the interface document. The
+ISP and the NPU must hold valid and credit low while they are in reset,
+because the pass-through stages have no reset and are flushed by them.
+
+Power
+-----
+
+The block is fed at M9 bumps over an M8 and M9 mesh. Static IR drop inside the
+block is held to 2.0% of the supply at the top and 1.0% inside each slice.
+Every SRAM figure rests on the platform's typical-only SRAM views and is an
+estimate.
+
+Test
+----
+
+Scan chain 0 to 31 belong to the slices and 32 to 35 to the top. Chain 35 is
+in the ``hclk`` domain and every other chain in ``clk``. In shift mode both
+clocks run at 10 ns, ``scan_en`` and ``test_mode`` are high, and every port has
+4 ns each side.

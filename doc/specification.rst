@@ -1,0 +1,437 @@
+Free-space carving unit
+=======================
+
+The free-space carving unit (``fsc_top``) keeps an occupancy window of
+64 x 64 x 16 voxels centred on the robot and updates it from every depth frame
+of the camera. The window is divided along x into eight identical hardened
+slices (``fsc_slice``, instances ``u_slice0`` to ``u_slice7``). Slice ``s``
+holds physical x-planes ``8s`` to ``8s + 7``, which is 512 z-columns or 8,192
+voxels. The shared top receives the depth stream and broadcasts every beat to
+all slices, holds the registers, computes the projection for each frame, moves
+window-scroll tiles and the dynamic-voxel list over an AXI4 master, and carries
+the ISP-to-NPU pass-through link across the die. The process is ASAP7 at
+1.06 GHz (943 ps). Ports and registers are given in the interface document.
+
+Frame sequence
+--------------
+
+1. A frame of 1,024 beats arrives on the depth stream. Each beat is written
+   into the frame copy of every slice four cycles after it is accepted.
+2. At the frame's first beat, frame setup computes the projection matrix from
+   the applied configuration and sends it to the slices as configuration
+   words, with the margin, thresholds, lane pairing and origin.
+3. When the last beat has been written and the configuration has been sent,
+   the top sends CARVE to all slices, and every slice carves its 512 columns.
+4. Dynamic records stream to the top over the up chain. The list writer writes
+   their voxel indices to memory. Each slice sends an end word behind its last
+   record.
+5. Frame-done is reached when all eight end words have arrived and the last
+   list write has its response. ``IRQ_STATUS[0]`` is then set through the
+   status crossing.
+6. A pending register snapshot is applied after frame-done. If it carries a
+   scroll, the scroll runs first.
+7. ``depth_tready`` stays low from the last beat to the end of step 6.
+
+After ``rst_n`` ends, each slice clears its voxel banks (256 cycles) and the
+``hclk`` side sends its shadow again. The first frame is accepted once both
+have happened.
+
+Coordinates
+-----------
+
+Physical plane ``p`` (0 to 63) is ``{slice_id, x_local}``. Physical row ``y``
+is 0 to 63 and z is 0 to 15. The window scrolls by toroidal addressing, so no
+voxel moves in the banks. Window coordinates are
+
+.. code-block:: text
+
+   xw = (p - origin_x) mod 64
+   yw = (y - origin_y) mod 64
+
+A scroll by one voxel changes one origin by one. The leaving column words are
+written to memory (eviction), the entering words are read from memory (fill)
+into the same physical columns, and the origin moves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scroll
+     - Leaving physical plane or row
+     - New origin
+   * - +x
+     - ``p = origin_x``
+     - ``origin_x + 1``
+   * - -x
+     - ``p = origin_x - 1``
+     - ``origin_x - 1``
+   * - +y, -y
+     - the same with ``y`` and ``origin_y``
+     - 
+
+All arithmetic on origins is modulo 64. Word ``i`` of an evicted or filled
+tile is the column at window coordinate ``i`` along the other axis. The leaving
+columns have window coordinate 0 (+ scroll) or 63 (- scroll) before the scroll,
+and the entering ones 63 (+) or 0 (-) after it.
+
+Projection
+----------
+
+The camera sees a voxel centre through a 3 x 4 matrix ``M`` in fixed point.
+All operations below are on integers. ``>>>`` is an arithmetic shift right
+(floor), and every product is exact before its shift.
+
+Frame setup
+~~~~~~~~~~~
+
+From the snapshot registers (``R`` in Q2.14, ``T`` in mm, ``FX``, ``FY``,
+``CX``, ``CY`` in Q10.6, ``S`` = ``VOXEL_SIZE`` in mm):
+
+.. code-block:: text
+
+   A[i][j] = R[i][j] * S                                   i, j = 0..2
+   c[i][j] = A[i][j] >>> 6                                 j = 0..2
+   c[i][3] = ((A[i][0] + A[i][1] + A[i][2]) >>> 7) + 256 * T[i]
+   M[2][j] = c[2][j]                                       j = 0..3
+   M[0][j] = (FX * c[0][j] + CX * c[2][j]) >>> 6
+   M[1][j] = (FY * c[1][j] + CY * c[2][j]) >>> 6
+
+Each ``M[i][j]`` keeps the low 32 bits, as a signed number. ``W`` is in units
+of 1/256 mm, ``U`` and ``V`` in pixel millimetres / 256. Pairing is
+neighbouring x (1) when ``|c[1][1]| > |c[1][0]|`` and neighbouring y (0)
+otherwise, so that the two lanes' pixels move apart along u rather than v.
+
+One shared multiplier computes the 25 products in sequence, in about 40 cycles
+from the frame's first beat.
+
+Per voxel
+~~~~~~~~~
+
+For voxel ``(xw, yw, z)``:
+
+.. code-block:: text
+
+   U = M[0][0] xw + M[0][1] yw + M[0][2] z + M[0][3]      modulo 2^32, signed
+   V = M[1][0] xw + ...
+   W = M[2][0] xw + ...
+
+The lanes obtain these sums by adding matrix columns. Because the sums are
+exact modulo 2^32, the order of additions does not change them, and a step
+across a window wrap subtracts ``64 M[*][j]``.
+
+The voxel is *outside* when any of these holds: ``W < 16384`` (64 mm),
+``W >= 4194304`` (16,384 mm), ``U < 0``, ``V < 0``, ``U >= 64 W``,
+``V >= 64 W``.
+
+Otherwise the reciprocal of ``W`` is taken from a table and one Newton step:
+
+.. code-block:: text
+
+   e    = position of the leading one of W              (14..21)
+   wn   = (2 W) >> (e - 14)                              in [32768, 65536)
+   t    = RECIP[wn[14:8]]
+   RECIP[k] = floor(2^31 / (32768 + 256 k + 128))        k = 0..127, 16 bits
+   q    = (2^32 - wn t) >> 15
+   y    = (t q) >> 16                                    about 2^31 / wn
+   u    = (U y) >> (16 + e)
+   v    = (V y) >> (16 + e)
+
+The voxel is also outside when ``u > 63`` or ``v > 63``, which the
+approximation allows just below ``U = 64 W``.
+
+Voxel rule
+----------
+
+A voxel is 8 bits: hit count ``h`` [2:0], miss count ``m`` [5:3], occupied
+[6], dynamic [7]. The column word of 128 bits holds voxel ``z`` in bits
+``8z+7:8z``.
+
+The depth ``d`` is pixel ``(u, v)`` of the frame, read from the frame copy.
+With ``D = 256 d`` and ``G = 256 MARGIN`` the event is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Event
+   * - outside, or ``d = 0``
+     - none
+   * - ``W < D - G``
+     - miss
+   * - ``D - G <= W <= D + G``
+     - hit
+   * - ``W > D + G``
+     - none
+
+With thresholds ``Ts``, ``Tc`` and ``Td`` from ``THRESHOLD``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - State
+     - Update
+   * - hit
+     - any
+     - ``h = min(h + 1, 7)``, ``m = 0``, dynamic = 0. If not occupied and the
+       new ``h >= Ts``, occupied = 1.
+   * - miss
+     - not occupied
+     - ``m = min(m + 1, 7)``, ``h = max(h - 1, 0)``
+   * - miss
+     - occupied
+     - ``m = min(m + 1, 7)``. If the new ``m >= Tc``: occupied = 0,
+       dynamic = 1 if ``h < Td``, then ``h = 0`` and ``m = 0``.
+   * - none
+     - any
+     - no change
+
+A miss on a free voxel takes one from the hit count, so that only recent hits
+can make it occupied. Isolated noisy hits among misses never add up. A voxel
+is listed in the frame in which its dynamic flag goes from 0 to 1.
+
+Slice
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - Frame write
+     - Registers each broadcast beat and writes it into one of four 256 x 64
+       frame banks in the next cycle.
+   * - Slice control
+     - Holds the configuration words, decodes commands, clears the voxel banks
+       after reset, hands columns to the lanes in order and raises
+       ``st_done``.
+   * - Projection lane (``LANES`` = 2)
+     - Steps ``U``, ``V``, ``W`` along the column and between columns, takes
+       the reciprocal, computes ``u``, ``v`` and the frustum test, and issues
+       one pixel request per voxel cycle.
+   * - Gather
+     - Serves the lanes' pixel requests from the four frame banks, merging
+       requests for one word and serializing requests for different words of
+       one bank.
+   * - Voxel update
+     - Reads a column word, applies the rule to z = 0 to 15 as the depths
+       arrive, and writes the word back, once per column per frame.
+   * - Up port
+     - Queues column reads, dynamic records and the end word (16 words) and
+       presents the head to the up chain.
+
+Frame banks
+~~~~~~~~~~~
+
+Pixel ``(u, v)`` lies in bank ``{v[0], u[2]}`` at address
+``{v[5:1], u[5:3]}``, bits ``16 u[1:0] + 15 : 16 u[1:0]``. Neighbouring pixels
+in u fall in one word or in the other bank of the row, and neighbouring rows
+fall in different banks.
+
+Voxel banks and lanes
+~~~~~~~~~~~~~~~~~~~~~
+
+Column ``{x_local[2:0], y[5:0]}`` lies in voxel bank ``x_local[0] xor y[0]``
+at address ``{x_local[2:0], y[5:1]}``. With ``LANES`` = 2, lane ``b`` carves
+the 256 columns of bank ``b``, so the lanes never meet on a voxel bank. With
+neighbouring-y pairing, lane ``b`` takes ``x_local`` = 0 to 7 in turn and, for
+each, ``y = 2k + (b xor x_local[0])`` for k = 0 to 31. With neighbouring-x
+pairing it takes ``y`` = 0 to 63 in turn and, for each, ``x_local = 2k +
+(b xor y[0])`` for k = 0 to 3. In both orders the two lanes work on adjacent
+columns of a pair at the same z.
+
+Each lane reads a column word, applies the rule to the 16 voxels over 16
+cycles as their depths arrive, and writes the word back. The read of the next
+column and the write of the last one share the bank port, two accesses in 16
+cycles. No column is read again before it is written, because every column is
+carved once in a frame.
+
+The SRAM wrappers register every read word in the cycle after the read. The
+platform's behavioural SRAM model ORs each write into the old word and drives X
+when ``ce_in`` is low, so simulation uses an overwrite model of the same ports
+instead.
+
+Throughput
+~~~~~~~~~~
+
+Two lanes need 4,096 voxel cycles for a slice's 8,192 voxels. The carve budget
+is 4,600 cycles from the last beat to ``st_done`` of the last slice
+(``4,600 x 2 / LANES`` in general), so frame-bank conflicts, pipeline fill and
+the final write-back may take 504 cycles. Frame-done is due within 5,000
+cycles of the last beat.
+
+The budget holds over this envelope of camera poses and optics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Range
+   * - Focal length ``FX = FY``
+     - 40 to 80 pixels
+   * - Principal point
+     - within 2 pixels of (32, 32)
+   * - Voxel size
+     - 40 to 80 mm
+   * - Camera position
+     - inside the window, z from 4 to 12 voxels
+   * - Optical axis
+     - within 20 degrees of horizontal, any heading
+   * - Roll about the optical axis
+     - any
+   * - Memory write stall
+     - at most 300 consecutive cycles of ``m_axi_awready`` or
+       ``m_axi_wready`` low in a carve
+
+The top's record buffer holds 32 records and each slice queue 16 words, so a
+write stall of 300 cycles at the highest record rate of one slice (two records
+in 16 cycles) holds no lane.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - Reset synchronizers
+     - Two-flop synchronizers for ``rst_n`` and ``hresetn``, bypassed by
+       ``test_mode``. The slices' ``rst`` is a register after the ``clk``
+       synchronizer.
+   * - Ingress
+     - Registers each beat at the pins, checks the framing, counts beats and
+       drives the broadcast launch register.
+   * - Registers
+     - AHB-Lite slave, working registers, shadow, interrupt.
+   * - Clock crossing
+     - Shadow handshake from ``hclk`` to ``clk`` and status handshake back.
+   * - Frame control
+     - Applies snapshots, sequences the frame, the carve and scrolls, drives
+       ``depth_tready`` and the performance counters.
+   * - Frame setup
+     - One shared multiplier computes ``M`` and the pairing per frame.
+   * - Up chain
+     - Eight stages. Stage ``k`` takes the word of stage ``k + 1`` if there is
+       one, else slice ``k``'s word, and tells the slice by ``up_taken``.
+       ``up_hold`` stops every stage and every slice output.
+   * - Record buffer and list writer
+     - 32 records. Expands records to window indices, packs eight to a beat
+       and writes the list. Holds the chain with ``up_hold`` until the frame's
+       1,024th index, and drops and flags records after it.
+   * - Scroll engine
+     - Evicts and fills tiles of 64 column words through READ and WRITE
+       commands, with at most eight READs outstanding.
+   * - AXI master
+     - Shares the channels between the list writer and the scroll engine.
+   * - Pass-through
+     - Two register stages each way, without reset. Data and sideband stages
+       are clock-gated by valid.
+
+Latency
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle edge
+     - Depth beat
+   * - 0
+     - beat valid and ready at the pins
+   * - 1
+     - ingress register (west region)
+   * - 2
+     - broadcast launch register (west region)
+   * - 3
+     - input register of every slice
+   * - 4
+     - write into the frame bank (the limit is 5)
+
+The pass-through data leaves two cycles after it enters. Stage 1 is at the
+entry pins in the west region and stage 2 at the exit pins in the east strip.
+The credit return uses the same two places in the other order. The clock gate
+of stage 2 takes its enable from stage 1 over the same run.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 943 ps
+     - everything except the register file
+   * - ``hclk``
+     - 2.5 ns, asynchronous
+     - register file and interrupt
+   * - both, scan shift
+     - 10 ns
+     - 
+
+The modes are ``func`` and ``shift``. Timing is signed off at SS (0.63 V,
+100 C) with 5% on-chip variation and at FF for hold. Setup uncertainty is
+30 ps and hold uncertainty 8 ps. The SRAMs have a typical view only, so they
+carry a 10% derate and every SRAM figure is an estimate.
+
+Both resets are asynchronous inputs, taken through two-flop synchronizers. All
+other flops reset synchronously, because no ASAP7 scan flop has an asynchronous
+reset. Reset lengths and the effect of each reset alone are in the interface
+document. The only signals that cross between ``clk`` and ``hclk`` are the two
+handshakes (a toggle each way, each with a two-flop synchronizer, and the held
+shadow or status words that they qualify) and the reset indications, each
+through a two-flop synchronizer.
+
+Test
+~~~~
+
+Every flop is an SDFH scan flop after layout. Each slice has four chains, and
+the top has three ``clk`` chains and one ``hclk`` chain. No chain mixes clock
+domains. Clock gates are ``ICGx1_ASAP7_75t_R`` behind a wrapper whose test
+enable is ``scan_en``. SRAMs, clock gates and synchronizers each have a wrapper
+module.
+
+Floorplan
+---------
+
+The die is one east-west row of the eight slices with 12 um channels, a west
+region for the top's logic and pins, and an east strip for the pass-through
+exit. Every port except the pass-through exit (``pt_out_*``) is on the west
+edge, on M4 and M6. Slices route on M1 to M5 with supply pins on M5, the top on
+M1 to M7, and M8 and M9 carry the top's power mesh.
+
+Slice size
+~~~~~~~~~~
+
+Six macros take 5,618 um2 (four 16.72 x 42.0 um, two 16.72 x 84.0 um). The
+planned slice is about 24,000 cells at 0.13 um2 on average, 3,120 um2 after
+scan. Routing growth of up to 24%, about 2,900 hold buffers on the SRAM inputs
+and the taps bring this to about 4,340 um2. At 54% utilization (cells, taps and
+macros over the core) the core is about 18,400 um2, or 96 x 192 um at 1:2.
+These are estimates until the outline is fixed from the measured routed
+utilization.
+
+The four frame banks stand in a column on the slice's west side, mirrored so
+that their pins face east. The two voxel banks stand in a column on the east
+side with their pins facing west. The logic column between them holds the
+frame write and gather next to the frame-bank pins, the lanes in the middle
+and the voxel update next to the voxel-bank pins. Inputs are on the north edge
+and outputs on the south edge, on M5.
+
+Top size
+~~~~~~~~
+
+Eight slices of 96 um with seven 12 um channels, an 80 um west region and a
+12 um east strip give a die of about 944 x 200 um (4.7:1). The up-chain stage
+0 sits at the east edge of the west region, and stages 1 to 7 in the seven
+channels. The broadcast and command bus runs on M6 over the slices, with a
+repeater and a tap to the slice's north pins in each channel.
+
+Power
+-----
+
+Static IR drop is shared out as 1.0% of the supply inside a slice, fed at its
+M5 pins, and 2.0% at the top, which is fed at bumps on M9 modelled by their
+pad footprint. The SRAMs are counted at 4 mW (256 x 64) and 6 mW (256 x 128),
+28 mW a slice.
