@@ -98,8 +98,9 @@ a carved frame until its frame-done and any scroll have finished. It is also
 low while a committed register snapshot is being applied (see `Clock
 crossing`_). Between frames it is high, so a frame may start in any cycle.
 
-A beat accepted at the pins in cycle 0 is written into the frame banks of all
-eight slices in cycle 4 (the write edge at the end of cycle 4).
+Edges are counted from edge 0, which starts the cycle in which a beat is
+accepted at the pins. The ingress register takes the beat at edge 1, and the
+frame banks of all eight slices write it at edge 4.
 
 Registers (AHB-Lite slave, ``hclk``)
 ------------------------------------
@@ -289,9 +290,9 @@ complement.
      - 0
      - [15:0] AXI responses other than OKAY since ``rst_n``
 
-Bit 0 of ``SCROLL`` is cleared in the working register by the ``hclk`` side
-when its commit handshake completes, so a scroll runs once per commit that
-carries it.
+Bit 0 of ``SCROLL`` is cleared in the working register when a commit copies it
+into the shadow, so a scroll runs once per commit that carries it, and a scroll
+written during a handshake waits for the next commit.
 
 The read-only registers from ``ORIGIN`` to ``AXI_ERRORS``, and ``STATUS``
 bits 2 to 4, are copies of ``clk``-side state returned through the status
