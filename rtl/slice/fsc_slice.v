@@ -26,6 +26,13 @@ module fsc_slice #(
 
   localparam POINTER_WIDTH = 4;
 
+  // reset input register, so that the port's long run from the top reaches one flop
+  reg reset_q;
+
+  always @(posedge clk) begin
+    reset_q <= rst;
+  end
+
   // chains are stitched in layout
   assign scan_out = 4'b0000;
 
@@ -37,7 +44,7 @@ module fsc_slice #(
 
   fsc_frame_write u_frame_write (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (reset_q),
     .scan_en       (scan_en),
     .beat_valid    (dn_beat_valid),
     .beat_index    (dn_beat_index),
@@ -73,7 +80,7 @@ module fsc_slice #(
 
   fsc_slice_control u_control (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (reset_q),
     .scan_en           (scan_en),
     .slice_id          (slice_id),
     .dn_cmd_valid      (dn_cmd_valid),
@@ -139,7 +146,7 @@ module fsc_slice #(
       fsc_lane_step #(
         .CREDITS (5'd1 << POINTER_WIDTH)) u_step (
         .clk           (clk),
-        .rst           (rst),
+        .rst           (reset_q),
         .scan_en       (scan_en),
         .lane          (b[0]),
         .slice_id      (slice_id),
@@ -160,7 +167,7 @@ module fsc_slice #(
       fsc_project #(
         .TAG_WIDTH (1)) u_project (
         .clk        (clk),
-        .rst        (rst),
+        .rst        (reset_q),
         .in_valid   (issue_valid),
         .in_u_sum   (u_sum),
         .in_v_sum   (v_sum),
@@ -180,7 +187,7 @@ module fsc_slice #(
 
       fsc_voxel_update u_voxel_update (
         .clk               (clk),
-        .rst               (rst),
+        .rst               (reset_q),
         .scan_en           (scan_en),
         .lane              (b[0]),
         .slice_id          (slice_id),
@@ -235,7 +242,7 @@ module fsc_slice #(
   fsc_gather #(
     .POINTER_WIDTH (POINTER_WIDTH)) u_gather (
     .clk                 (clk),
-    .rst                 (rst),
+    .rst                 (reset_q),
     .scan_en             (scan_en),
     .carve_start         (carve_start),
     .margin              (margin),
@@ -275,7 +282,7 @@ module fsc_slice #(
   // up port
   fsc_up_port u_up_port (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (reset_q),
     .scan_en        (scan_en),
     .slice_id       (slice_id),
     .result_valid   (result_valid),
