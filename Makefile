@@ -38,3 +38,28 @@ place-slice: synth-slice
 ci-flow: synth-slice
 	$(MAKE) slice-global-place
 	$(MAKE) slice-check-placed
+
+# own checks
+XCHECK_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.v)) $(sort $(wildcard rtl/top/*.v))
+include tools/checks.mk
+
+PROBE_DIR = build/probe
+.PHONY: latency-probe
+latency-probe:
+	mkdir -p $(PROBE_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j $(THREADS) \
+	  --top-module fsc_latency_probe -Mdir $(abspath $(PROBE_DIR))/obj \
+	  tests/latency/fsc_latency_probe.sv $(XCHECK_RTL) sim/models/fakeram_256x64.v sim/models/fakeram_256x128.v \
+	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(PROBE_DIR)/build.log 2>&1 \
+	  || { grep -E '%Error' $(PROBE_DIR)/build.log | head -20; exit 1; }
+	$(PROBE_DIR)/obj/Vfsc_latency_probe > $(PROBE_DIR)/run.log 2>&1 || { tail -20 $(PROBE_DIR)/run.log; exit 1; }
+	grep -q '^LATENCY PASS' $(PROBE_DIR)/run.log || { tail -20 $(PROBE_DIR)/run.log; exit 1; }
+	grep -E '^(FIGURE|LATENCY)' $(PROBE_DIR)/run.log
+
+.PHONY: check-floorplan-slice
+check-floorplan-slice:
+	FSC_LEVEL=slice FSC_DEF=$(SLICE_OUT)/placed.def FSC_CONFIG=flow/slice/config.mk \
+	  FSC_PENDING=signoff/pending FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_init scripts/check_floorplan.tcl > $(SLICE_OUT)/check_floorplan.log 2>&1 \
+	  || { grep -E '^(FAIL|OPEN|check_)' $(SLICE_OUT)/check_floorplan.log; exit 1; }
+	grep -E '^(OPEN|chain|utilization|check_)' $(SLICE_OUT)/check_floorplan.log
