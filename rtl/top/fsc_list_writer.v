@@ -12,6 +12,7 @@ module fsc_list_writer (
   input  wire [127:0] chain_data,
   input  wire         scroll_hold,
   output reg          up_hold,
+  output wire         up_hold_next,
   output wire         word_valid,
   output wire         write_valid,
   output reg  [27:0]  write_addr,
@@ -148,11 +149,14 @@ module fsc_list_writer (
   wire        last_index     = list_count == 11'd1023 & emit;
   wire [10:0] count_next     = list_count + {10'd0, emit};
 
+  // the up-chain stages keep copies of this register beside them
+  assign up_hold_next = (buffer_closing & ~list_full & ~last_index) | scroll_hold;
+
   always @(posedge clk) begin
     if (rst)
       up_hold <= 1'b0;
     else
-      up_hold <= (buffer_closing & ~list_full & ~last_index) | scroll_hold;
+      up_hold <= up_hold_next;
   end
 
   // beat packing, eight indices to a beat
