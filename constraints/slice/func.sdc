@@ -1,0 +1,51 @@
+set root [expr {[info exists ::env(FSC_ROOT)] ? $::env(FSC_ROOT) : "."}]
+
+# clock
+create_clock -name clk -period 943 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# variation
+source $root/constraints/derate.sdc
+source $root/constraints/sram_derate.sdc
+
+# test
+# scan shifting is off in functional mode
+set_case_analysis 0 [get_ports scan_en]
+
+# drive and load
+# the block views are written with FSC_ABSTRACT set, because a driving cell on clk is counted into every arc of a view
+if {![info exists ::env(FSC_ABSTRACT)]} {
+    source $root/constraints/drivers.sdc
+}
+set_load 20 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# broadcast, commands, reset and hold
+set broadcast [get_ports {rst dn_* up_hold}]
+set_input_delay {*}$outside -max 670 $broadcast
+set_input_delay {*}$outside -min 0 $broadcast
+
+# up chain
+set up_word [get_ports {up_valid up_kind* up_tag* up_data*}]
+set_output_delay {*}$outside -max 663 $up_word
+set_output_delay {*}$outside -min 0 $up_word
+set_input_delay {*}$outside -max 400 [get_ports up_taken]
+set_input_delay {*}$outside -min 0 [get_ports up_taken]
+
+# status
+set status [get_ports {st_ready st_done}]
+set_output_delay {*}$outside -max 603 $status
+set_output_delay {*}$outside -min 0 $status
+
+# identity, tied at the top beside the pins
+set_input_delay {*}$outside -max 40 [get_ports slice_id*]
+set_input_delay {*}$outside -min 0 [get_ports slice_id*]
+
+# scan, routed like the broadcast and the status
+set_input_delay {*}$outside -max 670 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max 603 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,0 +1,256 @@
+Port budgets
+============
+
+Every port of ``fsc_top`` and ``fsc_slice`` is timed against the mean clock
+arrival at the registers of its level, so a budget is the part of the clock
+period that lies outside the level. The top's budgets are the specification's
+limits, with the scan ports in functional mode added. The slice's budgets are the designers' own and are derived below from
+the bus plan. All figures are in picoseconds at the slow corner (SS, 0.63 V,
+100 C) unless a unit is given.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay, max
+     - Min
+   * - ``depth_*``
+     - ``clk``
+     - 377
+     - 0
+   * - ``pt_*`` (west entry and east exit)
+     - ``clk``
+     - 424
+     - 0
+   * - ``m_axi_*``
+     - ``clk``
+     - 472
+     - 0
+   * - ``ahb_*``, ``irq``
+     - ``hclk``
+     - 1,250
+     - 0
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - ``clk``, chain 35 on ``hclk``
+     - 100
+     - 0
+
+Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output drives 5 fF.
+In functional mode the scan ports carry no data. Their 100 ps keep them timed
+while leaving the slices' chain ends, up to 850 um from the west edge, room
+to reach the pins within the cycle.
+
+``rst_n`` and ``hresetn`` are asynchronous and are bounded to 943 ps from the
+pin, without a hold check. Paths between ``clk`` and ``hclk`` are bounded to
+943 ps in both directions, also without a hold check, which keeps a held
+shadow or status word settled before the toggle that qualifies it is sampled.
+
+In shift mode both clocks run at 10 ns and every port, the resets included,
+has 4 ns on each side.
+
+Slice
+-----
+
+Basis
+~~~~~
+
+The figures below come from the specification and the bus plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Clock period
+     - 943
+   * - Setup uncertainty
+     - 30
+   * - Register clock to output (SDFH)
+     - up to 118
+   * - Register setup (SDFH)
+     - up to 57
+   * - On-chip variation, late
+     - 5% of the delays outside the slice
+   * - West region to slice 7, about 850 um of repeated M6
+     - 520
+   * - Slice pin to the channel beside it, up to about 100 um of M5
+     - 40
+   * - Up-chain stage selection in the channel
+     - 60
+
+The slice has one clock, so each budget splits the period between the top's
+wires and the slice's own logic. With an outside delay ``D`` the slice keeps
+``943 - 30 - D`` for its part of the path, its setup included.
+
+Broadcast, commands, reset and hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The broadcast launch register, the register that drives ``rst`` and the one
+that drives ``up_hold`` all stand in the west region. Their wires run over the
+row on M6 with a repeater and a tap in each channel, and slice 7 is the
+farthest load. The arrival at its pins is (118 + 520) x 1.05 = 670.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay, max
+     - Min
+     - Left inside the slice
+   * - ``dn_beat_*``, ``dn_cmd_*``, ``rst``, ``up_hold``
+     - 670
+     - 0
+     - 243
+
+The 243 ps inside cover the input buffer, the wire to the first register and
+its setup. ``rst`` must therefore end at a single input register, which
+then drives the synchronous reset of the whole slice a cycle later. A buffer
+tree to every register does not fit in 243 ps.
+
+``slice_id`` is tied at the top, so it is budgeted apart (see `Identity and
+test`_), which leaves the lanes' arithmetic on it nearly the whole cycle.
+
+Up chain
+~~~~~~~~
+
+Up-chain stage ``k`` stands in the channel west of slice ``k``. The up word
+leaves a slice output register, and ``up_taken`` returns from the stage
+without a register, in the same cycle.
+
+The slice is allowed 250 ps from its clock to the up-word pins. Clock to
+output and the output buffer take about (118 + 40) x 1.05 = 166 of it. The
+output delay is then 943 - 30 - 250 = 663. The stage needs about
+(40 + 60) x 1.05 + 57 = 162 of that, and the rest is kept for the return of
+``up_taken``.
+
+The stage computes ``up_taken`` from the slice's ``up_valid``, the valid of
+stage ``k + 1`` and ``up_hold``. Started by the slice's own ``up_valid``, it
+reaches the slice pin after 250 + (40 + 60 + 40) x 1.05 = 397, which is
+rounded to 400. Started by the valid register of stage ``k + 1``, one channel
+to the east, it takes about (118 + 40 + 60 + 40) x 1.05 = 271. The budget of
+400 leaves 513 ps inside for ``up_taken`` to reach the queue and the output
+registers.
+
+Note that ``up_hold`` must then reach every stage within 400 - (60 + 40) x
+1.05 = 295 ps of the clock. A single ``up_hold`` register in the west region
+reaches the stage of slice 7 only after 670, so ``up_taken`` would arrive at
+775 and leave the slice 138 ps. The top must therefore place a copy of the
+``up_hold`` register near the stages, which keeps the one register stage of
+the bus plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Delay, max
+     - Min
+     - Left inside the slice
+   * - ``up_valid``, ``up_kind``, ``up_tag``, ``up_data``
+     - out
+     - 663
+     - 0
+     - 250
+   * - ``up_taken``
+     - in
+     - 400
+     - 0
+     - 513
+
+Status
+~~~~~~
+
+``st_ready`` and ``st_done`` leave slice registers for top registers in the
+west region, over the same M6 run as the broadcast. The outside part is
+520 x 1.05 + 57 = 603.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Output delay, max
+     - Min
+     - Left inside the slice
+   * - ``st_ready``, ``st_done``
+     - 603
+     - 0
+     - 310
+
+Identity and test
+~~~~~~~~~~~~~~~~~
+
+``slice_id`` is tied beside the slice's pins, so its budget is the channel
+wire of 40 ps. The scan ports run over the row like the broadcast and the
+status, and they take the same budgets in functional mode, where they carry
+no data. In shift mode the clock runs at 10 ns and every port has 4 ns on
+each side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Functional mode, max
+     - Shift mode, max
+   * - ``slice_id``
+     - 40
+     - 4,000
+   * - ``scan_en``
+     - 670, held at 0
+     - 4,000, held at 1
+   * - ``scan_in``
+     - 670
+     - 4,000
+   * - ``scan_out``
+     - 603
+     - 4,000
+
+Drive and load
+~~~~~~~~~~~~~~
+
+Every slice input is driven by ``BUFx2_ASAP7_75t_R``, which stands for the
+channel repeater at the tap. Every output drives 20 fF, which is up to 100 um
+of M5 or M6 at about 0.17 fF/um to the channel plus one input pin.
+
+The minimum delays are 0 on every port. The shortest outside path (slice 0,
+beside the west region) is not counted, so hold inside the slice is met
+without help from the top's wires.
+
+Rebudgeting
+~~~~~~~~~~~
+
+The 520 ps run, the channel wire of 40 ps, the stage selection of 60 ps and
+the flip-flop figures are estimates. The slice budgets will be set once more
+from the flat run with extracted parasitics, where the measured arrival at
+slice 7's pins and the measured stage delays replace them. The period,
+uncertainty and on-chip variation are fixed by the specification.
+
+Constraint files
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``constraints/slice/func.sdc``, ``constraints/slice/shift.sdc``
+     - The slice in each mode
+   * - ``constraints/top/func.sdc``, ``constraints/top/shift.sdc``
+     - The top in each mode
+   * - ``constraints/top/ports.sdc``
+     - The top's ports by interface
+   * - ``constraints/derate.sdc``
+     - On-chip variation of 5% on cells and nets
+   * - ``constraints/sram_derate.sdc``
+     - 10% on the SRAM macros, which have a typical view only
+   * - ``constraints/drivers.sdc``
+     - The driving cell of every input
+
+The files are read from the repository root. A flow that runs elsewhere sets
+``FSC_ROOT`` to the root. The block views of the slice are written with
+``FSC_ABSTRACT`` set, which leaves out the driving cells. A driving cell on
+``clk`` would otherwise be counted into every arc of a view, and the top would
+read hold at the slice pins better than flat timing does.
