@@ -107,3 +107,6 @@ slice-check-placed:
 	  $(LAYPNR) -exit -no_init scripts/check_placed.tcl > $(SLICE_WORK)/check_placed.log 2>&1 \
 	  || { grep -v '^read ' $(SLICE_WORK)/check_placed.log; exit 1; }
 	grep 'check_placed:' $(SLICE_WORK)/check_placed.log
+
+# equivalence with the RTL
+include tools/equiv.mk
