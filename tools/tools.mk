@@ -110,3 +110,6 @@ slice-check-placed:
 
 # equivalence with the RTL
 include tools/equiv.mk
+
+# the slice after placement
+include tools/slice.mk

@@ -1,0 +1,130 @@
+# the top's stock flow on laypnr
+TOP_FLOW      ?= build/top/flow
+TOP_OUT       ?= build/top/out
+TOP_VIEWS     ?= $(SLICE_OUT)
+TOP_WORK       = $(abspath $(TOP_FLOW))
+TOP_RESULTS    = $(TOP_WORK)/results/asap7/fsc_top/base
+TOP_REPORTS    = $(TOP_WORK)/reports/asap7/fsc_top/base
+TOP_LOGS       = $(TOP_WORK)/logs/asap7/fsc_top/base
+TOP_VIEW_FILES = $(addprefix $(TOP_VIEWS)/,fsc_slice.lef fsc_slice_SS.lib fsc_slice_FF.lib)
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(TOP_WORK) \
+  OPENROAD_EXE=$(LAYPNR) FSC_ROOT=$(CURDIR) \
+  FSC_NETLIST=$(abspath $(TOP_NETLIST)) FSC_SDC=$(abspath $(TOP_SDC)) \
+  FSC_SLICE_VIEWS=$(abspath $(TOP_VIEWS)) \
+  DONT_USE_CELLS='$(DONT_USE)' \
+  PRE_RESIZE_TCL=$(abspath tools/top_long_nets.tcl) \
+  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) FORCE
+	mkdir -p $(@D)
+	cmp -s $< $@ || cp $< $@
+
+$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC) FORCE
+	mkdir -p $(@D)
+	cmp -s $< $@ || cp $< $@
+
+# as for the slice, a changed input removes the stage that reads it. the slice's LEF and
+# Liberty count from the start, since the first stage takes the LEF into the database.
+TOP_STAGE_INPUTS = \
+  1_synth:$(TOP_RESULTS)/1_2_yosys.v \
+  1_synth:$(TOP_RESULTS)/1_2_yosys.sdc \
+  $(foreach sdc,$(SHARED_SDC),1_synth:$(sdc)) \
+  1_synth:constraints/top/ports.sdc \
+  $(foreach view,$(TOP_VIEW_FILES),1_synth:$(view)) \
+  2_1_floorplan:flow/top/config.mk \
+  2_1_floorplan:flow/top/floorplan.tcl \
+  2_1_floorplan:flow/top/pins.tcl \
+  2_1_floorplan:flow/common/scan_swap.tcl \
+  2_4_floorplan_pdn:flow/top/pdn.tcl \
+  3_3_place_gp:flow/common/scan_stitch.tcl \
+  3_3_place_gp:flow/top/global_place.tcl \
+  3_3_place_gp:flow/top/repeaters.tcl \
+  3_4_place_resized:tools/top_long_nets.tcl \
+  3_4_place_resized:flow/top/repair_placed.tcl \
+  3_4_place_resized:flow/top/fence_repairs.tcl \
+  3_5_place_dp:flow/top/place_report.tcl \
+  4_1_cts:flow/top/back_end.mk \
+  4_1_cts:flow/top/clock_spine.tcl \
+  4_1_cts:flow/top/clock_report.tcl \
+  4_1_cts:flow/common/wire_rc.tcl \
+  4_1_cts:flow/top/post_cts.tcl \
+  5_1_grt:flow/top/route_strips.tcl \
+  5_2_route:flow/common/route_gate.tcl \
+  6_final:flow/top/final_report.tcl
+
+TOP_SYNTH_RESULTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
+
+.PHONY: top-stale
+top-stale: $(TOP_SYNTH_RESULTS)
+	@for view in $(TOP_VIEW_FILES); do \
+	  [ -f $$view ] || { echo "missing slice view: $$view"; exit 1; }; \
+	done
+	@for pair in $(TOP_STAGE_INPUTS); do \
+	  odb=$(TOP_RESULTS)/$${pair%%:*}.odb; \
+	  if [ -f $$odb ] && [ $${pair#*:} -nt $$odb ]; then echo "stale: $$odb"; rm -f $$odb; fi; \
+	done
+
+.PHONY: place-top top-place
+place-top: synth-top
+	$(MAKE) top-place
+
+top-place: top-stale
+	$(TOP_ORFS) $(TOP_RESULTS)/3_place.odb
+	rm -f $(TOP_RESULTS)/3_place.odb.def
+	$(TOP_ORFS) 3_place.odb.def
+	mkdir -p $(TOP_OUT)
+	cp $(TOP_RESULTS)/3_place.odb.def $(TOP_OUT)/placed.def
+	cp $(TOP_REPORTS)/3_areas.rpt $(TOP_OUT)/placed_areas.txt
+	lefs="$$($(TOP_ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')"; \
+	FSC_LEFS="$$lefs" FSC_DEF=$(abspath $(TOP_OUT))/placed.def FSC_IMAGE=$(abspath $(TOP_OUT))/placed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top/picture.tcl > $(TOP_WORK)/picture.log 2>&1 \
+	  || { tail -20 $(TOP_WORK)/picture.log; exit 1; }
+
+# the top after placement: clock tree, routing and GDS
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it. the port budgets hold
+# the registers on port paths to 30 ps of the mean arrival
+TOP_ORFS += FSC_CTS_TOOL_ARGS='-max_skew 30'
+
+.PHONY: route-top gds-top top-route top-gds
+route-top: place-top
+	$(MAKE) top-route
+
+gds-top: route-top
+	$(MAKE) top-gds
+
+# the tree, global routing and detailed routing, each judged before the next starts
+top-route: top-stale
+	$(TOP_ORFS) $(TOP_RESULTS)/4_cts.odb
+	grep -h -E 'FLW-099|CTS-0901|^clock ' $(TOP_LOGS)/4_1_cts.log
+	$(TOP_ORFS) $(TOP_RESULTS)/5_1_grt.odb
+	grep -h -E 'GRT-0096|GRT-0018|^worst slack|^tns' $(TOP_LOGS)/5_1_grt.log | tail -4
+	$(TOP_ORFS) $(TOP_RESULTS)/5_route.odb
+	grep -h -E 'FLW-0950|DRT-0199' $(TOP_LOGS)/5_2_route.log | tail -2
+
+top-gds: top-stale
+	$(TOP_ORFS) $(TOP_RESULTS)/6_final.gds
+	mkdir -p $(TOP_OUT)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_OUT)/final.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_OUT)/final.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_OUT)/final.v
+	lefs="$$($(TOP_ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')"; \
+	FSC_LEFS="$$lefs" FSC_DEF=$(abspath $(TOP_OUT))/final.def FSC_IMAGE=$(abspath $(TOP_OUT))/final.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top/picture.tcl > $(TOP_WORK)/picture.log 2>&1 \
+	  || { tail -20 $(TOP_WORK)/picture.log; exit 1; }
+
+# the top's whole sign-off, one run on the machine at a time
+SIGNOFF_TOP_OUT = build/signoff/fsc_top
+.PHONY: signoff-top
+signoff-top:
+	@for minute in $$(seq 90); do \
+	  pgrep -f 'from [s]ignoff.cli import' > /dev/null || break; \
+	  [ $$minute = 1 ] && echo "signoff-top: waiting for another sign-off run to end"; \
+	  sleep 60; \
+	done; \
+	if pgrep -f 'from [s]ignoff.cli import' > /dev/null; then echo "signoff-top: another run still going"; exit 1; fi
+	mkdir -p $(dir $(SIGNOFF_TOP_OUT))
+	signoff run signoff/fsc_top.toml --out $(SIGNOFF_TOP_OUT) > $(SIGNOFF_TOP_OUT).log 2>&1 \
+	  || { tail -60 $(SIGNOFF_TOP_OUT).log; exit 1; }
+	tail -20 $(SIGNOFF_TOP_OUT).log
