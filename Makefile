@@ -27,6 +27,7 @@ TOP_NETLIST ?= build/top/synth/fsc_top.v
 all: place-slice
 
 include tools/tools.mk
+include tools/top.mk
 
 synth-slice: $(SLICE_NETLIST)
 
@@ -57,9 +58,55 @@ latency-probe:
 	grep -E '^(FIGURE|LATENCY)' $(PROBE_DIR)/run.log
 
 .PHONY: check-floorplan-slice
+SLICE_FLOORPLAN_DEF ?= $(SLICE_OUT)/placed.def
 check-floorplan-slice:
-	FSC_LEVEL=slice FSC_DEF=$(SLICE_OUT)/placed.def FSC_CONFIG=flow/slice/config.mk \
+	FSC_LEVEL=slice FSC_DEF=$(SLICE_FLOORPLAN_DEF) FSC_CONFIG=flow/slice/config.mk \
 	  FSC_PENDING=signoff/pending FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_init scripts/check_floorplan.tcl > $(SLICE_OUT)/check_floorplan.log 2>&1 \
 	  || { grep -E '^(FAIL|OPEN|check_)' $(SLICE_OUT)/check_floorplan.log; exit 1; }
 	grep -E '^(OPEN|chain|utilization|check_)' $(SLICE_OUT)/check_floorplan.log
+
+# the slice after placement
+.PHONY: route-slice gds-slice views-slice utilization-slice
+route-slice: synth-slice
+	$(MAKE) slice-place
+	$(MAKE) slice-route
+
+gds-slice: route-slice
+	$(MAKE) slice-gds
+
+views-slice: gds-slice
+	$(MAKE) slice-views
+
+utilization-slice: gds-slice
+	$(MAKE) slice-utilization
+
+include ci.mk
+
+# scan shift through the routed slice, and the same on a netlist with one chain link cut, which must fail
+.PHONY: scan-slice scan-slice-fault
+scan-slice: gds-slice
+	$(MAKE) slice-scan
+
+scan-slice-fault: gds-slice
+	mkdir -p build/slice/scan
+	bash tests/faults/cut_scan_link.sh $(SLICE_OUT)/final.v build/slice/scan/cut_link.v
+	if $(MAKE) slice-scan SLICE_SCAN_NETLIST=build/slice/scan/cut_link.v; then \
+	  echo "scan-slice-fault: the cut chain shifted clean"; exit 1; fi
+	grep -q '^SCAN FAIL' build/slice/scan/run.log
+	echo "scan-slice-fault: the cut chain was caught"
+
+# the slice's whole sign-off. one run at a time fits the machine, so this waits for any other to end
+SIGNOFF_SLICE_OUT = build/signoff/fsc_slice
+.PHONY: signoff-slice
+signoff-slice:
+	@for minute in $$(seq 90); do \
+	  pgrep -f 'from [s]ignoff.cli import' > /dev/null || break; \
+	  [ $$minute = 1 ] && echo "signoff-slice: waiting for another sign-off run to end"; \
+	  sleep 60; \
+	done; \
+	if pgrep -f 'from [s]ignoff.cli import' > /dev/null; then echo "signoff-slice: another run still going"; exit 1; fi
+	mkdir -p $(dir $(SIGNOFF_SLICE_OUT))
+	signoff run signoff/fsc_slice.toml --out $(SIGNOFF_SLICE_OUT) > $(SIGNOFF_SLICE_OUT).log 2>&1 \
+	  || { tail -40 $(SIGNOFF_SLICE_OUT).log; exit 1; }
+	tail -20 $(SIGNOFF_SLICE_OUT).log

@@ -40,10 +40,27 @@ export POST_GLOBAL_PLACE_TCL  = $(FSC_FLOW_DIR)/common/scan_stitch.tcl
 export FSC_SCAN_CHAINS        = clk {0 1 2 3}
 
 # clock tree
+# the tree routes on M4 and M5, and its estimates take those layers' values
+export MIN_CLK_ROUTING_LAYER  = M4
+export FSC_CLOCK_LAYERS       = M4 M5
+export LAYER_PARASITICS_FILE  = $(FSC_FLOW_DIR)/common/wire_rc.tcl
+export PRE_CTS_TCL            = $(FSC_FLOW_DIR)/common/macro_clocks.tcl
+# SLVT buffers alone, x12 at the root and on the trunks. FSC_CTS_TOOL_ARGS takes the options
+# that only the place-and-route tool knows
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+                                -root_buf BUFx12_ASAP7_75t_SL -tree_buf BUFx12_ASAP7_75t_SL $(FSC_CTS_TOOL_ARGS)
 export HOLD_SLACK_MARGIN      = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FSC_FLOW_DIR)/common/post_cts.tcl
 
 # routing
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M5
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M5
+export PRE_DETAIL_ROUTE_TCL = $(FSC_FLOW_DIR)/common/route_gate.tcl
+# 5% of the 943 ps period
+export FSC_ROUTE_WNS_LIMIT  = 47
+
+# finishing
+# the fakerams have no layout, and stand as black boxes in the GDS
+export GDS_ALLOW_EMPTY = fakeram_.*

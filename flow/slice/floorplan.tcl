@@ -39,13 +39,18 @@ proc fsc_macro_size {master} {
 
 # a column stacked up from the core's south edge, flush with it, since rows under 14 um
 # beside a macro get no taps. returns the top of the column.
-proc fsc_place_column {master x y top orientation} {
+# a fakeram's lowest pin lies 0.048 um above its edge, and M4 wants 0.072 from the wide
+# obstruction of the macro below. a gap of one row cured that, but its few tracks then
+# trapped wires (router violations between the banks), so stacked macros stand four rows apart
+set stack_gap 1.08
+proc fsc_place_column {master x y top orientation gap} {
   lassign [fsc_macro_size $master] width height
   foreach name [fsc_macros $master] {
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
     [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
-    set y [expr {$y + $height}]
+    set y [expr {$y + $height + $gap}]
   }
+  set y [expr {$y - $gap}]
   if {$y > $top} {
     utl::error FLW 902 "column of $master ends at $y, above the core"
   }
@@ -54,13 +59,13 @@ proc fsc_place_column {master x y top orientation} {
 
 # frame banks on the west edge, mirrored so that their pins face east
 lassign [fsc_macro_size fakeram_256x64] frame_width
-set frame_top [fsc_place_column fakeram_256x64 $core_llx $core_lly $core_ury MY]
+set frame_top [fsc_place_column fakeram_256x64 $core_llx $core_lly $core_ury MY $stack_gap]
 set frame_pins [expr {$core_llx + $frame_width}]
 
 # voxel banks on the east edge, pins facing west as drawn
 lassign [fsc_macro_size fakeram_256x128] voxel_width
 set voxel_pins [expr {$core_urx - $voxel_width}]
-set voxel_top [fsc_place_column fakeram_256x128 $voxel_pins $core_lly $core_ury R0]
+set voxel_top [fsc_place_column fakeram_256x128 $voxel_pins $core_lly $core_ury R0 $stack_gap]
 
 # soft bands in front of the macro pins keep global placement out, so that hold buffers
 # and pin access find room there later. a hard band would fail detailed placement on its taps.

@@ -1,0 +1,14 @@
+# detailed routing starts only from a global route that closed. global_route itself stops on
+# overflow (no -allow_congestion), so setup is what remains to be judged here.
+set limit $::env(FSC_ROUTE_WNS_LIMIT)
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+utl::info FLW 950 [format "global route: setup %.1f, hold %.1f, limit %.1f" $setup $hold -$limit]
+if {$setup < -$limit} {
+  report_checks -path_delay max -format full_clock_expanded -digits 1
+  utl::error FLW 951 [format "setup misses by %.1f at global route, beyond the %.1f that detailed routing may start from" \
+    [expr {-$setup}] $limit]
+}

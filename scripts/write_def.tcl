@@ -1,0 +1,2 @@
+read_db $::env(FSC_ODB)
+write_def $::env(FSC_DEF)
