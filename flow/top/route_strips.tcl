@@ -1,0 +1,22 @@
+# the strips between the slices and the die's north and south edges are closed to M2 to M5, so that runs
+# along the row keep to M6 and M7. open, they took long nets on M2 and M4, at two to four times the resistance,
+# and setup at global route fell to -329 ps on the broadcast to slice 7
+set closed_layers {M2 M3 M4 M5}
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+set strips 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach span [list [list [$die yMin] [$box yMin]] [list [$box yMax] [$die yMax]]] {
+    lassign $span low high
+    if {$high <= $low} continue
+    foreach layer_name $closed_layers {
+      odb::dbObstruction_create $block [$tech findLayer $layer_name] [$box xMin] $low [$box xMax] $high
+    }
+    incr strips
+  }
+}
+utl::info FLW 995 "$strips strips beside the slices closed to $closed_layers"
