@@ -49,6 +49,15 @@ module fsc_list_writer (
     end
   endfunction
 
+  function at_most_two;
+    input [15:0] bits;
+    reg [15:0] rest;
+    begin
+      rest        = bits & (bits - 16'd1);
+      at_most_two = at_most_one(rest);
+    end
+  endfunction
+
   // words leaving stage 0
   wire take        = chain_valid & ~up_hold;
   wire take_record = take & chain_kind == KIND_RECORD;
@@ -85,33 +94,46 @@ module fsc_list_writer (
 
   wire [27:0] head = entry[read_pointer];
 
-  // expansion, lowest z first
+  // expansion, lowest z first, up to two indices a cycle
   reg        current_valid;
   reg        current_single;
+  reg        current_double;
   reg [11:0] current_tag;
   reg [15:0] current_mask;
   reg [3:0]  lowest_z;
-  reg [2:0]  position;
+  reg [3:0]  second_z;
+  reg [3:0]  pack_count;
+  reg [127:0] pack_data;
   reg        beat_full;
 
   integer z;
 
+  wire [15:0] remaining_mask = current_mask & (current_mask - 16'd1);
+  wire [15:0] after_two      = remaining_mask & (remaining_mask - 16'd1);
+
   always @(*) begin
     lowest_z = 4'd0;
-    for (z = 15; z >= 0; z = z - 1)
+    second_z = 4'd0;
+    for (z = 15; z >= 0; z = z - 1) begin
       if (current_mask[z])
         lowest_z = z[3:0];
+      if (remaining_mask[z])
+        second_z = z[3:0];
+    end
   end
 
-  wire [15:0] remaining_mask = current_mask & (current_mask - 16'd1);
   wire        mask_empty     = current_mask == 16'd0;
-  wire        emit           = current_valid & ~mask_empty & ~list_full & ~beat_full;
-  wire        current_finish = current_valid & (mask_empty | list_full | (emit & current_single));
+  wire        pack_full      = pack_count[3];
+  wire        emit           = current_valid & ~mask_empty & ~list_full & ~pack_full;
+  wire        emit_two       = emit & ~current_single & (pack_count != 4'd7) & (list_count != 11'd1023);
+  wire        current_finish = current_valid & (mask_empty | list_full | (emit & (emit_two ? current_double : current_single)));
   wire        buffer_empty   = fill == 6'd0;
   wire        pop            = ~buffer_empty & (~current_valid | current_finish);
   wire [5:0]  xw             = current_tag[11:6] - origin_x;
   wire [5:0]  yw             = current_tag[5:0] - origin_y;
-  wire [15:0] index          = {xw, yw, lowest_z};
+  wire [15:0] first_index    = {xw, yw, lowest_z};
+  wire [15:0] second_index   = {xw, yw, second_z};
+  wire [15:0] next_mask      = emit_two ? after_two : remaining_mask;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -137,17 +159,19 @@ module fsc_list_writer (
       current_tag    <= head[27:16];
       current_mask   <= head[15:0];
       current_single <= at_most_one(head[15:0]);
+      current_double <= at_most_two(head[15:0]);
     end else if (emit) begin
-      current_mask   <= remaining_mask;
-      current_single <= at_most_one(remaining_mask);
+      current_mask   <= next_mask;
+      current_single <= at_most_one(next_mask);
+      current_double <= at_most_two(next_mask);
     end
   end
 
   // The hold ignores this cycle's pop, which keeps the pop logic off the path
   // and costs at most a cycle of hold.
   wire        buffer_closing = fill[5] | (fill == 6'd31 & record_push);
-  wire        last_index     = list_count == 11'd1023 & emit;
-  wire [10:0] count_next     = list_count + {10'd0, emit};
+  wire [10:0] count_next     = list_count + {9'd0, emit_two, emit & ~emit_two};
+  wire        last_index     = emit & count_next[10];
 
   // the up-chain stages keep copies of this register beside them
   assign up_hold_next = (buffer_closing & ~list_full & ~last_index) | scroll_hold;
@@ -159,13 +183,13 @@ module fsc_list_writer (
       up_hold <= up_hold_next;
   end
 
-  // beat packing, eight indices to a beat
+  // beat packing, eight indices to a beat, and one beat waiting for the write channel
   reg       armed;
   reg [3:0] end_count;
 
   wire write_accept = write_valid & write_ready;
-  wire chain_empty  = armed & end_count == 4'd8 & buffer_empty & ~current_valid & ~beat_full;
-  wire flush        = chain_empty & position != 3'd0;
+  wire drained      = armed & end_count == 4'd8 & buffer_empty & ~current_valid;
+  wire transfer     = ~beat_full & (pack_full | (drained & pack_count != 4'd0));
 
   assign write_valid = beat_full;
 
@@ -177,22 +201,33 @@ module fsc_list_writer (
   end
 
   always @(posedge clk) begin
-    if (carve_start | write_accept)
-      write_data <= {128{1'b1}};
-    else if (emit)
-      write_data[16*position +: 16] <= index;
+    if (transfer)
+      write_data <= pack_data;
   end
 
   always @(posedge clk) begin
-    if (rst | carve_start | write_accept) begin
-      position  <= 3'd0;
-      beat_full <= 1'b0;
+    if (rst | carve_start | transfer) begin
+      pack_data <= {128{1'b1}};
     end else if (emit) begin
-      position <= position + 3'd1;
-      if (position == 3'd7)
+      pack_data[16*pack_count[2:0] +: 16] <= first_index;
+      if (emit_two)
+        pack_data[16*(pack_count[2:0] + 3'd1) +: 16] <= second_index;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst | carve_start) begin
+      pack_count <= 4'd0;
+      beat_full  <= 1'b0;
+    end else begin
+      if (transfer)
+        pack_count <= 4'd0;
+      else if (emit)
+        pack_count <= pack_count + {2'd0, emit_two, ~emit_two};
+      if (transfer)
         beat_full <= 1'b1;
-    end else if (flush) begin
-      beat_full <= 1'b1;
+      else if (write_accept)
+        beat_full <= 1'b0;
     end
   end
 
@@ -216,8 +251,8 @@ module fsc_list_writer (
       list_count <= count_next;
       if ((current_valid & list_full & ~mask_empty) | (take_record & list_full & chain_data[15:0] != 16'd0))
         list_overflow <= 1'b1;
-      frame_done <= chain_empty & position == 3'd0 & writes_idle;
-      if (chain_empty & position == 3'd0 & writes_idle)
+      frame_done <= drained & pack_count == 4'd0 & ~beat_full & writes_idle;
+      if (drained & pack_count == 4'd0 & ~beat_full & writes_idle)
         armed <= 1'b0;
     end
   end
