@@ -1,0 +1,215 @@
+Verification
+============
+
+The top-level testbench ``fsc_tb`` drives one ``fsc_top`` (instance ``dut``)
+at its ports and compares everything it observes with a reference model that
+is written from the specification and the interface document alone. It reads
+nothing inside the design, overrides no parameter, writes no file and uses no
+DPI. Every run ends with the line ``BENCH PASS`` or ``BENCH FAIL``, and a
+failing run also raises ``$error``.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/fsc_model_pkg.sv``
+     - The reference model, with the register map, frame setup, projection,
+       voxel rule, window state, scrolls and the framing rules of the ingress
+   * - ``tb/fsc_bench_pkg.sv``
+     - Bench types, camera poses, scene rendering and the list and tile
+       checks
+   * - ``tb/fsc_tb.sv``
+     - Clocks, resets, the design, the monitors and the runs
+   * - ``tb/fsc_ahb_master.sv``
+     - AHB-Lite master with back-to-back transfers
+   * - ``tb/fsc_depth_source.sv``
+     - AXI4-Stream depth source
+   * - ``tb/fsc_axi_memory.sv``
+     - AXI4 memory with ready back-pressure, stalls, response latency and
+       error injection
+   * - ``tb/fsc_pt_isp.sv``, ``tb/fsc_pt_npu.sv``, ``tb/fsc_pt_monitor.sv``
+     - Pass-through neighbours with credit counting, and the end-to-end
+       flit and credit check
+   * - ``tests/cases/workload_poses.svh``
+     - Camera poses and scrolls of the workload run
+   * - ``tb/files.f``
+     - Compile order of the design and the bench
+
+``clk`` runs at the period given by ``+period_ns`` (0.943 ns by default) and
+``hclk`` at 2.5 ns with a start phase taken from ``+seed``. Every bench input
+changes on the falling edge of its clock, and every handshake is decided from
+values sampled there. This assumes that the unit's outputs come from registers,
+as the interface document states for the slice, and it keeps the bench free of
+races with the design's clock edges in either simulator. Resets change 50 ps after a rising edge.
+Outputs are judged in reset only after ``rst_n`` has been low for 4 ``clk``
+cycles or ``hresetn`` for 8 ``hclk`` cycles, because each reset passes a
+two-flop synchronizer before it reaches synchronously reset flops.
+
+The neighbour models follow the interface document. The memory resets with
+``rst_n``, checks that valids stay low in reset and that payloads are held
+until accepted, and counts outstanding writes. The ISP and NPU models
+keep running through ``rst_n``, because the pass-through has no reset. Every
+flit must leave exactly two cycles after it entered, unchanged, and every credit
+likewise. At the end of a run all credits must be back at the ISP.
+
+A watchdog ends a run that is still going after 150 us of simulated time, and
+a run stops after 25 errors. Each run also fails when it checked fewer frames,
+list entries or evicted tiles than its scenario is built to produce, so that a
+scenario that stops exercising the design cannot pass.
+
+Reference model
+---------------
+
+The model keeps the 64 x 64 x 16 voxel bytes in physical coordinates, the
+origin, the applied snapshot and a pending snapshot. The bench replays into it
+exactly what the unit was given:
+
+1. Every accepted beat goes through the model of the ingress, which keeps the
+   frame copy and counts dropped frames by the framing table of the interface
+   document.
+2. A commit copies the bench's image of the working registers into the model's
+   pending snapshot. The run calls ``model_apply`` at the frame boundary where
+   the interface document says the unit applies it. The scroll runs first,
+   with fill words read from the bench memory as the unit reads them.
+3. Each carved frame is carved by the model with the integer formulas of the
+   specification (section *Projection*) and the voxel rule. This yields the
+   set of voxels whose dynamic flag rose, in window coordinates.
+4. ``rst_n`` clears the window, the origin and the applied snapshot. At its end
+   the shadow is committed again with its scroll bit cleared. ``hresetn``
+   clears the bench's register image and its shadow.
+
+The list written for a frame is compared with the model's set. Every listed
+index must be in the set and appear only once, indices of one column must be
+in ascending z, unused entries of the last beat must read 0xFFFF, and the count
+must equal the size of the set, or 1,024 when the set is larger. Evicted tile
+words are compared bit for bit, and each fill burst must be read once. The
+register copies ``FRAME_COUNT``, ``LIST_COUNT``, ``DROP_COUNT``,
+``AXI_ERRORS``, ``ORIGIN`` and ``STATUS[4]`` are compared after each frame or
+scroll. The rise of ``irq`` must fall between ``PERF_DONE`` - 2 clk cycles and
+``PERF_DONE`` + 4 clk cycles + 16 hclk cycles after the last beat.
+
+The voxel state is seen only through lists and evictions. The runs therefore
+scroll the planes they want to inspect out of the window. A camera at window x
+50.5 looking along -x sees the plane at x 0 face on at 2,000 mm, so that one
+frame and one +x scroll show the configuration that carved it.
+
+The interface document leaves one case of the voxel rule open: a miss that
+clears an occupied voxel whose dynamic flag is already set and whose hit count
+is at least ``Td``. The model leaves the flag unchanged. Fill tiles never hold
+a voxel with both flags set, so no run depends on this.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Plusargs
+     - Covers
+     - Review rows
+   * - ``+test=workload +seed=1``
+     - Eight back-to-back frames at focal lengths of 40 and 80 px, voxels of
+       40 and 80 mm, rolls of 45, 90, 135, 180 and 315 degrees and pitch up to
+       20 degrees, over walls, a pillar and two boxes that appear and leave.
+       The commit for each frame, written while the previous frame streams,
+       carries its pose, a new list address and a scroll in +x, +y, -x or -y.
+       Pass-through traffic runs throughout. Prints ``FIGURE carve_cycles``,
+       ``lanes``, ``frame_done_cycles`` and ``passthrough_latency``, and fails
+       when carve cycles x lanes / 2 exceed 4,600 or frame-done exceeds 5,000.
+     - DR-02, DR-03, DR-04, R2-2, R2-6
+   * - ``+test=reset_clk +seed=2``
+     - ``rst_n`` alone for 24 cycles in mid-frame and in mid-carve, each
+       followed by a frame with the re-sent configuration and the eviction of
+       the plane it carved. The frame after the mid-carve reset is offered
+       from the first cycle after ``rst_n``. Then ``rst_n`` held low across a
+       commit and a later register write, with ``STATUS[1]`` and the reset
+       values of the clk-side copies read in reset, and a frame with the latest
+       shadow. Pass-through flits and credits are counted across every reset.
+     - DR-05, DR-07, R2-5
+   * - ``+test=reset_hclk +seed=3``
+     - ``hresetn`` alone for 20 cycles during a frame and register reads, with
+       a write and its read-back in the first cycle after it. The working
+       registers must return to their reset values, and the frame in flight
+       and the next one must be carved with the applied configuration. Then
+       both resets together, with no frame accepted until the first commit.
+     - DR-06
+   * - ``+test=reset_commit +seed=4``
+     - ``rst_n`` at offsets of 0 to 11 clk cycles after a commit, and
+       ``hresetn`` at offsets of 0 to 5 hclk cycles. After each, the handshake
+       must finish and ``depth_tready`` must return. Frames with evictions
+       check that the latest shadow was applied at offset 6 and after the last
+       ``hresetn``. ``+clk_points`` and ``+hclk_points`` change the sweep.
+     - DR-06
+   * - ``+test=framing +seed=5``
+     - Stray beats, ``tlast`` at beat 500, ``tuser`` at beat 300 of an open
+       frame, a frame without ``tlast`` followed by stray beats, and a beat
+       with both flags. Each group is followed by a checked frame, and
+       ``DROP_COUNT`` and ``IRQ_STATUS[1]`` are checked.
+     -
+   * - ``+test=axi_stall +seed=6``
+     - 60 fully occupied columns filled into plane 63 (slice 7, including
+       its last column), then a frame that makes all 960 voxels dynamic while
+       ``m_axi_wready`` is held low for 300 cycles from the first list write.
+       The same on plane 62 with ``m_axi_awready`` low. The list read at
+       ``irq`` must be complete, and carve and frame-done must stay within
+       budget.
+     - DR-01, DR-13, R2-1
+   * - ``+test=axi_error +seed=7``
+     - SLVERR on the second list write of a frame and on beat 37 of a fill
+       (burst 2, beat 5), with read latency of 1 to 40 cycles, ``arready`` at
+       50% and gaps in read data. ``AXI_ERRORS`` and ``IRQ_STATUS[3]`` are
+       checked, and the filled plane is evicted again to check that the fill
+       data was used as returned.
+     -
+   * - ``+test=overflow +seed=8``
+     - One frame that makes every voxel in view occupied, then one that makes
+       them all dynamic. ``LIST_COUNT`` must read 1024, with ``STATUS[4]`` and
+       ``IRQ_STATUS[2]`` set and 1,024 distinct listed voxels. Three planes are
+       evicted afterwards, including voxels that were dropped from the list.
+     -
+   * - ``+test=registers +seed=9``
+     - Reset values, field masks and access types of every register, unmapped
+       addresses, the two-cycle ERROR for sizes 0, 1 and 3, write-one-to-clear
+       and the ``irq`` level, and wait states of a commit behind a commit. A
+       commit is followed at once by writes to the scroll addresses, the
+       scroll, a rotation, a translation, the thresholds and the list address,
+       starting 0 to 7 cycles after it. The scroll and the next frame must use
+       the committed values. Finally, two commits during one frame, where only
+       the second scroll may run.
+     - DR-08
+   * - ``+test=scroll +seed=10``
+     - Scrolls of +3 x, +2 y, -2 x and -3 y between frames, with zero fill,
+       fill from memory and a fill from the eviction buffer itself. Lists are
+       checked in window coordinates, and planes filled with random states are
+       evicted again after a frame.
+     - DR-03, R2-6
+   * - ``+test=rules +seed=11``
+     - Hits and misses in turn on the plane at x 0 with a set threshold of 2.
+       No voxel may become occupied, and the plane is evicted and compared.
+     - R2-4
+
+Running
+-------
+
+The file list ``tb/files.f`` names the design, the overwrite SRAM models
+``sim/models/fakeram_256x64.v`` and ``fakeram_256x128.v``, and the bench, with
+``tests/cases`` as include folder. The clock gate cell needs the platform's
+model, which is passed by reference from
+``$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v``
+as a library file (``-v``) and never copied. With ``build/tb/cells.f``
+holding that line:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal -j 4 --top-module fsc_tb \
+       -f tb/files.f -f build/tb/cells.f --Mdir build/tb/vl -o Vfsc_tb
+   build/tb/vl/Vfsc_tb +test=workload +seed=1 +period_ns=0.943
+
+The same file lists run in the four-state simulator named in ``tools/``.
+In Verilator, the first ``$error`` ends the run, so ``BENCH FAIL`` is printed
+before it there and after it in the four-state simulator.
