@@ -33,12 +33,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": false}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "fsc_tb",
@@ -57,17 +73,17 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload",
-      "+test=reset_clk",
-      "+test=reset_hclk",
-      "+test=reset_commit",
-      "+test=framing",
-      "+test=axi_stall",
-      "+test=axi_error",
-      "+test=overflow",
-      "+test=registers",
-      "+test=scroll",
-      "+test=rules"
+      "+test=workload +seed=1",
+      "+test=reset_clk +seed=2",
+      "+test=reset_hclk +seed=3",
+      "+test=reset_commit +seed=4",
+      "+test=framing +seed=5",
+      "+test=axi_stall +seed=6",
+      "+test=axi_error +seed=7",
+      "+test=overflow +seed=8",
+      "+test=registers +seed=9",
+      "+test=scroll +seed=10",
+      "+test=rules +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -19,9 +19,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
   ],
-  "reset": {"port": "rst", "active": "high", "sync": true},
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
   "bench": {
     "top": "fsc_tb",
     "files": [
@@ -53,17 +61,17 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload",
-      "+test=reset_clk",
-      "+test=reset_hclk",
-      "+test=reset_commit",
-      "+test=framing",
-      "+test=axi_stall",
-      "+test=axi_error",
-      "+test=overflow",
-      "+test=registers",
-      "+test=scroll",
-      "+test=rules"
+      "+test=workload +seed=1",
+      "+test=reset_clk +seed=2",
+      "+test=reset_hclk +seed=3",
+      "+test=reset_commit +seed=4",
+      "+test=framing +seed=5",
+      "+test=axi_stall +seed=6",
+      "+test=axi_error +seed=7",
+      "+test=overflow +seed=8",
+      "+test=registers +seed=9",
+      "+test=scroll +seed=10",
+      "+test=rules +seed=11"
     ],
     "instance": "dut.u_slice0"
   },

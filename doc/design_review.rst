@@ -26,8 +26,9 @@ First review
      - serious
      - Each slice queues an end word behind its last record. Frame-done waits
        for all eight end words and the response of the last list write.
-     - ``+test=review``: a frame whose last column in slice 7 turns dynamic;
-       the list read at ``irq`` is complete.
+     - ``+test=axi_stall``: all 960 voxels of plane 63, the last plane of
+       slice 7, turn dynamic under a write stall; the list read at ``irq`` is
+       complete.
    * - DR-02
      - ``depth_tready`` rose when the slices were done, before frame-done. The
        next frame's snapshot switched the list address while the last list
@@ -35,16 +36,16 @@ First review
      - serious
      - ``depth_tready`` stays low until frame-done and any scroll have
        finished.
-     - ``+test=workload``: back-to-back frames with a list address change and
-       a scroll between them.
+     - ``+test=workload``: back-to-back frames, each commit carrying a pose,
+       a new list address and a scroll.
    * - DR-03
      - After five +y scrolls a lane stepping from physical y = 0 computed
        window y from 64 to 122 for 59 columns.
      - serious
      - Lanes step window coordinates and subtract 64 times the matrix column
        where a window coordinate wraps.
-     - ``+test=workload``: carves after scrolls in x and y by several voxels,
-       evicted tiles checked bit for bit against the model.
+     - ``+test=scroll`` and ``+test=workload``: carves after scrolls of +3 x,
+       +2 y, -2 x and -3 y, evicted tiles checked bit for bit.
    * - DR-04
      - Camera rolled 90 degrees at f = 40 px: neighbouring y columns land two
        rows apart in one beat column, and a cycle model gave about 4,840
@@ -53,40 +54,41 @@ First review
      - Frame setup chooses the lane pairing per frame, and the voxel banks
        are a checkerboard so that either pairing keeps the lanes apart. The
        specification states the envelope of the budget.
-     - ``+test=workload`` at the envelope's corners, rolled cameras included,
-       printing ``FIGURE carve_cycles``.
+     - ``+test=workload``: eight poses at the envelope's corners (focal
+       length 40 and 80 px, voxel size 40 and 80 mm, roll 0 to 315 degrees,
+       pitch up to 20 degrees), printing ``FIGURE carve_cycles``.
    * - DR-05
      - The ISP left reset a cycle before this block's synchronized reset and
        sent a flit that a stage still in reset dropped, so a credit was lost.
      - serious
      - The pass-through stages have no reset. The neighbours hold valid and
        credit low in reset, which flushes both stages.
-     - ``+test=resets``: ``rst_n`` with the link busy, flits and credits
-       counted across the release.
+     - ``+test=reset_clk``: every flit and credit arrives two cycles later
+       across every ``rst_n``, and all credits return.
    * - DR-06
      - A write in the first ``hclk`` cycle after ``hresetn`` was lost while
        ``ahb_hreadyout`` was high in the synchronized reset.
      - serious
      - The address phase is registered without reset, and the transfer is
        held with ``ahb_hreadyout`` low until the synchronized reset ends.
-     - ``+test=resets``: write and read-back in the first cycle after
-       ``hresetn``, at the minimum length.
+     - ``+test=reset_hclk`` and ``+test=reset_commit``: write and read-back
+       in the first cycle after a 20-cycle ``hresetn``.
    * - DR-07
      - ``rst_n`` alone reset the ``clk``-side snapshot while the register file
        still showed the committed pose.
      - serious
      - The ``hclk`` side sends its shadow again when ``rst_n`` ends, and no
        frame is accepted before a snapshot is applied.
-     - ``+test=resets``: ``rst_n`` alone mid-frame, then a frame checked
-       against the model with the old configuration.
+     - ``+test=reset_clk``: ``rst_n`` alone mid-frame, then a frame and the
+       eviction of its plane checked with the re-sent configuration.
    * - DR-08
      - A pose write right after a commit changed the field while the
        ``clk`` side was loading the snapshot.
      - serious
      - A commit copies the working registers into a shadow that is held until
        acknowledged, and a second commit waits.
-     - ``+test=registers``: commit followed at once by writes in every phase of
-       the handshake, with a random ``hclk`` phase.
+     - ``+test=registers``: writes 0 to 7 cycles behind a commit never reach
+       the scroll or the next frame; ``hclk`` phase from the seed.
    * - DR-09
      - With three lanes the carve budget is 3,067 cycles, but a goal fixed at
        4,600 would pass 4,000.
@@ -120,8 +122,8 @@ First review
      - minor
      - Superseded by R2-1: records are held, never dropped, below 1,024
        indices, and the top buffers 32 records.
-     - ``+test=axi``: write back-pressure during a carve, carve cycles within
-       budget, nothing lost.
+     - ``+test=axi_stall``: write back-pressure during a carve, carve cycles
+       within budget, nothing lost.
    * - DR-14
      - The pass-through margin assumed faster flops than SS SDFHx1, and the
        stage 2 clock-gate enable crosses the same 890 um.
@@ -156,7 +158,8 @@ Second review
      - No record is dropped below the frame's 1,024th index. A lane waits when
        its queue is full, and the top buffers 32 records, which covers a
        300-cycle stall at the highest rate of one slice.
-     - ``+test=axi``: the 300-cycle stall lists all 960 voxels.
+     - ``+test=axi_stall``: the 300-cycle stall lists all 960 voxels, and
+       frame-done stays within 5,000 cycles.
    * - R2-2
      - The pose was applied at a frame start and the scroll after the next
        frame-done, so one frame was carved with the new pose on the old
@@ -180,7 +183,8 @@ Second review
        and then dynamic.
      - serious
      - A miss on a free voxel takes one from the hit count.
-     - ``+test=review``: hits separated by misses never set occupancy.
+     - ``+test=rules``: hits separated by misses on one plane, which is then
+       evicted and compared; no voxel becomes occupied.
    * - R2-5
      - With ``rst_n`` held low, a commit followed by another write hung the
        AHB bus, and the write that would release ``rst_n`` could not be
@@ -189,12 +193,13 @@ Second review
      - The ``clk`` side acknowledges on capture, not on apply. While the
        ``clk`` domain is in reset a commit completes at once and the latest
        shadow is sent when the reset ends.
-     - ``+test=resets``: commit and a following write with ``rst_n`` low,
-       latest shadow applied afterwards.
+     - ``+test=reset_clk``: a commit and a later write during a long
+       ``rst_n``, then a frame and an eviction with the latest shadow.
    * - R2-6
      - The list did not say whether indices are physical or window
        coordinates, and after a scroll the two differ.
      - serious
      - Indices are window coordinates under the origin that the frame was
        carved with.
-     - ``+test=workload``: lists after scrolls in both axes.
+     - ``+test=scroll`` and ``+test=workload``: lists after scrolls in both
+       axes, checked in window coordinates.
