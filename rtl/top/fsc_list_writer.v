@@ -205,15 +205,24 @@ module fsc_list_writer (
       write_data <= pack_data;
   end
 
-  always @(posedge clk) begin
-    if (rst | carve_start | transfer) begin
-      pack_data <= {128{1'b1}};
-    end else if (emit) begin
-      pack_data[16*pack_count[2:0] +: 16] <= first_index;
-      if (emit_two)
-        pack_data[16*(pack_count[2:0] + 3'd1) +: 16] <= second_index;
+  // one register a slot, so that no slot is addressed by a computed part-select
+  genvar slot;
+
+  generate
+    for (slot = 0; slot < 8; slot = slot + 1) begin : g_slot
+      wire first_here  = emit & pack_count[2:0] == slot;
+      wire second_here = emit_two & pack_count[2:0] == slot - 1;
+
+      always @(posedge clk) begin
+        if (rst | carve_start | transfer)
+          pack_data[16*slot +: 16] <= 16'hffff;
+        else if (first_here)
+          pack_data[16*slot +: 16] <= first_index;
+        else if (second_here)
+          pack_data[16*slot +: 16] <= second_index;
+      end
     end
-  end
+  endgenerate
 
   always @(posedge clk) begin
     if (rst | carve_start) begin
