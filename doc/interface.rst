@@ -32,6 +32,13 @@ Clocks and resets
      - Asynchronous, active low, for the ``hclk`` domain. Taken through a
        two-flop synchronizer.
 
+Each reset reaches its domain through two flops, so the domain's registers
+take their reset values at the third rising edge of its clock after the pin
+falls, and leave reset at the third rising edge after it rises. In functional
+mode ``depth_tready`` and the AXI valids therefore fall at the third ``clk``
+edge after ``rst_n`` falls, not earlier. ``test_mode`` bypasses both
+synchronizers.
+
 Minimum reset lengths are 24 ``clk`` cycles for ``rst_n`` and 20 ``hclk``
 cycles for ``hresetn``. Each covers 16 cycles for the neighbours, the two
 synchronizer stages and, for ``rst_n``, the registered reset that is sent to
