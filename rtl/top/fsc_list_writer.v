@@ -167,14 +167,14 @@ module fsc_list_writer (
     end
   end
 
-  // The hold ignores this cycle's pop, which keeps the pop logic off the path
+  // The hold ignores this cycle's pop and the list filling up in this cycle,
+  // which keeps the expansion logic off its run across the row to the stages
   // and costs at most a cycle of hold.
   wire        buffer_closing = fill[5] | (fill == 6'd31 & record_push);
   wire [10:0] count_next     = list_count + {9'd0, emit_two, emit & ~emit_two};
-  wire        last_index     = emit & count_next[10];
 
   // the up-chain stages keep copies of this register beside them
-  assign up_hold_next = (buffer_closing & ~list_full & ~last_index) | scroll_hold;
+  assign up_hold_next = (buffer_closing & ~list_full) | scroll_hold;
 
   always @(posedge clk) begin
     if (rst)
