@@ -1,7 +1,3 @@
-# the clock spine: one tap for each region of the row (the west region, the seven channels and the east strip).
-# each tap feeds the registers of its region and the clock pin of the slice to its east, and its tree is
-# balanced against that pin's latency from the slice's Liberty. the trunk to the taps is built last, by the
-# stock tree step (CTS_ARGS names the clock port's net alone), and balances the taps against each other.
 set tap_master BUFx16f_ASAP7_75t_SL
 set tree_args $::env(FSC_CTS_TREE_ARGS)
 
@@ -47,7 +43,8 @@ proc fsc_region_of {x bounds} {
   return $region
 }
 
-# taps at mid height, in the middle of their region
+# one tap for each region, at mid height in its middle. the trunk from the clock port to the taps comes last,
+# from the stock tree step, which is given the port's net alone
 set master [$db findMaster $tap_master]
 if {$master eq "NULL"} {
   utl::error FLW 990 "no master $tap_master"
@@ -67,12 +64,14 @@ for {set region 0} {$region < $region_count} {incr region} {
   set x [expr {(($low + $high - [$master getWidth]) / 2) / $site_width * $site_width}]
   $tap setLocation $x $tap_y
   $tap setPlacementStatus PLACED
+  # the input is joined before the sinks move, since the tree builder found no clock below a tap joined after
   [$tap findITerm A] connect $root
   [$tap findITerm Y] connect $net
   lappend taps [list $tap $net]
 }
 
-# sinks by region. a slice's pin goes to the tap of the region on its west side
+# sinks by region. a slice's pin goes to the tap of the region on its west side, whose tree then holds the
+# registers back by the pin's latency in the slice's Liberty
 set moved {}
 foreach iterm [$root getITerms] {
   set inst [$iterm getInst]

@@ -132,14 +132,30 @@ proc fsc_fence {name box pattern} {
   set block [ord::get_db_block]
   set named {}
   foreach inst [$block getInsts] {
-    if {[string match $pattern [$inst getName]]} {
-      lappend named $inst
+    foreach one $pattern {
+      if {[string match $one [$inst getName]]} {
+        lappend named $inst
+        break
+      }
     }
   }
   if {![llength $named]} {
     utl::error FLW 943 "no cell matches $pattern"
   }
   set members [fsc_owned_logic $named]
+  # and the inverters behind them, since the scan flops have QN alone. placed freely, a broadcast
+  # register's inverter went to the east end of the row, and the bit ran there and back
+  foreach inst $named {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        set follower [$load getInst]
+        if {[regexp {^INV} [[$follower getMaster] getName]] && [lsearch -exact $members $follower] < 0} {
+          lappend members $follower
+        }
+      }
+    }
+  }
   lassign $box x1 y1 x2 y2
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region [fsc_um $x1] [fsc_um $y1] [fsc_um $x2] [fsc_um $y2]
@@ -184,6 +200,7 @@ foreach inst $slices x $slice_xs {
 # each fence stops short of the die edge, which is left to the port buffers
 set buffer_room 2.0
 set pass_depth 10.0
+set broadcast_depth 20.0
 lassign [fsc_port_span pt_in_* 2.0 $core_lly $core_ury] low high
 fsc_fence pass_west [list [expr {$core_llx + $buffer_room}] $low \
   [expr {$core_llx + $buffer_room + $pass_depth}] $high] {u_pt_west[./]*}
@@ -198,6 +215,11 @@ lassign [fsc_port_span rst_n 3.0 $core_lly $core_ury] low high
 fsc_fence clk_reset [list [expr {$core_llx + $buffer_room}] $low [expr {$core_llx + $buffer_room + 6.0}] $high] \
   {u_clk_reset_sync[./]*}
 
+# broadcast launch registers at the east edge of the west region, above stage 0. they face their loads over
+# the whole row, and placed freely they went out into it, so that their own enable paths ran out and back
+fsc_fence broadcast [list [expr {$slice_left - $broadcast_depth}] $stage_top $slice_left $core_ury] \
+  {u_ingress.dn_beat_* u_command_launch.dn_cmd_* slice_rst* u_list_writer.up_hold*}
+
 # the one- and two-row slivers between each slice and the core edge are fed only from the channels' straps,
 # so they hold no logic
 foreach x $slice_xs {
@@ -207,4 +229,20 @@ foreach x $slice_xs {
       odb::dbBlockage_create $block [fsc_um $x] [fsc_um $y1] [fsc_um [expr {$x + $slice_width}]] [fsc_um $y2]
     }
   }
+}
+
+# in global placement, all logic outside the fences stays in the west region, and global_place.tcl then opens
+# the channels' north halves and the east strip for the repeaters. left open, they took logic of the west region
+# that faced the slices (the pass-through's inverters, status and broadcast registers), whose own paths then
+# ran out along the row and back, and global routing overflowed in channel 1
+set guards {}
+foreach left [lrange $slice_xs 0 end-1] right [lrange $slice_xs 1 end] {
+  lappend guards [list [expr {$left + $slice_width}] $stage_top $right $core_ury]
+}
+lassign [fsc_port_span pt_out_* 2.0 $core_lly $core_ury] east_low east_high
+lappend guards [list $slices_right $core_lly $core_urx $east_low] [list $slices_right $east_high $core_urx $core_ury]
+foreach box $guards {
+  lassign $box x1 y1 x2 y2
+  set guard [odb::dbBlockage_create $block [fsc_um $x1] [fsc_um $y1] [fsc_um $x2] [fsc_um $y2]]
+  odb::dbBoolProperty_create $guard fsc_channel_guard 1
 }

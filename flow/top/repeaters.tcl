@@ -1,7 +1,8 @@
 # nets across the slice row get a repeater in each channel that they pass, and each slice pin takes its tap
-# from the repeater on the driver's side. left to the repairs, these nets got small buffers in series,
+# from the channel on the driver's side. left to the repairs, these nets got small buffers in series,
 # and the broadcast missed slice 7 by 120 ps.
-set repeater_master BUFx12f_ASAP7_75t_R
+set repeater_master BUFx16f_ASAP7_75t_SL
+set tap_master BUFx6f_ASAP7_75t_SL
 set long_span 100.0
 set long_fanout 32
 set end_clearance 20.0
@@ -10,8 +11,9 @@ set band_margin 2.0
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set master [[ord::get_db] findMaster $repeater_master]
-if {$master eq "NULL"} {
-  utl::error FLW 980 "no master $repeater_master"
+set tap [[ord::get_db] findMaster $tap_master]
+if {$master eq "NULL" || $tap eq "NULL"} {
+  utl::error FLW 980 "no master $repeater_master or $tap_master"
 }
 
 # channel centres, with the east edge of the west region and the east strip
@@ -41,29 +43,62 @@ proc fsc_median {values} {
   lindex $values [expr {[llength $values] / 2}]
 }
 
-# one chain from the driver towards one side, each sink on the last repeater before it
-proc fsc_chain {block master net_name side_name driver_x sinks stops y} {
+# one chain from the driver towards one side, each sink on the last repeater before it. the sinks of a
+# channel hang on a tap buffer there, so that each repeater drives only the next one. with the slices' pins
+# on the repeaters, repair added two buffers a channel for the load, 100 ps a channel at global route
+proc fsc_chain {block master tap_master net_name side_name driver_x sinks stops y} {
   set upstream [[lindex $sinks 0 0] getNet]
+  set previous ""
   set count 0
-  foreach stop $stops {
-    set name "repeater_${net_name}_${side_name}$count"
-    regsub -all {[^A-Za-z0-9_]} $name _ name
-    set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block "${name}_net"]
-    [$buffer findITerm A] connect $upstream
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation [expr {round($stop)}] [expr {round($y)}]
-    $buffer setPlacementStatus PLACED
-    foreach sink $sinks {
-      lassign $sink iterm x
-      set beyond [expr {$driver_x < $stop ? $x > $stop : $x < $stop}]
-      if {$beyond} {
-        $iterm disconnect
-        $iterm connect $net
+  foreach stop [concat $stops [list ""]] {
+    if {$stop ne ""} {
+      set name "repeater_${net_name}_${side_name}$count"
+      regsub -all {[^A-Za-z0-9_]} $name _ name
+      set buffer [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block "${name}_net"]
+      [$buffer findITerm A] connect $upstream
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation [expr {round($stop)}] [expr {round($y)}]
+      $buffer setPlacementStatus PLACED
+      # repairs timed on placement estimates took the chains apart and rebuilt them of x2 and x3 buffers,
+      # 60 ps a channel, and global routing then missed by 300 ps and more
+      $buffer setDoNotTouch 1
+      foreach sink $sinks {
+        lassign $sink iterm x
+        set beyond [expr {$driver_x < $stop ? $x > $stop : $x < $stop}]
+        if {$beyond} {
+          $iterm disconnect
+          $iterm connect $net
+        }
       }
     }
-    set upstream $net
-    incr count
+
+    # the sinks left behind the previous repeater go onto its tap
+    if {$previous ne "" && $stop ne ""} {
+      set left {}
+      foreach iterm [$upstream getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $buffer} {
+          lappend left $iterm
+        }
+      }
+      if {[llength $left]} {
+        set tap [odb::dbInst_create $block $tap_master "[$previous getName]_tap"]
+        set tap_net [odb::dbNet_create $block "[$previous getName]_tap_net"]
+        [$tap findITerm A] connect $upstream
+        [$tap findITerm Y] connect $tap_net
+        $tap setLocation {*}[$previous getLocation]
+        $tap setPlacementStatus PLACED
+        foreach iterm $left {
+          $iterm disconnect
+          $iterm connect $tap_net
+        }
+      }
+    }
+    if {$stop ne ""} {
+      set previous $buffer
+      set upstream $net
+      incr count
+    }
   }
   return $count
 }
@@ -97,25 +132,31 @@ foreach net [$block getNets] {
   lappend candidates [list $net $driver $sinks]
 }
 
-# each net runs at its own height, in the order of its sinks' median height, spread over the whole core.
-# at that median, the broadcast and pass-through runs shared the top 50 um of the row, global routing
-# detoured them there by up to 150 um a channel, and setup fell to -570 ps
+# each run gets its own height in the half of the core that holds the median of its sinks, and the runs of a
+# half spread evenly over it in the order of their drivers' height. at their sinks' median, the broadcast and
+# pass-through runs shared the top 50 um of the row, and global routing led them through it in steps, at twice
+# the wire
 set band_low [expr {[$core yMin] + $band_margin * $dbu}]
 set band_high [expr {[$core yMax] - $band_margin * $dbu - [$master getHeight]}]
-set ordered {}
+set band_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set halves {}
 foreach candidate $candidates {
   set ys {}
   foreach iterm [lindex $candidate 2] {
     lappend ys [lindex [fsc_pin_point $iterm] 1]
   }
-  lappend ordered [list [fsc_median $ys] [lindex $candidate 0]]
+  set driver_y [lindex [fsc_pin_point [lindex $candidate 1]] 1]
+  dict lappend halves [expr {[fsc_median $ys] >= $band_middle}] [list $driver_y [lindex $candidate 0]]
 }
 set heights {}
-set index 0
-foreach item [lsort -integer -index 0 $ordered] {
-  dict set heights [lindex $item 1] \
-    [expr {round($band_low + ($band_high - $band_low) * ($index + 0.5) / [llength $ordered])}]
-  incr index
+dict for {upper members} $halves {
+  set low [expr {$upper ? $band_middle : $band_low}]
+  set high [expr {$upper ? $band_high : $band_middle}]
+  set index 0
+  foreach item [lsort -integer -index 0 $members] {
+    dict set heights [lindex $item 1] [expr {round($low + ($high - $low) * ($index + 0.5) / [llength $members])}]
+    incr index
+  }
 }
 
 set clearance [expr {$end_clearance * $dbu}]
@@ -155,7 +196,7 @@ foreach candidate $candidates {
       set stops [lreverse $stops]
     }
     if {[llength $stops]} {
-      incr added [fsc_chain $block $master [$net getName] $side_name $driver_x $side $stops $height]
+      incr added [fsc_chain $block $master $tap [$net getName] $side_name $driver_x $side $stops $height]
     }
   }
   if {$added} {

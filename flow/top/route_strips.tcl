@@ -1,6 +1,5 @@
 # the strips between the slices and the die's north and south edges are closed to M2 to M5, so that runs
-# along the row keep to M6 and M7. open, they took long nets on M2 and M4, at two to four times the resistance,
-# and setup at global route fell to -329 ps on the broadcast to slice 7
+# along the row keep to M6 and M7. open, they took long nets on M2 and M4, at two to four times the resistance
 set closed_layers {M2 M3 M4 M5}
 
 set block [ord::get_db_block]
