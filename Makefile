@@ -110,3 +110,6 @@ signoff-slice:
 	signoff run signoff/fsc_slice.toml --out $(SIGNOFF_SLICE_OUT) > $(SIGNOFF_SLICE_OUT).log 2>&1 \
 	  || { tail -40 $(SIGNOFF_SLICE_OUT).log; exit 1; }
 	tail -20 $(SIGNOFF_SLICE_OUT).log
+
+# flat timing across both levels, and skew at the port registers
+include tools/flat.mk

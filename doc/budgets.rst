@@ -228,6 +228,120 @@ from the flat run with extracted parasitics, where the measured arrival at
 slice 7's pins and the measured stage delays replace them. The period,
 uncertainty and on-chip variation are fixed by the specification.
 
+First flat run
+~~~~~~~~~~~~~~
+
+The figures below come from the global-route run of the bus plan (section
+*Runs*), which propagates the clock through the top's tree and into every
+slice. The top was not routed, so every figure is an estimate. For an input,
+the measured figure is the latest arrival at the first cell inside the slice,
+over the eight slices, against that slice's mean clock arrival. For an
+output, it is the part of the cycle that the worst path used after the
+slice's pin, uncertainty aside. The new maximum is the measured figure
+rounded up to 5 ps. The new minimum of an input is its earliest arrival at
+FF less the 30 ps by which port registers may spread, rounded down to 5 ps.
+The part needed inside is what the slice's own share of the same worst path
+took, its setup or clock to output included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Max, before
+     - Measured (slice)
+     - Max, after
+     - Left inside, before
+     - Left inside, after
+     - Needed inside
+     - Min, after
+   * - ``dn_beat_*``
+     - 670
+     - 926.3 (7)
+     - 930
+     - 243
+     - -17
+     - 206
+     - 10
+   * - ``dn_cmd_*``
+     - 670
+     - 1,002.1 (7)
+     - 1,005
+     - 243
+     - -92
+     - 208
+     - 25
+   * - ``rst``
+     - 670
+     - 817.3 (6)
+     - 820
+     - 243
+     - 93
+     - 210
+     - 145
+   * - ``up_hold``
+     - 670
+     - 613.9 (7)
+     - 615
+     - 243
+     - 298
+     - 134
+     - 115
+   * - ``up_taken``
+     - 400
+     - 639.7 (0)
+     - 640
+     - 513
+     - 273
+     - 379
+     - 75
+   * - ``scan_in``
+     - 670
+     - 925.4 (6)
+     - 930
+     - 243
+     - -17
+     - 213
+     - 15
+   * - ``up_valid``, ``up_kind``, ``up_tag``, ``up_data``
+     - 663
+     - 438.9 (5)
+     - 440
+     - 250
+     - 473
+     - 161
+     - 0
+   * - ``st_ready``, ``st_done``
+     - 603
+     - 600.3 (6)
+     - 605
+     - 310
+     - 308
+     - 157
+     - 0
+   * - ``scan_out``
+     - 603
+     - 701.5 (7)
+     - 705
+     - 310
+     - 208
+     - 194
+     - 0
+
+``scan_en`` is held at 0 in functional mode and was not timed, and
+``slice_id`` is tied, so both keep their budgets. The placement run of the
+bus plan, with ideal clocks, measured 72 to 259 ps less on every input.
+
+Five of the new maxima leave the slice less than its own share of the path
+took. ``dn_beat_*`` falls short by 223 ps, ``dn_cmd_*`` by 300, ``rst`` by
+117, ``up_taken`` by 106 and ``scan_in`` by 230. These five must not be taken
+into the slice's constraints as they stand, because the slice cannot absorb
+them. The time has to come back from the top's runs, where the bus plan shows
+it is lost. The up word can give the slice 223 ps more than today, and
+``up_hold``, the status and ``scan_out`` keep what their paths need.
+
+The new minima would let the slice shed part of the hold buffers on its input
+paths. Four of them take 149 ps of the commands' path inside slice 7.
+
 Constraint files
 ----------------
 
