@@ -83,7 +83,8 @@
       "+test=overflow +seed=8",
       "+test=registers +seed=9",
       "+test=scroll +seed=10",
-      "+test=rules +seed=11"
+      "+test=rules +seed=11",
+      "+test=readout +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -71,7 +71,8 @@
       "+test=overflow +seed=8",
       "+test=registers +seed=9",
       "+test=scroll +seed=10",
-      "+test=rules +seed=11"
+      "+test=rules +seed=11",
+      "+test=readout +seed=12"
     ],
     "instance": "dut.u_slice0"
   },

@@ -29,8 +29,8 @@ Testbench
    * - ``tb/fsc_depth_source.sv``
      - AXI4-Stream depth source
    * - ``tb/fsc_axi_memory.sv``
-     - AXI4 memory with ready back-pressure, stalls, response latency and
-       error injection
+     - AXI4 memory with ready back-pressure, stalls, response latency, error
+       injection and responses with IDs that are not in flight
    * - ``tb/fsc_pt_isp.sv``, ``tb/fsc_pt_npu.sv``, ``tb/fsc_pt_monitor.sv``
      - Pass-through neighbours with credit counting, and the end-to-end
        flit and credit check
@@ -47,7 +47,10 @@ as the interface document states for the slice, and it keeps the bench free of
 races with the design's clock edges in either simulator. Resets change 50 ps after a rising edge.
 Outputs are judged in reset only after ``rst_n`` has been low for 4 ``clk``
 cycles or ``hresetn`` for 8 ``hclk`` cycles, because each reset passes a
-two-flop synchronizer before it reaches synchronously reset flops.
+two-flop synchronizer before it reaches synchronously reset flops. One reset
+in the ``reset_clk`` run checks that edge itself: with the unit idle,
+``depth_tready`` must still be high after the first and second ``clk`` edges
+that follow the fall of ``rst_n``, and low after the third and fourth.
 
 The neighbour models follow the interface document. The memory resets with
 ``rst_n``, checks that valids stay low in reset and that payloads are held
@@ -95,7 +98,9 @@ scroll. The rise of ``irq`` must fall between ``PERF_DONE`` - 2 clk cycles and
 The voxel state is seen only through lists and evictions. The runs therefore
 scroll the planes they want to inspect out of the window. A camera at window x
 50.5 looking along -x sees the plane at x 0 face on at 2,000 mm, so that one
-frame and one +x scroll show the configuration that carved it.
+frame and one +x scroll show the configuration that carved it. The ``readout``
+run evicts all 64 planes after its frames, which compares every voxel of both
+lanes in all eight slices.
 
 The interface document leaves one case of the voxel rule open: a miss that
 clears an occupied voxel whose dynamic flag is already set and whose hit count
@@ -123,13 +128,17 @@ Runs
        when carve cycles x lanes / 2 exceed 4,600 or frame-done exceeds 5,000.
      - DR-02, DR-03, DR-04, R2-2, R2-6
    * - ``+test=reset_clk +seed=2``
-     - ``rst_n`` alone for 24 cycles in mid-frame and in mid-carve, each
+     - ``rst_n`` alone for 24 cycles while idle, with the edge at which
+       ``depth_tready`` falls, then in mid-frame and in mid-carve, each
        followed by a frame with the re-sent configuration and the eviction of
        the plane it carved. The frame after the mid-carve reset is offered
        from the first cycle after ``rst_n``. Then ``rst_n`` held low across a
        commit and a later register write, with ``STATUS[1]`` and the reset
-       values of the clk-side copies read in reset, and a frame with the latest
-       shadow. Pass-through flits and credits are counted across every reset.
+       values of the clk-side copies read in reset. This reset starts during
+       a 3,000-cycle ``m_axi_wready`` stall, while the records of 60 dynamic
+       columns of plane 63 fill the up chain, and is followed by a frame with
+       the latest shadow whose list must be empty. Pass-through flits and
+       credits are counted across every reset.
      - DR-05, DR-07, R2-5
    * - ``+test=reset_hclk +seed=3``
      - ``hresetn`` alone for 20 cycles during a frame and register reads, with
@@ -164,18 +173,25 @@ Runs
        (burst 2, beat 5), with read latency of 1 to 40 cycles, ``arready`` at
        50% and gaps in read data. ``AXI_ERRORS`` and ``IRQ_STATUS[3]`` are
        checked, and the filled plane is evicted again to check that the fill
-       data was used as returned.
+       data was used as returned. Then, while idle, a write response with
+       ID 5 and a read beat with ID 6, which must add 2 to ``AXI_ERRORS`` and
+       set ``IRQ_STATUS[3]``.
      -
    * - ``+test=overflow +seed=8``
      - One frame that makes every voxel in view occupied, then one that makes
        them all dynamic. ``LIST_COUNT`` must read 1024, with ``STATUS[4]`` and
        ``IRQ_STATUS[2]`` set and 1,024 distinct listed voxels. Three planes are
        evicted afterwards, including voxels that were dropped from the list.
+       A frame without overflow follows, after which ``STATUS[4]`` and
+       ``IRQ_STATUS[2]`` must read 0.
      -
    * - ``+test=registers +seed=9``
      - Reset values, field masks and access types of every register, unmapped
        addresses, the two-cycle ERROR for sizes 0, 1 and 3, write-one-to-clear
-       and the ``irq`` level, and wait states of a commit behind a commit. A
+       and the ``irq`` level, and wait states of a commit behind a commit. One
+       write-one-to-clear of ``IRQ_STATUS[1]`` is issued 0 to 13 ``hclk``
+       cycles after a dropped beat. The bit must end set, or ``irq`` must have
+       risen before the clear, and the sweep must show both outcomes. A
        commit is followed at once by writes to the scroll addresses, the
        scroll, a rotation, a translation, the thresholds and the list address,
        starting 0 to 7 cycles after it. The scroll and the next frame must use
@@ -192,6 +208,15 @@ Runs
      - Hits and misses in turn on the plane at x 0 with a set threshold of 2.
        No voxel may become occupied, and the plane is evicted and compared.
      - R2-4
+   * - ``+test=readout +seed=12``
+     - A distant view along +x that reaches all eight slices, rolled by -50
+       degrees, with plane 12 at 1,740 mm so that all its voxels use one entry
+       of the reciprocal table. Then close views of slices 6 and 4 at 40 px,
+       in which the two lanes' pixels often fall in one frame bank. Depths
+       come from a near and a far band, with 5% unmeasured. Then 64 +x
+       scrolls with zero fill evict every plane of the window, and each tile
+       is compared bit for bit.
+     - DR-03, DR-04
 
 Running
 -------
@@ -213,3 +238,8 @@ holding that line:
 The same file lists run in the four-state simulator named in ``tools/``.
 In Verilator, the first ``$error`` ends the run, so ``BENCH FAIL`` is printed
 before it there and after it in the four-state simulator.
+
+The twelve runs must take less than 40 s of Verilator wall time one after
+another, because the sign-off mutant and gate-level checks repeat them many
+times. They take about 34 s, of which ``workload`` takes about 6 s and
+``readout`` about 5 s.

@@ -73,6 +73,8 @@ module fsc_axi_memory
   int stall_aw_len = 0;
   int error_list_at = -1;
   int error_fill_at = -1;
+  int stray_b_id = -1;
+  int stray_r_id = -1;
 
   // counters and figures
   longint cycle = 0;
@@ -80,6 +82,7 @@ module fsc_axi_memory
   int     list_writes = 0;
   int     fill_beats = 0;
   int     error_responses = 0;
+  int     stray_responses = 0;
   int     outstanding = 0;
   int     max_outstanding = 0;
   int     w_stall_run = 0;
@@ -98,6 +101,8 @@ module fsc_axi_memory
   int        stall_aw_left = 0;
   bit        b_on_bus = 0;
   bit        r_on_bus = 0;
+  bit        stray_b_on_bus = 0;
+  bit        stray_r_on_bus = 0;
 
   initial begin
     awready = 1'b0;
@@ -179,6 +184,8 @@ module fsc_axi_memory
         stall_aw_left = 0;
         b_on_bus = 0;
         r_on_bus = 0;
+        stray_b_on_bus = 0;
+        stray_r_on_bus = 0;
         bvalid = 1'b0;
         rvalid = 1'b0;
         awready = ready_draw(aw_ready_pct);
@@ -237,8 +244,12 @@ module fsc_axi_memory
         end
       end
       if (b_hs) begin
-        void'(b_queue.pop_front());
-        outstanding--;
+        if (stray_b_on_bus) begin
+          stray_b_on_bus = 0;
+        end else begin
+          void'(b_queue.pop_front());
+          outstanding--;
+        end
         b_on_bus = 0;
       end
       if (ar_hs) begin
@@ -252,8 +263,12 @@ module fsc_axi_memory
       end
       if (r_hs) begin
         r_on_bus = 0;
-        r_queue[0].beat++;
-        if (r_queue[0].beat > r_queue[0].len) void'(r_queue.pop_front());
+        if (stray_r_on_bus) begin
+          stray_r_on_bus = 0;
+        end else begin
+          r_queue[0].beat++;
+          if (r_queue[0].beat > r_queue[0].len) void'(r_queue.pop_front());
+        end
       end
 
       // the unit's side in this cycle
@@ -290,6 +305,15 @@ module fsc_axi_memory
         bid = 4'(b_queue[0].id);
         bresp = b_queue[0].resp;
         b_on_bus = 1;
+      end else if (!b_on_bus && stray_b_id >= 0 && outstanding == 0) begin
+        // a response that no write asked for
+        bvalid = 1'b1;
+        bid = 4'(stray_b_id);
+        bresp = 2'b00;
+        b_on_bus = 1;
+        stray_b_on_bus = 1;
+        stray_b_id = -1;
+        stray_responses++;
       end else if (!b_on_bus) begin
         bvalid = 1'b0;
         bid = 4'($urandom);
@@ -309,6 +333,16 @@ module fsc_axi_memory
         end
         fill_beats++;
         r_on_bus = 1;
+      end else if (!r_on_bus && stray_r_id >= 0 && r_queue.size() == 0) begin
+        rvalid = 1'b1;
+        rid = 4'(stray_r_id);
+        rdata = {4{$urandom}};
+        rlast = 1'b1;
+        rresp = 2'b00;
+        r_on_bus = 1;
+        stray_r_on_bus = 1;
+        stray_r_id = -1;
+        stray_responses++;
       end else if (!r_on_bus) begin
         rvalid = 1'b0;
         rdata = {4{$urandom}};

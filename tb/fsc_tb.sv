@@ -233,6 +233,7 @@ module fsc_tb;
   int               rst_low, after_release, hrst_low;
   bit               rst_seen, hrst_seen;
   bit [3:0]         irq_seen;
+  bit               irq_high;
   int               evict_count, fill_count;
   int               max_carve, max_done;
   int               frames_checked;
@@ -338,6 +339,7 @@ module fsc_tb;
     end else begin
       hrst_low = 0;
       if (hrst_seen && irq !== 1'b0 && irq !== 1'b1) fail("irq unknown");
+      if (irq === 1'b1) irq_high = 1;
     end
   end
 
@@ -464,6 +466,31 @@ module fsc_tb;
       drop_memory_logs();
     endtask
 
+    // rst_n falls with the unit idle, and the synchronizer must keep depth_tready
+    // high until the third clk edge
+    task clk_reset_timed(string what);
+      @(negedge clk);
+      if (depth_tready !== 1'b1 || u_src.pending() != 0 || depth_tvalid !== 1'b0)
+        fail($sformatf("%s: unit not idle with depth_tready high before rst_n", what));
+      @(posedge clk);
+      clk_reset_begin();
+      for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+        @(posedge clk);
+        @(negedge clk);
+        if (edge_count < 3 && depth_tready !== 1'b1)
+          fail($sformatf("%s: depth_tready is %b at clk edge %0d after rst_n fell, before the third", what,
+                         depth_tready, edge_count));
+        if (edge_count >= 3 && depth_tready !== 1'b0)
+          fail($sformatf("%s: depth_tready is %b at clk edge %0d after rst_n fell", what, depth_tready,
+                         edge_count));
+        if ({m_axi_awvalid, m_axi_wvalid, m_axi_arvalid} !== 3'b000)
+          fail($sformatf("%s: AXI valid high at clk edge %0d after rst_n fell", what, edge_count));
+      end
+      repeat (20) @(posedge clk);
+      clk_reset_end();
+      drop_memory_logs();
+    endtask
+
     task hclk_reset_begin();
       u_ahb.wait_check = 0;
       #(RESET_DELAY);
@@ -509,9 +536,11 @@ module fsc_tb;
     task power_on();
       rst_n <= 1'b0;
       hresetn <= 1'b0;
-      u_npu.active = 1;
       u_isp.send_pct = 0;
+      // the pass-through has no reset: its stages hold anything until the idle
+      // neighbours have flushed them, so the neighbours count nothing before that
       repeat (4) @(posedge clk);
+      u_npu.active = 1;
       u_isp.active = 1;
       u_mon.enable = 1;
       if (!$value$plusargs("pt_pct=%d", u_isp.send_pct))
@@ -924,6 +953,7 @@ module fsc_tb;
       reg_write(A_IRQ_ENABLE, 32'hF);
       plane_snapshot(a, 30, LIST_BASE);
       idle_commit(a, "reset_clk setup");
+      clk_reset_timed("rst_n while idle");
 
       // the rest of the open frame is discarded, then the old configuration applies
       send_frame(random_frame(1900, 2100, 5));
@@ -951,7 +981,21 @@ module fsc_tb;
       set_scroll(a, 1'b0, 1'b0, 1'b1);
       idle_commit(a, "plane after a mid-carve rst_n");
 
-      // a commit and a later write complete in reset, and the latest shadow applies
+      // the next rst_n comes while a write stall holds records in the up chain; the roll
+      // selects neighbouring-x pairing, so that plane 63 is reached early in the carve
+      make_snapshot(b, make_pose(50.5, 32.0, 8.0, 180.0, 0.0, 90.0, 40.0, 40), 0, thresholds(1, 1, 1),
+                    LIST_BASE + 32'h9000);
+      fill_plane(b, '{3, 21, 38, 60});
+      idle_commit(b, "plane 63 filled");
+      u_mem.stall_w_len = 3000;
+      send_frame(flat_frame(65535));
+      next_carved(rec, "frame reset with the up chain held");
+      u_mem.max_w_stall = 0;
+      while (u_mem.max_w_stall < 400 && cyc < rec.last_cycle + 6000) @(negedge clk);
+      if (u_mem.max_w_stall < 400) fail("the write stall before rst_n held no list data");
+
+      // a commit and a later write complete in reset, and the latest shadow applies to a
+      // frame whose list must stay empty
       @(posedge clk);
       clk_reset_begin();
       repeat (40) @(posedge hclk);
@@ -969,9 +1013,10 @@ module fsc_tb;
       repeat (10) @(posedge hclk);
       @(posedge clk);
       clk_reset_end();
+      u_mem.stall_w_len = 0;
       drop_memory_logs();
       check_plane("frame after a commit in rst_n");
-      expect_checked(3, 0, 3);
+      expect_checked(3, 0, 4);
     endtask
 
     // hresetn alone, then both resets together
@@ -1192,6 +1237,19 @@ module fsc_tb;
       s = model.applied;
       set_scroll(s, 1'b0, 1'b1, 1'b0);
       idle_commit(s, "filled plane evicted");
+
+      // a write response and a read beat with ids not in flight, while idle
+      clear_irq();
+      u_mem.stray_b_id = 5;
+      u_mem.stray_r_id = 6;
+      repeat (40) @(posedge clk);
+      if (u_mem.stray_responses != 2) fail($sformatf("%0d of 2 stray responses sent", u_mem.stray_responses));
+      exp_axi_errors += 2;
+      repeat (20) @(posedge hclk);
+      reg_read(A_IRQ_STATUS, status);
+      if (!status[3]) fail("IRQ_STATUS[3] not set by responses with ids not in flight");
+      clear_irq();
+      reg_expect(A_AXI_ERRORS, 32'(exp_axi_errors), "responses with ids not in flight");
       expect_checked(2, 50, 2);
     endtask
 
@@ -1215,7 +1273,10 @@ module fsc_tb;
         set_scroll(s, k == 1, 1'b0, 1'b1);
         idle_commit(s, $sformatf("plane %0d after the overflow", k));
       end
-      expect_checked(2, 1024, 3);
+      run_frame(flat_frame(65535), "frame after the overflow");
+      reg_read(A_STATUS, value);
+      if (value[4]) fail("STATUS[4] still set after a frame without overflow");
+      expect_checked(3, 1024, 3);
     endtask
 
     // register map, access types, errors, commit wait states and snapshot integrity
@@ -1229,6 +1290,7 @@ module fsc_tb;
       bit [11:0] read_only [] = '{A_STATUS, A_CONFIG, A_ORIGIN, A_LIST_COUNT, A_FRAME_COUNT,
                                   A_DROP_COUNT, A_PERF_CARVE, A_PERF_DONE, A_AXI_ERRORS};
       int waits;
+      int kept, pulsed;
 
       // reset values
       repeat (30) @(posedge hclk);
@@ -1299,6 +1361,33 @@ module fsc_tb;
       repeat (2) @(posedge hclk);
       if (irq !== 1'b0) fail("irq high after IRQ_STATUS was cleared");
       reg_expect(A_DROP_COUNT, 32'h1, "DROP_COUNT");
+
+      // one write-one-to-clear swept across the cycle in which a drop sets IRQ_STATUS[1]:
+      // a bit that ends clear without irq having risen was set and cleared in one cycle
+      kept = 0;
+      pulsed = 0;
+      for (int offset = 0; offset < 14; offset++) begin
+        @(posedge hclk);
+        irq_high = 0;
+        u_src.push({$urandom, $urandom}, 1'b1, 1'b1, 0);
+        repeat (offset) @(posedge hclk);
+        reg_write(A_IRQ_STATUS, 32'h2);
+        repeat (20) @(posedge hclk);
+        reg_read(A_IRQ_STATUS, value);
+        if (value[1]) begin
+          kept++;
+          if (!irq_high)
+            fail($sformatf("IRQ_STATUS[1] set without irq, clear issued %0d hclk cycles after the beat", offset));
+          reg_write(A_IRQ_STATUS, 32'h2);
+        end else if (irq_high) begin
+          pulsed++;
+        end else begin
+          fail($sformatf("IRQ_STATUS[1] lost to a clear issued %0d hclk cycles after the dropped beat", offset));
+        end
+      end
+      $display("IRQ_STATUS[1] clear sweep: kept %0d, cleared after irq %0d", kept, pulsed);
+      if (kept == 0 || pulsed == 0) fail("IRQ_STATUS[1] clear sweep did not straddle the set");
+      reg_expect(A_DROP_COUNT, 32'd15, "DROP_COUNT after the clear sweep");
       reg_write(A_IRQ_ENABLE, 32'hF);
 
       // a second commit waits for the first handshake
@@ -1438,6 +1527,61 @@ module fsc_tb;
       expect_checked(3, 0, 1);
     endtask
 
+    // depths of a near and a far band, with some pixels unmeasured
+    function fsc_frame_rec banded_frame(int near_low, int near_high, int far_low, int far_high);
+      fsc_frame_rec frame = new();
+      int draw;
+      for (int pixel = 0; pixel < 4096; pixel++) begin
+        draw = $urandom_range(99);
+        if (draw < 5) frame.depth[pixel] = 16'd0;
+        else if (draw < 50) frame.depth[pixel] = 16'($urandom_range(near_high, near_low));
+        else frame.depth[pixel] = 16'($urandom_range(far_high, far_low));
+      end
+      return frame;
+    endfunction
+
+    // carve frames that touch every slice, then evict all 64 planes
+    task test_readout();
+      snap_t s;
+      fsc_pose pose;
+      bit [31:0] status, origin;
+      int polls;
+      reg_write(A_IRQ_ENABLE, 32'hF);
+      // a distant view along +x that sees every slice and puts all of plane 12 at
+      // 1,740 mm, inside one reciprocal table entry, rolled so that each voxel has its own
+      // pixel fractions; then close views of slices 6 and 4, where the two lanes' pixels
+      // often fall in one frame bank
+      for (int f = 0; f < 3; f++) begin
+        case (f)
+          0: pose = make_pose(-31.0, 30.6, 7.3, 0.0, 0.0, -50.0, 40.0, 40);
+          1: pose = make_pose(46.0, 32.0, 8.0, 0.0, 0.0, 0.0, 40.0, 40);
+          default: pose = make_pose(30.0, 31.5, 7.5, 3.0, -4.0, 0.0, 40.0, 40);
+        endcase
+        make_snapshot(s, pose, 30, thresholds(1, 1, 2), LIST_BASE + 32'(f * 'h1000));
+        idle_commit(s, $sformatf("readout pose %0d", f));
+        if (f == 0) run_frame(banded_frame(1650, 1830, 2000, 4000), "readout frame 0");
+        else run_frame(banded_frame(100, 400, 100, 1200), $sformatf("readout frame %0d", f));
+      end
+
+      // each commit waits for the last scroll, and the tiles are compared at the end
+      for (int k = 0; k < 64; k++) begin
+        s = model.applied;
+        set_scroll(s, 1'b0, 1'b0, 1'b1);
+        write_snapshot(s);
+        commit();
+        polls = 0;
+        do begin
+          reg_read(A_STATUS, status);
+          reg_read(A_ORIGIN, origin);
+          polls++;
+        end while ((status[2] || origin[5:0] != 6'(k + 1)) && polls < 400);
+        if (polls >= 400) fail($sformatf("readout scroll %0d not applied, ORIGIN 0x%08h", k, origin));
+        model_apply();
+      end
+      check_scrolls("readout");
+      expect_checked(3, 20, 64);
+    endtask
+
   endclass
 
   fsc_bench bench;
@@ -1463,6 +1607,7 @@ module fsc_tb;
     rst_seen = 0;
     hrst_seen = 0;
     irq_seen = '0;
+    irq_high = 0;
     evict_count = 0;
     fill_count = 0;
     max_carve = 0;
@@ -1491,6 +1636,7 @@ module fsc_tb;
       "registers":    bench.test_registers();
       "scroll":       bench.test_scroll();
       "rules":        bench.test_rules();
+      "readout":      bench.test_readout();
       default:        fail($sformatf("unknown test %s", test));
     endcase
     bench.drain_passthrough();
