@@ -113,3 +113,30 @@ signoff-slice:
 
 # flat timing across both levels, and skew at the port registers
 include tools/flat.mk
+
+# the README's layout picture, made from the top's latest layout picture
+.PHONY: pictures
+pictures:
+	test -f $(TOP_OUT)/placed.png || { echo "no picture of the top's layout; run make place-top"; exit 1; }
+	mkdir -p doc/images
+	convert $(or $(wildcard $(TOP_OUT)/final.png),$(TOP_OUT)/placed.png) -resize 1400x doc/images/fsc_top.png
+
+# every level from the RTL to GDS, its whole sign-off run, and the project's own checks;
+# every step runs even after a failure, and the failures are the next work
+SIGNOFF_STEPS = views-slice signoff-slice gds-top signoff-top \
+  latency-probe xcheck scan-slice utilization-slice check-floorplan-slice flat-timing port-skew
+
+.PHONY: signoff views
+signoff:
+	@passed=0; failed=0; failures=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# hand-off views; the top's follow once it routes
+views: views-slice

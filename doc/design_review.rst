@@ -130,7 +130,10 @@ First review
      - minor
      - The bus plan records the enable path, and stage 2 is left ungated if
        its slack falls below 30 ps.
-     - Flat timing run and bus plan (not run yet).
+     - Flat timing run and bus plan. On the top's global routes the enable
+       path has -185 ps of slack, below the 30 ps rule, but those routes fail
+       the data path as well (-209 ps), so the decision waits for a routed
+       top.
    * - DR-15
      - One source point per bump read 2.7% of drop at the top against a 2.0%
        share.
@@ -176,8 +179,9 @@ Second review
      - East-edge ports are timed against the mean clock arrival at the exit
        registers, and the integration notes give the latency that the NPU's
        clock must have.
-     - Top timing run with extracted parasitics (not run yet); the latency
-       figure stays open until the top's clock tree exists.
+     - Top timing run with extracted parasitics (not run yet: the top does
+       not route). The global-route estimate puts the exit registers at 701 ps
+       (SS) and 499 ps (FF) after the ``clk`` pin; the figure stays open.
    * - R2-4
      - Isolated noisy hits among misses added up, made a free voxel occupied
        and then dynamic.

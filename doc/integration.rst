@@ -15,17 +15,17 @@ Hand-off views
      - Level
      - Made by
    * - GDS
-     - ``fsc_top`` with the slices merged, and ``fsc_slice``
+     - ``fsc_slice``; ``fsc_top`` with the slices merged once it routes
      - ``make signoff``
    * - LEF abstract
-     - ``fsc_top``, ``fsc_slice``
+     - ``fsc_slice`` (the top's once it routes)
      - ``make views``
    * - Liberty (SS, TT, FF)
-     - ``fsc_top``, ``fsc_slice``, one corner per session
+     - ``fsc_slice``, one corner per session (the top's once it routes)
      - ``make views``
    * - Netlist and SPEF
-     - both levels
-     - ``make views``
+     - ``fsc_slice``: the routed netlist and the SPEF of its sign-off run
+     - ``make views`` and ``make signoff``
    * - SDC
      - ``constraints/top/func.sdc`` and ``constraints/top/shift.sdc``
      - committed
@@ -44,9 +44,10 @@ the block's own constraints.
 The west-edge ports are timed against the mean clock arrival at their port
 registers. So are the east-edge pass-through ports, whose registers sit about
 890 um east of the ``clk`` pin. The NPU must therefore receive its clock with
-the same latency, at every corner, as the block's exit registers. That latency
-is measured on the routed top and will be stated here with its corner values
-once the top's clock tree has been built.
+the same latency, at every corner, as the block's exit registers. The latency
+is to be measured on the routed top. The estimate on the top's global routes
+is 701 ps at SS and 499 ps at FF from the ``clk`` pin to the exit registers,
+and it is not a hand-off figure.
 
 Resets
 ------

@@ -1,0 +1,130 @@
+Runs
+====
+
+One line for each layout run that reached a stage worth comparing. Timing is at
+SS for setup and FF for hold, in picoseconds. For runs S2 to S6 it is the
+flow's own figure at global route, and for S7 the sign-off figure on the
+extracted layout. Area is the standard-cell and
+macro area over the core. Records of the runs that decided something follow
+the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - Router DRC
+     - Area
+   * - S1
+     - slice
+     - global placement
+     - -39.8
+     - -947
+     - 
+     - 
+     - 
+     - 55%
+   * - S1
+     - slice
+     - detailed placement
+     - -33.3
+     - -702
+     - 
+     - 
+     - 
+     - 55%
+   * - S2
+     - slice
+     - detailed route
+     - +14.4
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 10,542 um2, 57%
+   * - S3
+     - slice
+     - detailed route
+     - +5.6
+     - 0
+     - +25.0
+     - 0
+     - 0
+     - 10,803 um2, 59%
+   * - S4
+     - slice
+     - detailed route
+     - +25.9
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - 10,550 um2, 57%
+   * - S5
+     - slice
+     - detailed route
+     - +7.7
+     - 0
+     - +15.0
+     - 0
+     - 5
+     - 
+   * - S6
+     - slice
+     - detailed route
+     - +10.7
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 10,539 um2, 57%
+   * - S7
+     - slice
+     - sign-off
+     - +16.0
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 57.2%
+   * - T1
+     - top
+     - detailed placement
+     - -35.1
+     - -92
+     - 
+     - 
+     - 
+     - 
+   * - T0
+     - top
+     - detailed placement
+     - -230
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - T2
+     - top
+     - clock tree
+     - +7.6
+     - 0
+     - +10.0
+     - 
+     - 
+     - 
+   * - T2
+     - top
+     - global route
+     - -232
+     - -115,325
+     - 
+     - 5,724
+     - 
+     - 
