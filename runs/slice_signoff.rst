@@ -1,7 +1,7 @@
 Slice sign-off runs
 ===================
 
-Three whole sign-off runs were made on the routed slice.
+Four whole sign-off runs were made on the routed slice.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +21,11 @@ Three whole sign-off runs were made on the routed slice.
    * - S6
      - +16.0
      - +12.4
-     - none
+     - none (function checks failed on the testbench)
+   * - S6
+     - +16.0
+     - +12.4
+     - none; SIGNOFF PASS
 
 On S6 every layout, timing and logic check passed: routing, DRC, LVS,
 placement, grid, macros, slack, electrical, clocks, SDC, constraints,
@@ -32,9 +36,19 @@ The figures were 57.2% utilization, 23 ps clock skew, 231 ps clock latency,
 ``dn_cmd_data[61]`` under its 670 ps budget.
 
 The verdict was still FAIL, on the function group and the record. Every bench
-run failed with ``ERROR: pass-through flit took 1 cycles`` and the gate-level
+run failed with ``ERROR: pass-through flit took 1 cycles``, and the gate-level
 runs with ``ERROR: isp credit 2 returned more often than taken at 1.515 ns``.
-Both came from the testbench as it stood then: its pass-through monitor
-counted latency from the wrong edge, and it judged the pass-through outputs
-before the neighbours' idle inputs had flushed the stages, which have no reset.
-The record check failed because ``runs/signoff.csv`` had no row yet.
+Both came from the testbench as it stood then. It drove its inputs on the
+rising edge, which the simulator let the design see one edge early, so the
+pass-through measured one cycle; the bench now drives on the falling edge. Its
+pass-through neighbours also counted from time 0, so a gate-level run from a
+random start counted the stages' unflushed contents, which have no reset; the
+neighbours now count only after the idle inputs have flushed them. The record
+check failed because ``runs/signoff.csv`` had no row yet.
+
+A fourth whole run, with the corrected and strengthened testbench and
+``--record``, gave SIGNOFF PASS: 27 checks passed and the rest were not
+applicable (no antenna rules in the kit, no frozen start, no hardened block,
+goal or fault at this level). Gate-level simulation passed 24 of 24 items,
+coverage and mutants passed, and the figures above were unchanged. Its
+figures are in ``runs/signoff.csv``.
