@@ -104,7 +104,7 @@ slice-place: slice-stale
 slice-check-placed:
 	FSC_ODB=$(SLICE_RESULTS)/$(SLICE_CHECK_STAGE).odb FSC_SDC=$(abspath $(SLICE_SDC)) FSC_ROOT=$(CURDIR) \
 	  FSC_LOGS=$(SLICE_LOGS) FSC_SYNTH_LOG=$(abspath $(dir $(SLICE_NETLIST))synth.log) FLOW_HOME=$(FLOW_HOME) \
-	  $(LAYPNR) -exit -no_init scripts/check_placed.tcl > $(SLICE_WORK)/check_placed.log 2>&1 \
+	  $(LAYPNR) -exit -no_init tools/check_placed.tcl > $(SLICE_WORK)/check_placed.log 2>&1 \
 	  || { grep -v '^read ' $(SLICE_WORK)/check_placed.log; exit 1; }
 	grep 'check_placed:' $(SLICE_WORK)/check_placed.log
 
