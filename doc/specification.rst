@@ -405,12 +405,15 @@ Slice size
 ~~~~~~~~~~
 
 Six macros take 5,618 um2 (four 16.72 x 42.0 um, two 16.72 x 84.0 um). The
-planned slice is about 24,000 cells at 0.13 um2 on average, 3,120 um2 after
-scan. Routing growth of up to 24%, about 2,900 hold buffers on the SRAM inputs
-and the taps bring this to about 4,340 um2. At 54% utilization (cells, taps and
-macros over the core) the core is about 18,400 um2, or 96 x 192 um at 1:2.
-These are estimates until the outline is fixed from the measured routed
-utilization.
+outline is derived from the routed slice of run S7 (the run records), whose
+cells, taps and macros took 10,542 um2 (4,861 um2 of cells, 63 of taps, 5,618
+of macros) on a 96.12 x 191.70 um core, or 57.2%. At the 54% target that area
+needs a core of 19,523 um2. Kept at the same 1:2 aspect and rounded up to the
+0.054 um site and the 0.27 um row, the core is 1,833 sites by 731 rows, 98.982
+x 197.370 um (19,536 um2). With margins of 0.54 um east and west and 1.35 um
+north and south, the die is 100.062 x 200.070 um, or 20,019 um2; the slice's
+sign-off holds the die area to at most 20,020 um2 as a goal. Run S8, the first
+on this outline, routed at 54.0% (10,547 um2 of cells, taps and macros).
 
 The four frame banks stand in a column on the slice's west side, mirrored so
 that their pins face east. The two voxel banks stand in a column on the east

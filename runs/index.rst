@@ -92,6 +92,15 @@ the table.
      - 0
      - 0
      - 57.2%
+   * - S8
+     - slice
+     - sign-off
+     - +14.0
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 54.0%
    * - T1
      - top
      - detailed placement

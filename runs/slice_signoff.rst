@@ -1,7 +1,7 @@
 Slice sign-off runs
 ===================
 
-Four whole sign-off runs were made on the routed slice.
+Five whole sign-off runs were made on the routed slice.
 
 .. list-table::
    :header-rows: 1
@@ -52,3 +52,39 @@ applicable (no antenna rules in the kit, no frozen start, no hardened block,
 goal or fault at this level). Gate-level simulation passed 24 of 24 items,
 coverage and mutants passed, and the figures above were unchanged. Its
 figures are in ``runs/signoff.csv``.
+
+Slice outline
+-------------
+
+Run S8 is the first on the outline that the specification derives from S7's
+routed utilization (Floorplan, Slice size): a die of 100.062 x 200.070 um
+around a core of 98.982 x 197.370 um. The flow was otherwise unchanged. The
+routed slice came out at 54.0% of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S7
+     - S8
+   * - Die
+     - 18,896 um2
+     - 20,019 um2
+   * - Utilization
+     - 57.2%
+     - 54.0%
+   * - Setup (SS) / hold (FF)
+     - +16.0 / +12.4 ps
+     - +14.0 / +9.8 ps
+   * - Cell area
+     - 4,861 um2
+     - 4,864 um2
+   * - Power (workload)
+     - 54.7 mW
+     - 54.6 mW
+
+The whole run with ``--record`` gave SIGNOFF PASS with 28 checks passed,
+including the new goal on ``die_area_um2`` (at most 20,020 um2). Its record
+check had failed first on the die and core areas of S7, which is why the
+figures were recorded again. The mutant check passed its bar but listed five
+survivors, which the verification document takes up.

@@ -14,6 +14,11 @@ sdc = ["constraints/slice/func.sdc"]
 name = "shift"
 sdc = ["constraints/slice/shift.sdc"]
 
+# the slice outline of the specification (Floorplan, Slice size), derived from the routed utilization at 54%
+[[goal]]
+figure = "die_area_um2"
+max = 20020
+
 # port budgets of the slice
 [[timing.port]]
 name = ["rst", "dn_*", "up_hold", "scan_en", "scan_in"]

@@ -1,10 +1,10 @@
 # the stock step repairs timing right after this script without barring any cell
 set_dont_use $::env(DONT_USE_CELLS)
 
-# the stock step starts from a planned utilization, and this outline replaces it.
-# the core is 1780 sites by 710 rows (96.12 x 191.70 um)
-set die_width 97.20
-set die_height 194.40
+# the stock step starts from a planned utilization, and this outline replaces it: the specification's
+# outline at 54% (Floorplan, Slice size). the core is 1833 sites by 731 rows (98.982 x 197.370 um)
+set die_width 100.062
+set die_height 200.07
 set margin_x 0.54
 set margin_y 1.35
 set core_llx $margin_x
