@@ -66,7 +66,7 @@ $(SLICE_RESULTS)/1_2_yosys.sdc: $(SLICE_SDC) FORCE
 	mkdir -p $(@D)
 	cmp -s $< $@ || cp $< $@
 
-# a changed input removes the stage that reads it, so that make redoes it and what follows.
+# a changed input, by content, removes the stage that reads it, so that make redoes it and what follows.
 # the netlist and SDC are among them, since -o keeps make from looking at their age.
 SLICE_STAGE_INPUTS = \
   1_synth:$(SLICE_RESULTS)/1_2_yosys.v \
@@ -84,10 +84,7 @@ SLICE_SYNTH_RESULTS = $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sd
 
 .PHONY: slice-stale
 slice-stale: $(SLICE_SYNTH_RESULTS)
-	@for pair in $(SLICE_STAGE_INPUTS); do \
-	  odb=$(SLICE_RESULTS)/$${pair%%:*}.odb; \
-	  if [ -f $$odb ] && [ $${pair#*:} -nt $$odb ]; then echo "stale: $$odb"; rm -f $$odb; fi; \
-	done
+	@scripts/stale_stages.sh $(SLICE_RESULTS) $(SLICE_STAGE_INPUTS)
 
 .PHONY: slice-global-place slice-place
 slice-global-place: slice-stale

@@ -25,7 +25,7 @@ $(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC) FORCE
 	mkdir -p $(@D)
 	cmp -s $< $@ || cp $< $@
 
-# as for the slice, a changed input removes the stage that reads it. the slice's LEF and
+# as for the slice, a changed input, by content, removes the stage that reads it. the slice's LEF and
 # Liberty count from the start, since the first stage takes the LEF into the database.
 TOP_STAGE_INPUTS = \
   1_synth:$(TOP_RESULTS)/1_2_yosys.v \
@@ -61,10 +61,7 @@ top-stale: $(TOP_SYNTH_RESULTS)
 	@for view in $(TOP_VIEW_FILES); do \
 	  [ -f $$view ] || { echo "missing slice view: $$view"; exit 1; }; \
 	done
-	@for pair in $(TOP_STAGE_INPUTS); do \
-	  odb=$(TOP_RESULTS)/$${pair%%:*}.odb; \
-	  if [ -f $$odb ] && [ $${pair#*:} -nt $$odb ]; then echo "stale: $$odb"; rm -f $$odb; fi; \
-	done
+	@scripts/stale_stages.sh $(TOP_RESULTS) $(TOP_STAGE_INPUTS)
 
 .PHONY: place-top top-place
 place-top: synth-top
