@@ -10,10 +10,12 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # bus groups from north to south, each in bit order
-# the scan inputs lead, since the slices take them on their north edge, and the scan outputs close the edge
+# the scan inputs lead, since the slices take them on their north edge. the pass-through entry closes the
+# edge, so that the link and its exit run in the south half of the row, below the broadcast and command
+# runs and their taps to the slices' north pins. with the entry high on the edge, all the long runs shared
+# the north half, which went 30% over the router's capacity above the slices while the south half stood empty
 set west_order {
   test_mode scan_en scan_in
-  pt_in_data pt_in_valid pt_in_sb pt_in_credit
   depth_tdata depth_tvalid depth_tready depth_tuser depth_tlast
   clk rst_n
   m_axi_awid m_axi_awaddr m_axi_awlen m_axi_awvalid m_axi_awready
@@ -25,6 +27,7 @@ set west_order {
   ahb_hsel ahb_hwrite ahb_hready ahb_haddr ahb_htrans ahb_hsize ahb_hburst ahb_hprot
   ahb_hwdata ahb_hrdata ahb_hreadyout ahb_hresp irq
   scan_out
+  pt_in_data pt_in_valid pt_in_sb pt_in_credit
 }
 set east_order {pt_out_data pt_out_valid pt_out_sb pt_out_credit}
 

@@ -6,7 +6,10 @@ set tap_master BUFx6f_ASAP7_75t_SL
 set long_span 100.0
 set long_fanout 32
 set end_clearance 20.0
-set band_margin 2.0
+set driver_clearance 5.0
+# the slices' outputs and the up chain leave the south edge, and the taps reach the slices' north pins
+set south_band 30.0
+set north_band 25.0
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -38,10 +41,6 @@ proc fsc_pin_point {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-proc fsc_median {values} {
-  set values [lsort -integer $values]
-  lindex $values [expr {[llength $values] / 2}]
-}
 
 # one chain from the driver towards one side, each sink on the last repeater before it. the sinks of a
 # channel hang on a tap buffer there, so that each repeater drives only the next one. with the slices' pins
@@ -103,69 +102,94 @@ proc fsc_chain {block master tap_master net_name side_name driver_x sinks stops 
   return $count
 }
 
-set candidates {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
-  if {[[$net getTermBBox] dx] <= $long_span * $dbu} continue
-  set driver ""
-  set sinks {}
-  set clock 0
+# a port takes the place of the driver or of a sink, so that the scan ports' runs to the far slices are repeated too
+proc fsc_candidates {block span fanout} {
+  set candidates {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 1} continue
+    if {[[$net getTermBBox] dx] <= $span} continue
+    set driver ""
+    set sinks {}
+    set clock 0
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver $bterm
+      } elseif {[$bterm getIoType] eq "OUTPUT"} {
+        lappend sinks $bterm
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {$clock || $driver eq "" || ![llength $sinks] || [llength $sinks] > $fanout} continue
+    # constants need no speed
+    if {[string match *dbITerm* $driver]} {
+      set inputs 0
+      foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal]} {
+          incr inputs
+        }
+      }
+      if {$inputs == 0} continue
+    }
+    lappend candidates [list $net $driver $sinks]
+  }
+  return $candidates
+}
+
+# an inverter or buffer that drives a run moves to the register or port before it, which global placement
+# left where the design's pins put it, and the runs are then found again. global placement piled the
+# pass-through's inverters at the foot of their fence, so that the runs took no order, and the valid ran
+# 150 um through six buffers to reach its first repeater. the scan inputs' buffers stood halfway along the row
+proc fsc_follow_source {driver core} {
+  if {![string match *dbITerm* $driver]} return
+  set inst [$driver getInst]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  if {[llength $inputs] != 1 || ![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} return
+  set net [[lindex $inputs 0] getNet]
+  if {$net eq "NULL"} return
+  set point {}
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set point [list [expr {max([$core xMin], min([$core xMax], [$box xMin]))}] \
+      [expr {max([$core yMin], min([$core yMax], [$box yMin]))}]]
+  }
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      set clock 1
-    }
     if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[$iterm isInputSignal]} {
-      lappend sinks $iterm
+      set point [[$iterm getInst] getLocation]
     }
   }
-  if {$clock || $driver eq "" || [llength $sinks] > $long_fanout} continue
-  # constants need no speed
-  set inputs 0
-  foreach input [[$driver getInst] getITerms] {
-    if {[$input isInputSignal]} {
-      incr inputs
-    }
-  }
-  if {$inputs == 0} continue
-  lappend candidates [list $net $driver $sinks]
-}
-
-# each run gets its own height in the half of the core that holds the median of its sinks, and the runs of a
-# half spread evenly over it in the order of their drivers' height. at their sinks' median, the broadcast and
-# pass-through runs shared the top 50 um of the row, and global routing led them through it in steps, at twice
-# the wire
-set band_low [expr {[$core yMin] + $band_margin * $dbu}]
-set band_high [expr {[$core yMax] - $band_margin * $dbu - [$master getHeight]}]
-set band_middle [expr {([$core yMin] + [$core yMax]) / 2}]
-set halves {}
-foreach candidate $candidates {
-  set ys {}
-  foreach iterm [lindex $candidate 2] {
-    lappend ys [lindex [fsc_pin_point $iterm] 1]
-  }
-  set driver_y [lindex [fsc_pin_point [lindex $candidate 1]] 1]
-  dict lappend halves [expr {[fsc_median $ys] >= $band_middle}] [list $driver_y [lindex $candidate 0]]
-}
-set heights {}
-dict for {upper members} $halves {
-  set low [expr {$upper ? $band_middle : $band_low}]
-  set high [expr {$upper ? $band_high : $band_middle}]
-  set index 0
-  foreach item [lsort -integer -index 0 $members] {
-    dict set heights [lindex $item 1] [expr {round($low + ($high - $low) * ($index + 0.5) / [llength $members])}]
-    incr index
+  if {[llength $point]} {
+    $inst setLocation {*}$point
   }
 }
 
+foreach candidate [fsc_candidates $block [expr {$long_span * $dbu}] $long_fanout] {
+  fsc_follow_source [lindex $candidate 1] $core
+}
+set candidates [fsc_candidates $block [expr {$long_span * $dbu}] $long_fanout]
+
+# the stops of each run: the channel centres between its driver and its farthest sink on each side. the far end
+# keeps a clearance, and the driver's end a small one, so that a register at the east edge of the west region
+# still gets its first repeater there
 set clearance [expr {$end_clearance * $dbu}]
-set repeaters 0
-set nets 0
+set near [expr {$driver_clearance * $dbu}]
+set runs {}
 foreach candidate $candidates {
   lassign $candidate net driver sinks
-  set height [dict get $heights $net]
-  lassign [fsc_pin_point $driver] driver_x
+  lassign [fsc_pin_point $driver] driver_x driver_y
   set west {}
   set east {}
   foreach iterm $sinks {
@@ -176,7 +200,7 @@ foreach candidate $candidates {
       lappend east [list $iterm $x $y]
     }
   }
-  set added 0
+  set sides {}
   foreach side [list $west $east] direction {-1 1} side_name {w e} {
     if {![llength $side]} continue
     set far [expr {$direction > 0 ? -1e12 : 1e12}]
@@ -186,9 +210,9 @@ foreach candidate $candidates {
     }
     set stops {}
     foreach centre $channels {
-      if {$direction > 0 && $centre > $driver_x + $clearance && $centre < $far - $clearance} {
+      if {$direction > 0 && $centre > $driver_x + $near && $centre < $far - $clearance} {
         lappend stops $centre
-      } elseif {$direction < 0 && $centre < $driver_x - $clearance && $centre > $far + $clearance} {
+      } elseif {$direction < 0 && $centre < $driver_x - $near && $centre > $far + $clearance} {
         lappend stops $centre
       }
     }
@@ -196,12 +220,35 @@ foreach candidate $candidates {
       set stops [lreverse $stops]
     }
     if {[llength $stops]} {
-      incr added [fsc_chain $block $master $tap [$net getName] $side_name $driver_x $side $stops $height]
+      lappend sides [list $side_name $driver_x $side $stops]
     }
   }
-  if {$added} {
-    incr repeaters $added
-    incr nets
+  if {[llength $sides]} {
+    lappend runs [list $net $driver_y $sides]
   }
+}
+
+# each run that gets repeaters takes a height of its own, and the runs spread evenly between the south and north
+# bands in the order of their drivers' height, so that the pass-through, whose entry closes the west edge, takes the south
+# and the broadcast and command runs, launched above stage 0, the north. nets that cross one slice alone get no
+# repeater and keep the router's height.
+# at their sinks' median, the broadcast and pass-through runs shared the top 50 um of the row, and global
+# routing led them through it in steps, at twice the wire. spread over the half that held their sinks' median,
+# with the nets that get no repeater counted in, the pass-through took the south 60 um and went 20% over the
+# router's capacity there
+set band_low [expr {[$core yMin] + $south_band * $dbu}]
+set band_high [expr {[$core yMax] - $north_band * $dbu - [$master getHeight]}]
+set index 0
+set repeaters 0
+set nets 0
+foreach run [lsort -integer -index 1 $runs] {
+  lassign $run net driver_y sides
+  set height [expr {round($band_low + ($band_high - $band_low) * ($index + 0.5) / [llength $runs])}]
+  incr index
+  foreach side $sides {
+    lassign $side side_name driver_x sinks stops
+    incr repeaters [fsc_chain $block $master $tap [$net getName] $side_name $driver_x $sinks $stops $height]
+  }
+  incr nets
 }
 utl::info FLW 981 "$repeaters repeaters on $nets nets across the slice row"

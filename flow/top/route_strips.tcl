@@ -19,3 +19,9 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 995 "$strips strips beside the slices closed to $closed_layers"
+
+# M6 and M7 carry only the top's runs over the slices, with no cell pins to reach, so the router may count on
+# more of their tracks than the platform's 25% reserve leaves. with that reserve, runs near the slices' pin
+# edges took detours of twice their length at global route
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.10
