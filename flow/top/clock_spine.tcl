@@ -59,7 +59,7 @@ for {set region 0} {$region < $region_count} {incr region} {
   set low [lindex $bounds [expr {2 * $region}]]
   set high [lindex $bounds [expr {2 * $region + 1}]]
   set tap [odb::dbInst_create $block $master clock_tap_$region]
-  set net [odb::dbNet_create $block clock_tap_$region]
+  set net [odb::dbNet_create $block clock_tap_${region}_net]
   $net setSigType CLOCK
   set x [expr {(($low + $high - [$master getWidth]) / 2) / $site_width * $site_width}]
   $tap setLocation $x $tap_y
