@@ -166,7 +166,11 @@ Runs
        ``m_axi_wready`` is held low for 300 cycles from the first list write.
        The same on plane 62 with ``m_axi_awready`` low. The list read at
        ``irq`` must be complete, and carve and frame-done must stay within
-       budget.
+       budget. Then 60 columns of plane 61 with z 8 to 15 occupied and z 0
+       to 7 free, carved under a 1,200-cycle ``m_axi_wready`` stall. The
+       slice's queue fills and the lanes wait, so ``PERF_CARVE`` must exceed
+       the carve of the first two frames by at least 500 cycles, and all 480
+       voxels must be listed.
      - DR-01, DR-13, R2-1
    * - ``+test=axi_error +seed=7``
      - SLVERR on the second list write of a frame and on beat 37 of a fill
@@ -213,9 +217,14 @@ Runs
        degrees, with plane 12 at 1,740 mm so that all its voxels use one entry
        of the reciprocal table. Then close views of slices 6 and 4 at 40 px,
        in which the two lanes' pixels often fall in one frame bank. Depths
-       come from a near and a far band, with 5% unmeasured. Then 64 +x
-       scrolls with zero fill evict every plane of the window, and each tile
-       is compared bit for bit.
+       come from a near and a far band, with 5% unmeasured. Then a level
+       view along +x from 800 mm before plane 0, with the principal point at
+       31.390625 px in u, under which ``U y`` of every voxel of column x 0,
+       y 38 lies less than 2,048 from a pixel edge (a multiple of
+       2^(16 + e)). These 16 voxels get a hit depth at their own pixel and no
+       depth at either neighbour in u, so that a small error in the product
+       changes their state. Then 64 +x scrolls with zero fill evict every
+       plane of the window, and each tile is compared bit for bit.
      - DR-03, DR-04
 
 Running
@@ -241,5 +250,45 @@ before it there and after it in the four-state simulator.
 
 The twelve runs must take less than 40 s of Verilator wall time one after
 another, because the sign-off mutant and gate-level checks repeat them many
-times. They take about 34 s, of which ``workload`` takes about 6 s and
-``readout`` about 5 s.
+times. They take about 36 s, of which ``workload`` and ``readout`` take about
+6 s each.
+
+Surviving mutants
+-----------------
+
+The sign-off mutant check leaves the three slice mutants below alive, because
+none of them can change anything at the ports of ``fsc_top`` under stimulus
+that the interface document allows. Each is given as the sign-off command
+prints it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why no run can fail on it
+   * - ``rtl/slice/fsc_slice_control.v:140: u_control.clear_address[6]
+       inverted (Yosys's $dff, pin Q, bit 6 of 8)``
+     - The counter then presents count n with bit 6 inverted when n is even.
+       That is still every address of the voxel banks once in 256 cycles,
+       and address 255 still comes last, at count 255. The banks are zeroed
+       in another order, and ``st_ready`` rises in the same cycle. Nothing
+       reads the banks during the clear, and the clear address is used
+       nowhere else.
+   * - ``rtl/slice/fsc_project.v:26: reset_q stuck at 0 as the condition of
+       'valid <= {LATENCY{1'b0}};', in the logic of
+       g_lane[1].u_project.valid``
+     - The lane's ``voxel_valid`` is reset, so the six-stage valid pipeline
+       shifts in zeros from the first cycle of reset and is empty seven
+       cycles later. The slice's reset lasts as long as ``rst_n``, which is
+       at least 24 cycles. A valid that leaves the pipeline before that meets
+       the gather's request queue, whose pointers are held in reset.
+   * - ``rtl/slice/fsc_lane_step.v:131: u_control.carve_start stuck at 0 as
+       the condition of 'end else if (carve_start) begin', in the logic of
+       g_lane[0].u_step.base_ready``
+     - ``base_ready`` is already low whenever ``carve_start`` is high. It is
+       set only while ``next_column`` is below 256 and cleared when that
+       column is loaded, so it is low after column 255 is loaded, and reset
+       leaves it low. Slice control raises ``carve_start`` only when it is
+       not carving, and a carve ends only after both voxel updates have
+       finished their 256 columns, which follows that last load.

@@ -121,6 +121,7 @@ package fsc_model_pkg;
     int margin;
     int ts, tc, td;
     int origin_x, origin_y;
+    longint edge_offset;
 
     function void setup(snap_t s, int ox, int oy);
       longint a [3][3];
@@ -157,17 +158,19 @@ package fsc_model_pkg;
       return value < 0 ? -value : value;
     endfunction
 
-    // returns 1 when the voxel projects onto pixel (u, v)
+    // returns 1 when the voxel projects onto pixel (u, v); edge_offset is then the distance
+    // of U y from the nearest multiple of 2^(16 + e), negative below it
     function bit project(int xw, int yw, int z, output int u, output int v, output int w);
       int su, sv, sw;
       int e;
-      longint wn, t, q, y;
+      longint wn, t, q, y, pitch;
       su = m[0][0] * xw + m[0][1] * yw + m[0][2] * z + m[0][3];
       sv = m[1][0] * xw + m[1][1] * yw + m[1][2] * z + m[1][3];
       sw = m[2][0] * xw + m[2][1] * yw + m[2][2] * z + m[2][3];
       w = sw;
       u = 0;
       v = 0;
+      edge_offset = 64'sd1 <<< 40;
       if (sw < 16384 || sw >= 4194304 || su < 0 || sv < 0) return 0;
       if (su >= 64 * sw || sv >= 64 * sw) return 0;
       e = 21;
@@ -179,6 +182,9 @@ package fsc_model_pkg;
       u  = int'((longint'(su) * y) >> (16 + e));
       v  = int'((longint'(sv) * y) >> (16 + e));
       if (u > 63 || v > 63) return 0;
+      pitch = 64'sd1 <<< (16 + e);
+      edge_offset = (longint'(su) * y) & (pitch - 1);
+      if (edge_offset >= pitch / 2) edge_offset -= pitch;
       return 1;
     endfunction
 

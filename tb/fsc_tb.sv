@@ -1157,24 +1157,26 @@ module fsc_tb;
     endtask
 
     // plane of occupied columns placed at window x 0 through a -x scroll
-    task fill_plane(ref snap_t s, input int skip [4]);
+    task fill_plane(ref snap_t s, input int skip [4], input bit [127:0] word = {16{8'h40}});
       bit [31:0] fill;
       fill_count++;
       fill = FILL_BASE + 32'(fill_count * 'h400);
       for (int i = 0; i < 64; i++)
         u_mem.poke(fill + 32'(16 * i), (i == skip[0] || i == skip[1] || i == skip[2] || i == skip[3])
-                                       ? 128'h0 : {16{8'h40}});
+                                       ? 128'h0 : word);
       s[S_SCROLL] = 32'h5;
       s[S_EVICT] = alloc_evict();
       s[S_FILL] = fill;
     endtask
 
-    // write stalls of 300 cycles while one slice lists 960 voxels
+    // write stalls of 300 cycles while one slice lists 960 voxels, then one of 1,200 cycles
     task test_axi_stall();
       snap_t s;
       fsc_frame_rec rec;
       bit [15:0] list [$];
+      bit [31:0] value;
       bit last_found;
+      int carve_before;
       reg_write(A_IRQ_ENABLE, 32'hF);
       make_snapshot(s, make_pose(50.5, 32.0, 8.0, 180.0, 0.0, 0.0, 40.0, 40), 0, thresholds(1, 1, 1), LIST_BASE);
       idle_commit(s, "axi_stall setup");
@@ -1201,7 +1203,23 @@ module fsc_tb;
       $display("longest awready stall with an address waiting: %0d cycles", u_mem.max_aw_stall);
       if (u_mem.max_aw_stall < 100) fail("the awready stall did not hold any write address");
       check_budget("axi_stall");
-      expect_checked(2, 1920, 2);
+
+      // a stall far over the budget's fills the slice's queue until the lanes wait; eight free
+      // voxels lie below eight occupied ones, so each column's slot in the queue is returned by
+      // its record only after eight voxels without one
+      carve_before = max_carve;
+      fill_plane(s, '{9, 26, 44, 63}, {{8{8'h40}}, 64'h0});
+      s[S_LIST] = LIST_BASE + 32'h2000;
+      idle_commit(s, "plane 61 filled");
+      u_mem.stall_w_len = 1200;
+      u_mem.max_w_stall = 0;
+      run_frame(flat_frame(65535), "480 voxels of slice 7 under a 1,200-cycle wready stall");
+      reg_read(A_PERF_CARVE, value);
+      $display("longest wready stall with data waiting: %0d cycles, carve %0d cycles", u_mem.max_w_stall, value);
+      if (u_mem.max_w_stall < 1000) fail("the long wready stall did not hold any write data");
+      if (int'(value) < carve_before + 500)
+        fail($sformatf("carve of %0d cycles under the long stall, the lanes did not wait", value));
+      expect_checked(3, 2400, 3);
     endtask
 
     // error responses on a list write and a fill read, slow and uneven read data
@@ -1540,12 +1558,32 @@ module fsc_tb;
       return frame;
     endfunction
 
+    // voxels whose U y lies closer than limit to a pixel edge in u hit at their own pixel and
+    // find no depth at either neighbour, so that a small error in the product changes their state
+    function int edge_depths(fsc_frame_rec frame, longint limit);
+      int u, v, w, count;
+      model.cfg.setup(model.applied, model.origin_x, model.origin_y);
+      count = 0;
+      for (int xw = 0; xw < 64; xw++)
+        for (int yw = 0; yw < 64; yw++)
+          for (int z = 0; z < 16; z++)
+            if (model.cfg.project(xw, yw, z, u, v, w) && model.cfg.edge_offset > -limit &&
+                model.cfg.edge_offset < limit) begin
+              frame.depth[64 * v + u] = 16'((w + 128) / 256);
+              if (u > 0) frame.depth[64 * v + u - 1] = 16'd0;
+              if (u < 63) frame.depth[64 * v + u + 1] = 16'd0;
+              count++;
+            end
+      return count;
+    endfunction
+
     // carve frames that touch every slice, then evict all 64 planes
     task test_readout();
       snap_t s;
       fsc_pose pose;
+      fsc_frame_rec frame;
       bit [31:0] status, origin;
-      int polls;
+      int polls, edge_voxels;
       reg_write(A_IRQ_ENABLE, 32'hF);
       // a distant view along +x that sees every slice and puts all of plane 12 at
       // 1,740 mm, inside one reciprocal table entry, rolled so that each voxel has its own
@@ -1563,6 +1601,18 @@ module fsc_tb;
         else run_frame(banded_frame(100, 400, 100, 1200), $sformatf("readout frame %0d", f));
       end
 
+      // a level view whose position and principal point, found by a search over poses, put
+      // U y of every voxel of column x 0 y 38 just above a pixel edge
+      pose = make_pose(-20.0, 30.1, 8.025, 0.0, 0.0, 0.0, 40.0, 40);
+      pose.ppx = 31.390625;
+      make_snapshot(s, pose, 30, thresholds(1, 1, 2), LIST_BASE + 32'h3000);
+      idle_commit(s, "readout pose 3");
+      frame = banded_frame(800, 1600, 2000, 3400);
+      edge_voxels = edge_depths(frame, 2048);
+      $display("readout pose 3: %0d voxels on a pixel edge", edge_voxels);
+      if (edge_voxels < 16) fail($sformatf("readout pose 3 puts %0d voxels on a pixel edge, expected 16", edge_voxels));
+      run_frame(frame, "readout frame 3, a column on a pixel edge");
+
       // each commit waits for the last scroll, and the tiles are compared at the end
       for (int k = 0; k < 64; k++) begin
         s = model.applied;
@@ -1579,7 +1629,7 @@ module fsc_tb;
         model_apply();
       end
       check_scrolls("readout");
-      expect_checked(3, 20, 64);
+      expect_checked(4, 20, 64);
     endtask
 
   endclass
