@@ -69,12 +69,19 @@ set_input_delay {*}$hclk_outside 0 [get_ports hresetn]
 # rst_n and hresetn are asynchronous and enter only through two-flop synchronizers,
 # so each is bounded to one clk period from its port and has no hold check
 set_max_delay -ignore_clock_latency 943 -from [get_ports {rst_n hresetn}]
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+# the layout flow keeps the hold check, because shift mode times both resets as ordinary inputs
+if {![info exists fsc_layout_flow]} {
+    # no hold check from either reset port
+    set_false_path -hold -from [get_ports {rst_n hresetn}]
+}
 
 # clk and hclk
 # the clocks are asynchronous and meet only at the two toggle handshakes and the words that they qualify,
 # so each direction is bounded to one clk period, which settles a held word before its toggle is sampled
 set_max_delay -ignore_clock_latency 943 -from [get_clocks clk] -to [get_clocks hclk]
+# the same bound from hclk to clk
 set_max_delay -ignore_clock_latency 943 -from [get_clocks hclk] -to [get_clocks clk]
+# no hold check from clk to hclk
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+# nor from hclk to clk
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

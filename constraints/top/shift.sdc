@@ -45,6 +45,9 @@ set_output_delay {*}$hclk_outside -min 0 $hclk_outputs
 # the functional crossings stay asynchronous in shift mode, since no chain mixes the clocks,
 # so each direction keeps its bound of one clk period and has no hold check
 set_max_delay -ignore_clock_latency 943 -from [get_clocks clk] -to [get_clocks hclk]
+# the same bound from hclk to clk
 set_max_delay -ignore_clock_latency 943 -from [get_clocks hclk] -to [get_clocks clk]
+# no hold check from clk to hclk
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+# nor from hclk to clk
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

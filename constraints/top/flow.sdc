@@ -1,0 +1,11 @@
+set root [expr {[info exists ::env(FSC_ROOT)] ? $::env(FSC_ROOT) : "."}]
+set fsc_layout_flow 1
+source $root/constraints/top/func.sdc
+
+# the layout flow leaves scan_en free, so that its tree is repaired for slew and the shift paths for hold.
+# held by case analysis, it carried no slew in the flow, and reached 38 enable pins at 337 ps in the sign-off
+# run, over the 320 ps limit. test_mode stays held, because it opens the resets' bypass to the outputs
+unset_case_analysis [get_ports scan_en]
+# the scan enable changes only in shift mode, whose 10 ns period leaves 6 ns after its 4 ns input budget.
+# timed in one functional period instead, its tree missed the clock gates by 1.5 ns
+set_max_delay 6000 -from [get_ports scan_en]
