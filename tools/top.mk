@@ -11,7 +11,7 @@ TOP_VIEW_FILES = $(addprefix $(TOP_VIEWS)/,fsc_slice.lef fsc_slice_SS.lib fsc_sl
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(TOP_WORK) \
   OPENROAD_EXE=$(LAYPNR) FSC_ROOT=$(CURDIR) \
-  FSC_NETLIST=$(abspath $(TOP_NETLIST)) FSC_SDC=$(abspath $(TOP_SDC)) \
+  FSC_NETLIST=$(abspath $(TOP_NETLIST)) FSC_SDC=$(abspath $(TOP_FLOW_SDC)) \
   FSC_SLICE_VIEWS=$(abspath $(TOP_VIEWS)) \
   DONT_USE_CELLS='$(DONT_USE)' \
   PRE_RESIZE_TCL=$(abspath tools/top_long_nets.tcl) \
@@ -21,7 +21,7 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) FORCE
 	mkdir -p $(@D)
 	cmp -s $< $@ || cp $< $@
 
-$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC) FORCE
+$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_FLOW_SDC) FORCE
 	mkdir -p $(@D)
 	cmp -s $< $@ || cp $< $@
 
@@ -32,6 +32,7 @@ TOP_STAGE_INPUTS = \
   1_synth:$(TOP_RESULTS)/1_2_yosys.sdc \
   $(foreach sdc,$(SHARED_SDC),1_synth:$(sdc)) \
   1_synth:constraints/top/ports.sdc \
+  1_synth:constraints/top/func.sdc \
   $(foreach view,$(TOP_VIEW_FILES),1_synth:$(view)) \
   2_1_floorplan:flow/top/config.mk \
   2_1_floorplan:flow/top/floorplan.tcl \
@@ -125,3 +126,10 @@ signoff-top:
 	signoff run signoff/fsc_top.toml --out $(SIGNOFF_TOP_OUT) > $(SIGNOFF_TOP_OUT).log 2>&1 \
 	  || { tail -60 $(SIGNOFF_TOP_OUT).log; exit 1; }
 	tail -20 $(SIGNOFF_TOP_OUT).log
+
+# utilization of the routed top and its share of SLVT cells
+.PHONY: top-utilization
+top-utilization:
+	FSC_ODB=$(TOP_RESULTS)/6_final.odb $(LAYPNR) -exit -no_init scripts/utilization.tcl \
+	  > $(TOP_WORK)/utilization.log 2>&1 || { tail -20 $(TOP_WORK)/utilization.log; exit 1; }
+	grep '^utilization:' $(TOP_WORK)/utilization.log
