@@ -14,6 +14,8 @@ SLICE_PORTS_RTL = rtl/slice/fsc_slice.v
 
 SLICE_SDC ?= constraints/slice/func.sdc
 TOP_SDC   ?= constraints/top/func.sdc
+# the top's layout flow times the test ports too
+TOP_FLOW_SDC ?= constraints/top/flow.sdc
 
 SLICE_NETLIST ?= build/slice/synth/fsc_slice.v
 SLICE_FLOW    ?= build/slice/flow
@@ -83,6 +85,22 @@ utilization-slice: gds-slice
 
 include ci.mk
 
+# SLVT share of the cells in each level and over the unit with its eight slices, and the same check on a
+# report of a top with too many SLVT cells, which must fail
+SLVT_LIMIT = 28
+.PHONY: utilization-top slvt-share slvt-share-fault
+utilization-top: gds-top
+	$(MAKE) top-utilization
+
+slvt-share: utilization-slice utilization-top
+	python3 scripts/slvt_share.py --limit $(SLVT_LIMIT) \
+	  slice=$(SLICE_FLOW)/utilization.log*8 top=$(TOP_FLOW)/utilization.log
+
+slvt-share-fault:
+	if python3 scripts/slvt_share.py --limit $(SLVT_LIMIT) top=tests/slvt/heavy_top.log; then \
+	  echo "slvt-share-fault: a 35% SLVT top passed"; exit 1; fi
+	echo "slvt-share-fault: the SLVT-heavy top was refused"
+
 # scan shift through the routed slice, and the same on a netlist with one chain link cut, which must fail
 .PHONY: scan-slice scan-slice-fault
 scan-slice: gds-slice
@@ -124,7 +142,7 @@ pictures:
 # every level from the RTL to GDS, its whole sign-off run, and the project's own checks;
 # every step runs even after a failure, and the failures are the next work
 SIGNOFF_STEPS = views-slice signoff-slice gds-top signoff-top \
-  latency-probe xcheck scan-slice utilization-slice check-floorplan-slice flat-timing port-skew
+  latency-probe xcheck scan-slice utilization-slice check-floorplan-slice slvt-share flat-timing port-skew
 
 .PHONY: signoff views
 signoff:

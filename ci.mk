@@ -4,7 +4,7 @@ CI_JOBS ?= 8
 .PHONY: ci signoff-function-slice signoff-function-top early-slice early-top check-floorplan-slice-gp
 
 CI_STEPS = signoff-function-top signoff-function-slice latency-probe xcheck \
-  ci-flow equiv-slice slice-gp-def check-floorplan-slice-gp early-slice synth-top early-top
+  ci-flow equiv-slice slice-gp-def check-floorplan-slice-gp early-slice synth-top early-top slvt-share-fault
 
 ci:
 	@passed=0; failed=0; failures=""; \
