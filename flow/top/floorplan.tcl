@@ -220,6 +220,11 @@ fsc_fence clk_reset [list [expr {$core_llx + $buffer_room}] $low [expr {$core_ll
 fsc_fence broadcast [list [expr {$slice_left - $broadcast_depth}] $stage_top $slice_left $core_ury] \
   {u_ingress.dn_beat_* u_command_launch.dn_cmd_* slice_rst* u_list_writer.up_hold*}
 
+# frame control beside the broadcast registers, which it starts. placed freely, the gates that join the slices'
+# ready flags went out along the row, and the flags' path to the state register crossed it twice
+fsc_fence frame_control [list [expr {$slice_left - $broadcast_depth - 20.0}] $stage_top \
+  [expr {$slice_left - $broadcast_depth}] $core_ury] {u_frame_control[./]*}
+
 # the one- and two-row slivers between each slice and the core edge are fed only from the channels' straps,
 # so they hold no logic
 foreach x $slice_xs {

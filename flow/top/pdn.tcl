@@ -25,3 +25,22 @@ add_pdn_connect -grid {core} -layers {M8 M9} -cut_pitch {0.114}
 define_pdn_grid -name {slices} -voltage_domains {CORE} -macro -cells {fsc_slice} \
   -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid {slices} -layers {M5 M6}
+
+# a wide pair of M6 straps along the slices' centre line, where the grid feeds each slice's M5 pins at their
+# midpoints. with the regular straps alone the nearest VDD strap lay 3.9 um from those midpoints, and the
+# top's drop reached 6.5% at the slices' centres against the 2.0% share
+set slice_box ""
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set slice_box [$inst getBBox]
+    break
+  }
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core_low [expr {double([[[ord::get_db_block] getCoreArea] yMin]) / $dbu}]
+# the offset places a strap's centre
+set centre [expr {double([$slice_box yMin] + [$slice_box yMax]) / 2 / $dbu}]
+add_pdn_stripe -grid {core} -layer {M6} -width {1.0} -pitch {400.0} -nets {VDD} \
+  -offset [expr {$centre - 0.6 - $core_low}]
+add_pdn_stripe -grid {core} -layer {M6} -width {1.0} -pitch {400.0} -nets {VSS} \
+  -offset [expr {$centre + 0.6 - $core_low}]

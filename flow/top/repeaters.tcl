@@ -47,6 +47,7 @@ proc fsc_pin_point {iterm} {
 # on the repeaters, repair added two buffers a channel for the load, 100 ps a channel at global route
 proc fsc_chain {block master tap_master net_name side_name driver_x sinks stops y} {
   set upstream [[lindex $sinks 0 0] getNet]
+  set origin $upstream
   set previous ""
   set count 0
   foreach stop [concat $stops [list ""]] {
@@ -97,6 +98,18 @@ proc fsc_chain {block master tap_master net_name side_name driver_x sinks stops 
       set previous $buffer
       set upstream $net
       incr count
+    }
+  }
+
+  # an output port keeps the net of its own name. left on the driver's net, that name made the port
+  # buffering step join the port's buffer to the wrong net and close a loop through the repeaters
+  foreach sink $sinks {
+    set term [lindex $sink 0]
+    if {[string match *dbBTerm* $term] && [$term getNet] ne $origin && [$origin getName] eq [$term getName]} {
+      set name [$origin getName]
+      regsub -all {[^A-Za-z0-9_]} "${name}_source" _ source_name
+      $origin rename $source_name
+      [$term getNet] rename $name
     }
   }
   return $count
