@@ -20,8 +20,13 @@ def pads(net, xs, ys):
             assert points, (net, x)
             lines.append("  " + ", ".join(points) + ",")
     return "\n".join(lines)
-vdd = pads("VDD", [25 + 50 * i for i in range(19)], [25 + 50 * j for j in range(4)])
-vss = pads("VSS", [50 + 50 * i for i in range(18)], [50 + 50 * j for j in range(3)])
+# the top's die, as its floorplan step reports it; each rail's bumps sit 50 um apart, offset by half a pitch,
+# with every pad at least 10 um inside the die
+die_width, die_height = 978.48, 208.07
+def column(start, limit):
+    return [start + 50 * i for i in range(int((limit - 10 - start) // 50) + 1)]
+vdd = pads("VDD", column(25, die_width), column(25, die_height))
+vss = pads("VSS", column(50, die_width), column(50, die_height))
 print("[power.sources]")
 print("VDD = [\n" + vdd + "\n]")
 print("VSS = [\n" + vss + "\n]")
