@@ -256,10 +256,12 @@ times. They take about 36 s, of which ``workload`` and ``readout`` take about
 Surviving mutants
 -----------------
 
-The sign-off mutant check leaves the three slice mutants below alive, because
-none of them can change anything at the ports of ``fsc_top`` under stimulus
-that the interface document allows. Each is given as the sign-off command
-prints it.
+The sign-off mutant checks leave the six mutants below alive, the first three
+in the slice's run and the last three in the top's. Apart from the gather's
+depth select, none of them can change anything at the ports of ``fsc_top``
+under stimulus that the interface document allows. That one changes the ports
+only in a four-state simulator, and the check runs the bench in Verilator.
+Each is given as the sign-off command prints it.
 
 .. list-table::
    :header-rows: 1
@@ -292,3 +294,40 @@ prints it.
        leaves it low. Slice control raises ``carve_start`` only when it is
        not carving, and a carve ends only after both voxel updates have
        finished their 256 columns, which follows that last load.
+   * - ``rtl/slice/fsc_gather.v:137: bit 6 of a constant inverted in
+       'word[16*s2_slot +: 16]', in the logic of
+       u_slice7.u_gather.g_lane[0].depth (Yosys's $shiftx, pin B, bit 6 of
+       7)``
+     - Yosys reads the select as a shift by the signed 7-bit offset
+       {0, ``s2_slot``, 0000}. With bit 6 set, the offset becomes 16 times
+       ``s2_slot`` minus 64, so every bit of ``depth`` falls outside the
+       64-bit word and reads X. Verilator keeps only the six index bits that
+       a 64-bit vector needs, so the mutant reads the same slot as the design
+       in every cycle, and no run can fail on it there. In the four-state
+       simulator the ``axi_stall`` and ``readout`` runs fail on it, because
+       the depths of slice 7, lane 0 become X.
+   * - ``rtl/top/fsc_up_stage.v:44: u_axi_master.rst stuck at 0 as the
+       condition of 'valid <= 1'b0;', in the logic of u_up_stage0.valid``
+     - Only the first cycles of a reset differ. Stage 0 then keeps its word
+       at the first reset edge if its ``hold`` is high, and afterwards loads
+       the valids of stage 1 and slice 0. The first reset edge clears
+       ``hold`` and the valid of stage 1, and slice 0 drops its up valid at
+       the third, so ``valid`` is low from the fourth edge on. A reset lasts
+       at least 24 cycles. The list writer, the scroll engine and the memory
+       master are in reset while the stray word is offered, and the registers
+       without reset that it loads (a record entry, the eviction address and
+       data) are written again before they are next read.
+   * - ``rtl/slice/fsc_voxel_update.v:116:
+       u_slice1.g_lane[0].u_voxel_update.event_valid stuck at 1 in
+       'event_valid & (first | z == i)', in the logic of
+       u_slice1.g_lane[0].u_voxel_update.g_byte[12].u_gate.enable``
+     - Byte 12 of the lane's column word then also loads in cycles without
+       an event. At z 12 it loads the voxel rule's result for neither a hit
+       nor a miss, which is its own value, because the gather raises
+       ``event_hit`` and ``event_miss`` only with ``event_valid``. At z 0 it
+       loads the voxel bank's output, and the first event of the next column
+       loads the byte from the fetched word in any case. Before that event
+       the word is read only by the write-back of the finished column, which
+       takes place in the first cycle at z 0 and so sees the byte before the
+       extra load. The write-back waits longer only while the banks are
+       cleared after reset, and no carve runs then.
