@@ -85,11 +85,17 @@ utilization-slice: gds-slice
 
 include ci.mk
 
+# the routed top's last misses mended on its database: delay buffers on the shift mode's hold ends and the
+# setup repair, routed again, then the flow's finish and GDS as the variant eco
+.PHONY: eco-top
+eco-top: gds-top
+	$(MAKE) top-eco
+
 # SLVT share of the cells in each level and over the unit with its eight slices, and the same check on a
 # report of a top with too many SLVT cells, which must fail
 SLVT_LIMIT = 28
 .PHONY: utilization-top slvt-share slvt-share-fault
-utilization-top: gds-top
+utilization-top: eco-top
 	$(MAKE) top-utilization
 
 slvt-share: utilization-slice utilization-top
@@ -141,7 +147,7 @@ pictures:
 
 # every level from the RTL to GDS, its whole sign-off run, and the project's own checks;
 # every step runs even after a failure, and the failures are the next work
-SIGNOFF_STEPS = views-slice signoff-slice gds-top signoff-top \
+SIGNOFF_STEPS = views-slice signoff-slice eco-top signoff-top \
   latency-probe xcheck scan-slice utilization-slice check-floorplan-slice slvt-share flat-timing port-skew
 
 .PHONY: signoff views
