@@ -130,6 +130,32 @@ signoff-top:
 # utilization of the routed top and its share of SLVT cells
 .PHONY: top-utilization
 top-utilization:
-	FSC_ODB=$(TOP_RESULTS)/6_final.odb $(LAYPNR) -exit -no_init scripts/utilization.tcl \
+	FSC_ODB=$(TOP_ECO_RESULTS)/6_final.odb $(LAYPNR) -exit -no_init scripts/utilization.tcl \
 	  > $(TOP_WORK)/utilization.log 2>&1 || { tail -20 $(TOP_WORK)/utilization.log; exit 1; }
 	grep '^utilization:' $(TOP_WORK)/utilization.log
+
+# the last misses, mended on the routed database (flow/top/eco.tcl) and finished as the flow variant eco
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/fsc_top/eco
+TOP_ECO_LOGS    = $(TOP_WORK)/logs/asap7/fsc_top/eco
+TOP_ECO_ARGS    = FSC_ECO_IN=$(TOP_RESULTS)/6_final.odb FSC_ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
+  FSC_ECO_HOLD_LIST=$(TOP_ECO_RESULTS)/hold.txt FSC_ECO_HOLD_MARGIN=10 FSC_ECO_SETUP_MARGIN=5 \
+  FSC_ECO_DELAY_CELL=BUFx2_ASAP7_75t_R FSC_ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill.odb \
+  FSC_ECO_DRC=$(TOP_WORK)/reports/asap7/fsc_top/eco/route_drc.rpt
+
+.PHONY: top-eco
+top-eco:
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS) $(TOP_WORK)/reports/asap7/fsc_top/eco
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/top/eco_hold.tcl) RUN_LOG_NAME_STEM=eco_hold $(TOP_ECO_ARGS) \
+	  > $(TOP_ECO_LOGS)/eco_hold.log 2>&1 || { tail -20 $(TOP_ECO_LOGS)/eco_hold.log; exit 1; }
+	grep -h 'FLW-101' $(TOP_ECO_LOGS)/eco_hold.log
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/top/eco.tcl) RUN_LOG_NAME_STEM=eco $(TOP_ECO_ARGS) \
+	  > $(TOP_ECO_LOGS)/eco.log 2>&1 || { tail -20 $(TOP_ECO_LOGS)/eco.log; exit 1; }
+	grep -h -E 'FLW-101|^worst slack|DRT-0199' $(TOP_ECO_LOGS)/eco.log | tail -8
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	mkdir -p $(TOP_OUT)
+	for kind in def gds v; do cp $(TOP_ECO_RESULTS)/6_final.$$kind $(TOP_OUT)/final.$$kind; done
+	lefs="$$($(TOP_ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')"; \
+	FSC_LEFS="$$lefs" FSC_DEF=$(abspath $(TOP_OUT))/final.def FSC_IMAGE=$(abspath $(TOP_OUT))/final.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top/picture.tcl > $(TOP_WORK)/picture.log 2>&1 \
+	  || { tail -20 $(TOP_WORK)/picture.log; exit 1; }
