@@ -193,12 +193,30 @@ if {$step eq "layout"} {
       }
       if {!$crossing} continue
       set lengths {}
-      foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        set layer [[$shape getTechLayer] getName]
-        set run [expr {max([$shape getDX], [$shape getDY])}]
-        dict incr lengths $layer $run
+      set decoder [odb::dbWireDecoder]
+      $decoder begin $wire
+      set layer ""
+      set last {}
+      while {1} {
+        set opcode [$decoder next]
+        if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+            $odb::dbWireDecoder_VWIRE]} {
+          set layer [[$decoder getLayer] getName]
+          set last {}
+        } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+          set point [lrange [$decoder getPoint] 0 1]
+          if {[llength $last] && $layer ne ""} {
+            dict incr lengths $layer [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+          }
+          set last $point
+        } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_VIA} {
+          set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+          set top [[$via getTopLayer] getName]
+          set layer [expr {$layer eq $top ? [[$via getBottomLayer] getName] : $top}]
+        }
       }
+      odb::delete_dbWireDecoder $decoder
       dict for {layer run} $lengths {
         puts $wires [format "%s %s %.1f" [$net getName] $layer [expr {double($run) / $dbu}]]
       }
