@@ -368,3 +368,83 @@ The files are read from the repository root. A flow that runs elsewhere sets
 ``FSC_ABSTRACT`` set, which leaves out the driving cells. A driving cell on
 ``clk`` would otherwise be counted into every arc of a view, and the top would
 read hold at the slice pins better than flat timing does.
+
+Routed flat run
+~~~~~~~~~~~~~~~
+
+The flat run on the routed top of run T11 (the bus plan, section *Runs*)
+measured the same figures with extracted wires on both levels. Against the
+budgets in force, two ports are over.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Max in force
+     - Measured, global routes
+     - Measured, routed (slice)
+     - Flat slack, routed
+     - Max from the routed run
+   * - ``dn_beat_*``
+     - 670
+     - 926.3
+     - 642.7 (6)
+     - 75.5
+     - 670
+   * - ``dn_cmd_*``
+     - 670
+     - 1,002.1
+     - 649.2 (7)
+     - 80.1
+     - 670
+   * - ``rst``
+     - 670
+     - 817.3
+     - 604.0 (5)
+     - 109.9
+     - 670
+   * - ``up_hold``
+     - 670
+     - 613.9
+     - 586.5 (0)
+     - 179.4
+     - 670
+   * - ``up_taken``
+     - 400
+     - 639.7
+     - 486.3 (5)
+     - 54.8
+     - 490
+   * - ``scan_in``
+     - 670
+     - 925.4
+     - 641.8 (7)
+     - 82.9
+     - 670
+   * - ``up_valid``, ``up_kind``, ``up_tag``, ``up_data``
+     - 663
+     - 438.9
+     - 454.1 (4)
+     - 278.8
+     - 663
+   * - ``st_ready``, ``st_done``
+     - 603
+     - 600.3
+     - 577.6 (7)
+     - 148.3
+     - 603
+   * - ``scan_out``
+     - 603
+     - 701.5
+     - 683.1 (6)
+     - 66.7
+     - 685
+
+Every boundary path of the routed top meets timing, with at least 54.8 ps, so
+the time that the global routes lost was found again in the top. The routed
+run therefore keeps seven budgets as they are and raises two: ``up_taken`` to
+490 ps and ``scan_out`` to 685 ps. The flat slack of both shows that the slice
+absorbs them. The two new maxima are not yet in the slice's constraints,
+because a changed slice SDC takes both levels through their flows again, and
+they stand as an open item.
+

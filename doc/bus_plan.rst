@@ -6,7 +6,10 @@ The slices route on M1 to M5, and M8 and M9 carry the top's power mesh, so a
 wire that crosses a slice has M6 and M7. Every such net runs at a height of
 its own and gets one repeater (BUFx16f, SLVT) at the centre of each channel
 that it passes, and one at the east edge of the west region when it starts
-further west. The repeaters are held at their size through the repairs. A
+further west. The heights are spread evenly, in the order of the runs'
+sources, between a 30 um band along the south edge and a 25 um band along the
+north edge, which are left to the slices' outputs and the up chain and to the
+taps to the slices' north pins. The repeaters are held at their size through the repairs. A
 slice pin takes its wire from a tap buffer beside the last repeater on the
 driver's side. All figures are in picoseconds, setup at SS and hold at FF,
 unless a unit is given.
@@ -20,20 +23,22 @@ Geometry
    * - Item
      - Value
    * - Die
-     - 954.3 x 202.4 um
+     - 978.48 x 208.07 um
    * - Slice ``k``, west edge
-     - 79.9 + 109.3 k um (97.2 um wide)
+     - 79.92 + 112.32 k um (100.062 um wide)
    * - West region
-     - 0 to 79.9 um, repeaters at 71 to 77 um
+     - 0 to 79.92 um, repeaters at about 74 um
    * - Channel ``k``, west of slice ``k`` (``k`` = 1 to 7)
-     - 12.1 um wide, repeaters within 3 um of 74.9 + 109.3 k um
+     - 12.26 um wide, repeaters within 3 um of 73.86 + 112.32 k um
    * - East strip
-     - 942.2 to 954.3 um, no repeaters
+     - 966.22 to 978.48 um, no repeaters
+   * - Run heights
+     - 31.35 to 181.4 um; pass-through entry and exit pins 3 to 95 um
    * - Nets longer than 100 um with up to 32 loads
      - M6 and M7, with M2 to M5 closed beside the slices
 
-The west region is about 850 um from slice 7's pins, and the pass-through
-stages stand about 940 um apart.
+The west region is about 870 um from slice 7's pins, and the pass-through
+stages stand about 960 um apart.
 
 Stages
 ------
@@ -91,7 +96,7 @@ Stages
 Repeaters
 ---------
 
-The counts are read from the top's placement of 01:06 UTC (see `Runs`_).
+The counts are read from the routed top of run T11 (see `Runs`_).
 
 .. list-table::
    :header-rows: 1
@@ -122,192 +127,152 @@ The counts are read from the top's placement of 01:06 UTC (see `Runs`_).
      - 4
    * - Beat broadcast
      - 75
-     - 493
-     - 418
-     - 0
-     - 75, and 43 in channel 7
+     - 545
+     - 470
+     - 51
+     - 75, and 44 in channel 7
    * - Commands
      - 145
-     - 1,015
-     - 870
-     - 0
+     - 1,062
+     - 917
+     - 47
      - 145
    * - Slice reset
      - 1
      - 7
-     - 6
+     - 3
      - 0
      - 1
    * - Hold of the up chain
-     - 1
+     - 2
      - 7
-     - 6
+     - 4
+     - 0
      - 1
-     - 1 in channels 1 to 6
    * - Status
-     - 12
-     - 40
+     - 14
+     - 56
      - 0
      - 0
-     - 6 to 8 in channels 1 to 5, 4 and 2 in channels 6 and 7
+     - 14 in channel 1, down to 2 in channel 7
    * - Scan
-     - 51
-     - 285
+     - 73
+     - 372
      - 0
-     - 22
-     - 45 or 46 in channels 1 and 2, down to 28 in channel 7
+     - 64
+     - 68 in channel 1, down to 20 in channel 7
 
-The run has 6,115 repeaters and 1,300 taps. A stop is left out where it lies
-within 20 um of the driver or of the last sink, which is why the broadcast
-has fewer repeaters in channel 7. The up chain needs no repeaters, because a
-stage's word goes to the next stage one channel away with no channel between
-them, and a slice's word goes to the stage beside it.
+The run has 6,314 repeaters and 1,394 taps. A stop is left out where it lies
+within 20 um of the last sink or within 5 um of the run's source, which is
+why the broadcast has fewer repeaters in channel 7, and why the broadcast and
+command runs whose registers stand east of the west region's repeater column
+start at channel 1. An
+inverter or buffer that drives a run stands at its register or port. The up
+chain needs no repeaters, because a stage's word goes to the next stage one
+channel away with no channel between them, and a slice's word goes to the
+stage beside it.
 
 Worst paths
 -----------
 
-The placement run has estimated wires and ideal clocks. The global-route run
-has the wires estimated along the global routes and the clock tree of the
-same placement, propagated through the top and into every slice. Setup slack
-is from the functional mode at SS, and hold slack from the functional mode of
-the global-route run at FF.
+The routed run times the top with its sign-off parasitics and each slice with
+its own, the clock propagated through the top's tree and into every slice.
+Setup slack is from the functional mode at SS, and hold slack from the
+functional mode at FF.
 
 .. list-table::
    :header-rows: 1
 
    * - Bus
-     - Setup, placement
-     - Setup, global routes
-     - Hold
-     - Worst setup path on the global routes
+     - Setup, global routes (T2)
+     - Setup, routed (T11)
+     - Hold, routed (T11)
+     - Worst setup path, routed
    * - Pass-through forward
-     - 77.3
      - -209.2
-     - 394.1
-     - ``u_pt_west.out_data[359]`` to ``u_pt_east.out_data[359]``
+     - 45.7
+     - 259.5
+     - ``u_pt_west.out_data[36]`` to ``u_pt_east.out_data[36]``
    * - Stage-2 clock-gate enable
-     - 182.6
      - -185.0
-     - 576.1
+     - 73.7
+     - 377.5
      - ``u_pt_west.out_valid`` to the gate's ``ENA``
    * - Credit return
-     - 220.0
      - 143.3
-     - 331.9
+     - 155.6
+     - 315.5
      - ``u_pt_east.out_credit[2]`` to ``u_pt_west.out_credit[2]``
    * - Beat broadcast
-     - -23.4
      - -226.7
-     - 102.5
-     - ``u_ingress.dn_beat_index[6]`` to slice 6
+     - 75.5
+     - 
+     - to slice 6
    * - Commands
-     - -35.5
      - -297.4
-     - 119.3
-     - ``u_command_launch.dn_cmd_data[101]`` to slice 7
+     - 80.1
+     - 
+     - to slice 7
    * - Slice reset
-     - 130.2
      - -114.7
-     - 242.5
-     - ``slice_rst`` to slice 6
-   * - Hold of the up chain, list writer to the stages
-     - -26.9
-     - -47.8
-     - 96.3
-     - ``u_list_writer.list_count[2]`` to ``u_up_stage7.hold``
+     - 109.9
+     - 
+     - to slice 5
    * - ``up_hold``, stage to slice
-     - 222.3
      - 164.7
-     - 198.0
-     - ``u_up_stage7.hold`` to slice 7
+     - 179.4
+     - 
+     - to slice 0
    * - ``up_taken``
-     - 17.2
      - -106.1
-     - 155.3
-     - slice 0's own ``up_valid`` through stage 0 and back
+     - 54.8
+     - 
+     - to slice 5
    * - Up word, slice to stage
-     - 505.7
      - 313.1
-     - 34.1
-     - slice 5 to ``u_up_stage5``
+     - 278.8
+     - 
+     - slice 4 to its stage
    * - Up chain, stage to stage
-     - 240.6
      - 21.2
-     - 13.9
-     - ``u_up_stage7.valid`` to ``u_up_stage6.data[32]``
+     - 77.5
+     - 13.6
+     - ``u_up_stage3.valid`` to ``u_up_stage2.data[0]``
+   * - Hold of the up chain, list writer to the stages
+     - -47.8
+     - 135.2
+     - 154.1
+     - ``u_list_writer.up_hold`` to ``u_up_stage5.hold``
    * - Status
-     - 302.3
      - 155.8
-     - 57.5
-     - slice 6's ``st_done`` to frame control
+     - 148.3
+     - 
+     - slice 7 to frame control
    * - Scan in, functional mode
-     - -117.8
      - -225.6
-     - 69.2
-     - ``scan_in[25]`` to slice 6
+     - 82.9
+     - 
+     - to slice 7
    * - Scan out, functional mode
-     - 172.7
      - 18.0
-     - 80.0
-     - slice 7 to ``scan_out[31]``
+     - 66.7
+     - 
+     - slice 6 to ``scan_out``
 
-The worst setup slack of the functional mode was -117.8 ps (TNS -1,235 ps)
-on the placement and -297.4 ps (TNS -149,033 ps) on the global routes, and
-the worst hold slack at FF 6.7 and 1.6 ps. In shift mode setup kept at least
-599 ps. Hold in shift mode failed on the global routes by 94.3 ps at SS and
-84.2 ps at FF, from ``rst_n`` to the first stage of its synchronizer. That
-register is clocked 111 ps after the register nearest the mean arrival, from
-which the port's delays count.
-
-Where the time goes
-~~~~~~~~~~~~~~~~~~~
-
-On the commands to slice 7, the placement run spent 280 ps between the
-launch register's clock and the first repeater, 55 ps a channel over six
-channels, and 60 ps from the last repeater to the slice's input buffer. The
-launch register drives two buffers and an inverter in the west region before
-the run starts.
-
-On the global routes the same bus took 90 ps a channel on average (56 to
-127 ps), with a pair of buffers added in two of the channels. The west region
-took 365 ps, through ten buffers and the inverter. The clock works against
-the path as well, because the launch register is clocked at 746 ps and slice
-7's input register at 644 ps, of which 25 ps come back as common-path credit.
-
-The hold of the up chain still passes about 270 ps of logic in the list
-writer before it crosses the row, so the copy of the hold register in each
-stage leaves the run to slice 7 in the same cycle.
-
-The stage-2 enable is 185 ps short on the global routes, well below the
-30 ps of slack that the design review requires for keeping the gate. By that
-rule stage 2 is left ungated unless the routed run recovers the enable.
+The routed top's worst setup slack in the functional mode is +6.5 ps at SS,
+on ``m_axi_rdata[82]`` into its register under the port budget, and its worst
+hold slack +26.3 ps at SS and +9.6 ps at FF. In shift mode setup keeps at least
+676.8 ps and hold at least 9.6 ps. Every bus keeps at least 45 ps. The
+stage-2 enable keeps 73.7 ps, above the 30 ps that the design review asks
+for, so stage 2 stays gated.
 
 Runs
 ----
 
-Both runs are ``make flat-timing`` of 23 December 2026 on commit 64cc937 with
-uncommitted changes, and both read, for each of the eight instances, the
-routed slice (``build/slice/out/final.v``) with its extracted parasitics at
-SS and FF. Every net with loads was annotated.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Top layout
-     - Top wires
-     - Clocks
-   * - Placement
-     - ``build/top/out/placed.def`` of 01:06 UTC
-     - the platform's estimates from the placement (``set_wire_rc``, long
-       nets on M6 and M7)
-     - ideal
-   * - Global routes
-     - the flow's global-route database of 01:08 UTC, made from the same
-       placement (``FLAT_TOP_DB``)
-     - the same estimates along the global routes
-     - propagated through the top's tree and the slices' trees
-
-Every figure is an estimate, since the top was not routed. The routed layers
-of each bus are not known before detailed routing. Paths through the slices'
-SRAMs rest on the typical-only SRAM views.
+The routed run is ``make flat-timing`` of 23 December 2026 on the top of run
+T11 after its ECO (``build/top/out/final.def``) with the parasitics of its
+sign-off run, and, for each of the eight instances, the routed slice of run S8
+(``build/slice/out/final.v``) with its sign-off parasitics at SS and FF.
+Every net with loads was annotated. The global-route figures are from the
+flat run on the global routes of run T2, which the first rebudget used. Paths through the slices' SRAMs
+rest on the typical-only SRAM views.

@@ -44,10 +44,23 @@ the block's own constraints.
 The west-edge ports are timed against the mean clock arrival at their port
 registers. So are the east-edge pass-through ports, whose registers sit about
 890 um east of the ``clk`` pin. The NPU must therefore receive its clock with
-the same latency, at every corner, as the block's exit registers. The latency
-is to be measured on the routed top. The estimate on the top's global routes
-is 701 ps at SS and 499 ps at FF from the ``clk`` pin to the exit registers,
-and it is not a hand-off figure.
+the same latency, at every corner, as the block's exit registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` pin to the exit registers, mean
+     - Range over the 533 exit registers
+   * - SS
+     - 690.5 ps
+     - 673.2 to 694.2 ps
+   * - FF
+     - 492.5 ps
+     - 484.5 to 496.8 ps
+
+The figures are from the routed top of run T11 with its sign-off parasitics,
+without the 5% OCV derates.
 
 Resets
 ------
@@ -60,8 +73,12 @@ because the pass-through stages have no reset and are flushed by them.
 Power
 -----
 
-The block is fed at M9 bumps over an M8 and M9 mesh. Static IR drop inside the
-block is held to 2.0% of the supply at the top and 1.0% inside each slice.
+The block is fed at M9 bumps over an M8 and M9 mesh. Each rail's bumps are
+16 um pads 50 um apart, in three rows at the slices' centre line (104.09 um
+from the die's south edge) and 50 um either side of it, and in columns centred
+on the die, VDD from 14.24 um and VSS from 39.24 um, so that the rails
+alternate along a row. Static IR drop inside the block is held to 2.0% of the
+supply at the top and 1.0% inside each slice.
 Every SRAM figure rests on the platform's typical-only SRAM views and is an
 estimate.
 

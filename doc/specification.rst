@@ -425,11 +425,16 @@ and outputs on the south edge, on M5.
 Top size
 ~~~~~~~~
 
-Eight slices of 96 um with seven 12 um channels, an 80 um west region and a
-12 um east strip give a die of about 944 x 200 um (4.7:1). The up-chain stage
-0 sits at the east edge of the west region, and stages 1 to 7 in the seven
-channels. The broadcast and command bus runs on M6 over the slices, with a
-repeater and a tap to the slice's north pins in each channel.
+Eight slices of 100.062 um at a pitch of 112.32 um, an 80 um west region and a
+12 um east strip give a die of 978.48 x 208.07 um (4.7:1), with 4 um between
+each slice and the die's north and south edges. The up-chain stage 0 sits at
+the east edge of the west region, and stages 1 to 7 in the seven channels.
+Every run that crosses a slice is on M6 and M7, with a repeater in each
+channel that it passes. The runs take heights of their own between a 30 um
+band along the south edge, which the slices' outputs and the up chain use,
+and a 25 um band along the north edge, which the taps to the slices' north
+pins use. The pass-through entry closes the west edge, so the pass-through
+runs in the south of the row and the broadcast and command runs in the north.
 
 Power
 -----

@@ -3,8 +3,9 @@ Runs
 
 One line for each layout run that reached a stage worth comparing. Timing is at
 SS for setup and FF for hold, in picoseconds. For runs S2 to S6 it is the
-flow's own figure at global route, and for S7 the sign-off figure on the
-extracted layout. Area is the standard-cell and
+flow's own figure at global route, and for S7, S8, T8 and T11 the sign-off
+figure on the extracted layout. Overflow is the global router's count of tracks
+over the derated capacity after its repairs, or on its first pass where marked. Area is the standard-cell and
 macro area over the core. Records of the runs that decided something follow
 the table.
 
@@ -137,3 +138,75 @@ the table.
      - 5,724
      - 
      - 
+   * - T3
+     - top
+     - global route
+     - 
+     - 
+     - 
+     - 5,864 (first pass)
+     - 
+     - 
+   * - T4
+     - top
+     - global route
+     - -263.8
+     - 
+     - 
+     - 1,934 (first pass)
+     - 
+     - 
+   * - T5
+     - top
+     - global route
+     - -134.1
+     - 
+     - 
+     - 25 (first pass)
+     - 
+     - 
+   * - T6
+     - top
+     - detailed route
+     - -31.1 (global route)
+     - 
+     - +10.1
+     - 17
+     - 0
+     - 
+   * - T8
+     - top
+     - sign-off
+     - +56.4
+     - 0
+     - +11.4
+     - 16
+     - 0
+     - 84.5%
+   * - T9
+     - top
+     - global route (three runs)
+     - -75.5 to -80.3
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - T10
+     - top
+     - detailed route and ECO
+     - -24.4 (global route)
+     - 
+     - -19.5
+     - 2
+     - 0
+     - 
+   * - T11
+     - top
+     - sign-off
+     - +3.9
+     - 0
+     - +10.3
+     - 2
+     - 0
+     - 84.6%
