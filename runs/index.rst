@@ -210,3 +210,12 @@ the table.
      - 2
      - 0
      - 84.6%
+   * - T12
+     - top
+     - global route
+     - -101.5
+     - 
+     - -35.5
+     - 
+     - 
+     - 
