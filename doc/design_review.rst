@@ -179,9 +179,10 @@ Second review
      - East-edge ports are timed against the mean clock arrival at the exit
        registers, and the integration notes give the latency that the NPU's
        clock must have.
-     - Top timing run with extracted parasitics (not run yet: the top does
-       not route). The global-route estimate puts the exit registers at 701 ps
-       (SS) and 499 ps (FF) after the ``clk`` pin; the figure stays open.
+     - Top sign-off run of T11 with extracted parasitics: the exit ports pass
+       their 424 ps budgets (exit setup slack +99.2 ps at SS in the flat run),
+       and the exit registers sit 690.5 ps (SS) and 492.5 ps (FF) after the
+       ``clk`` pin, as the integration notes state.
    * - R2-4
      - Isolated noisy hits among misses added up, made a free voxel occupied
        and then dynamic.
