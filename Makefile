@@ -120,6 +120,20 @@ scan-slice-fault: gds-slice
 	grep -q '^SCAN FAIL' build/slice/scan/run.log
 	echo "scan-slice-fault: the cut chain was caught"
 
+# scan shift through all 36 chains of the routed top with the routed slices, and the same on a top netlist
+# with one link of its own chains cut, which must fail. neither rebuilds the layout
+.PHONY: scan-top scan-top-fault
+scan-top:
+	$(MAKE) top-scan
+
+scan-top-fault:
+	mkdir -p build/top/scan/cut
+	bash tests/faults/cut_scan_link.sh $(TOP_OUT)/final.v build/top/scan/cut/cut_link.v
+	if $(MAKE) top-scan TOP_SCAN_NETLIST=build/top/scan/cut/cut_link.v TOP_SCAN_DIR=build/top/scan/cut; then \
+	  echo "scan-top-fault: the cut chain shifted clean"; exit 1; fi
+	grep -q '^SCAN FAIL' build/top/scan/cut/run.log
+	echo "scan-top-fault: the cut chain was caught"
+
 # the slice's whole sign-off. one run at a time fits the machine, so this waits for any other to end
 SIGNOFF_SLICE_OUT = build/signoff/fsc_slice
 .PHONY: signoff-slice
@@ -148,7 +162,7 @@ pictures:
 # every level from the RTL to GDS, its whole sign-off run, and the project's own checks;
 # every step runs even after a failure, and the failures are the next work
 SIGNOFF_STEPS = views-slice signoff-slice eco-top signoff-top \
-  latency-probe xcheck scan-slice utilization-slice check-floorplan-slice slvt-share flat-timing port-skew
+  latency-probe xcheck scan-slice scan-top utilization-slice check-floorplan-slice slvt-share flat-timing port-skew
 
 .PHONY: signoff views
 signoff:

@@ -253,6 +253,63 @@ another, because the sign-off mutant and gate-level checks repeat them many
 times. They take about 36 s, of which ``workload`` and ``readout`` take about
 6 s each.
 
+Scan shift
+----------
+
+The scan chains are checked on the routed netlists by shifting a
+pseudo-random pattern through them in the four-state simulator, with the
+platform's RVT cell models and the overwrite SRAM models.
+``scripts/scan_chains.py`` traces every chain from its ``scan_in`` port to its
+``scan_out`` port through buffers, inverters and scan flops and writes each
+chain's length and end-to-end inversion for the testbench. ``make scan-slice``
+flushes 256 bits through each of the routed slice's four chains.
+
+``make scan-top`` shifts all 36 chains of the routed top, with each slice
+instance taken from the routed slice netlist, so that chains 0 to 31 pass from
+the top's ports through the top's buffers and repeaters into a slice and back.
+The trace follows each slice's ``scan_in`` pin into the chain of the same
+index in the slice netlist. The testbench ``tests/scan/fsc_top_scan_tb.sv``
+holds ``test_mode`` and ``scan_en`` high and both resets inactive, and runs
+``clk`` and ``hclk`` at 10 ns with ``hclk`` a quarter period later. Each chain
+is driven and sampled on the falling edge of its own clock. The resets do not
+take part in the shift, because every flop resets synchronously through its
+data input, which ``scan_en`` deselects. Every chain takes a pattern 256 bits
+longer than the longest chain (2,346 bits), and its ``scan_out`` must return
+that pattern after exactly the chain's length, with its inversion. A wrong bit
+or an X fails the chain, and a run that has not finished after twice its
+length fails as well. The run ends with ``SCAN PASS`` or ``SCAN FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Path
+     - Flops
+     - ``scan_out``
+   * - 4s (s = 0 to 7)
+     - chain 0 of ``u_slice<s>``
+     - 1,728
+     - true
+   * - 4s + 1 to 4s + 3
+     - chains 1 to 3 of ``u_slice<s>``
+     - 1,729
+     - inverted
+   * - 32 to 34
+     - the top's ``clk`` flops
+     - 2,090
+     - true
+   * - 35
+     - the top's ``hclk`` flops
+     - 998
+     - true
+
+The chains hold all 62,588 scan flops of the top and its eight slices, and the
+top adds no inverter to a slice's chain. On the routed top every chain passed,
+in 6 to 9 s of wall time with the build. ``make scan-top-fault`` ties low the
+scan input of one of the top's flops (``u_frame_control.timer[8]``), which
+cuts chain 33, and must see ``SCAN FAIL``. That chain then returned 1,164 of
+its 2,346 bits wrong.
+
 Surviving mutants
 -----------------
 

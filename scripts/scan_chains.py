@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Length and inversion of each scan chain of a gate-level netlist, from scan_in[N] to scan_out[N]."""
+"""Length and inversion of each scan chain of a gate-level netlist, from scan_in[N] to scan_out[N].
+
+With --block, instances of a hardened block are followed through the chains of the block's own netlist."""
 import argparse
 import re
 import sys
@@ -80,9 +82,29 @@ def parse(path, module):
     return instances, assigns
 
 
-def trace(instances, assigns, chain):
+def bits(pin, net):
+    """Per-bit nets of a block pin, from a concatenation or a single net."""
+    if not net.startswith("{"):
+        return {pin: net}
+    if not net.endswith("}"):
+        sys.exit(f"scan_chains: cannot split {net} on pin {pin}")
+    parts = net[1:-1].split(",")
+    # a concatenation lists the most significant bit first
+    return {f"{pin}[{len(parts) - 1 - index}]": part for index, part in enumerate(parts)}
+
+
+def trace(instances, assigns, chain, blocks=None):
+    blocks = blocks or {}
     loads = {}
     for cell, name, pins in instances:
+        if cell in blocks:
+            for pin in ("scan_in", "scan_out"):
+                if pin in pins:
+                    pins.update(bits(pin, pins.pop(pin)))
+            for pin, net in pins.items():
+                if pin.startswith("scan_in["):
+                    loads.setdefault(net, []).append((cell, name, pin, pins))
+            continue
         for pin, net in pins.items():
             if pin in ("A", "SI"):
                 loads.setdefault(net, []).append((cell, name, pin, pins))
@@ -95,6 +117,7 @@ def trace(instances, assigns, chain):
     flops = 0
     inverters = 0
     seen = set()
+    passes = []
     while True:
         # the next scan input or the port, through buffers and inverters
         frontier = [(net, 0)]
@@ -110,7 +133,9 @@ def trace(instances, assigns, chain):
             for target in forward.get(current, []):
                 frontier.append((target, inverted))
             for cell, name, pin, pins in loads.get(current, []):
-                if pin == "SI" and SCAN_FLOP.match(cell):
+                if cell in blocks:
+                    found.append(("block", (name, pins, cell, pin), inverted))
+                elif pin == "SI" and SCAN_FLOP.match(cell):
                     found.append(("flop", (name, pins), inverted))
                 elif pin == "A" and (BUFFER.match(cell) or INVERTER.match(cell)) and "Y" in pins:
                     frontier.append((pins["Y"], inverted + (1 if INVERTER.match(cell) else 0)))
@@ -120,7 +145,23 @@ def trace(instances, assigns, chain):
         kind, item, inverted = found[0]
         inverters += inverted
         if kind == "port":
-            return flops, inverters
+            return (flops, inverters, passes) if blocks else (flops, inverters)
+        if kind == "block":
+            name, pins, cell, pin = item
+            inner = int(pin[len("scan_in["):-1])
+            if (name, inner) in seen:
+                sys.exit(f"scan_chains: chain {chain} loops at {name}.{pin}")
+            seen.add((name, inner))
+            if inner >= len(blocks[cell]):
+                sys.exit(f"scan_chains: {cell} has no chain {inner}")
+            block_flops, block_inverters = blocks[cell][inner]
+            flops += block_flops
+            inverters += block_inverters
+            passes.append(f"{name}:{inner}")
+            net = pins.get(f"scan_out[{inner}]")
+            if not net:
+                sys.exit(f"scan_chains: {name} has no net on scan_out[{inner}]")
+            continue
         name, pins = item
         if name in seen:
             sys.exit(f"scan_chains: chain {chain} loops at {name}")
@@ -137,19 +178,42 @@ def main():
     parser.add_argument("--module", default="fsc_slice")
     parser.add_argument("--chains", type=int, default=4)
     parser.add_argument("--include", help="SystemVerilog file that gets the chains' parameters")
+    parser.add_argument("--block", action="append", default=[], metavar="MODULE:CHAINS=NETLIST",
+                        help="a hardened block whose chains are traced in its own netlist")
     arguments = parser.parse_args()
 
     instances, assigns = parse(arguments.netlist, arguments.module)
     total = sum(1 for cell, _, _ in instances if SCAN_FLOP.match(cell))
+
+    blocks = {}
+    for spec in arguments.block:
+        head, _, path = spec.partition("=")
+        module, _, count = head.partition(":")
+        if not path or not count.isdigit():
+            sys.exit(f"scan_chains: --block {spec} is not MODULE:CHAINS=NETLIST")
+        block_instances, block_assigns = parse(path, module)
+        blocks[module] = [trace(block_instances, block_assigns, chain) for chain in range(int(count))]
+        block_total = sum(1 for cell, _, _ in block_instances if SCAN_FLOP.match(cell))
+        if sum(flops for flops, _ in blocks[module]) != block_total:
+            sys.exit(f"scan_chains: some scan flops of {module} are on no chain")
+        copies = sum(1 for cell, _, _ in instances if cell == module)
+        print(f"block {module}: {copies} instances, chains of {', '.join(str(flops) for flops, _ in blocks[module])} flops")
+        total += copies * block_total
+
     lengths = []
     inverts = []
     for chain in range(arguments.chains):
-        flops, inverters = trace(instances, assigns, chain)
+        if blocks:
+            flops, inverters, passes = trace(instances, assigns, chain, blocks)
+            through = f", through {' '.join(passes)}" if passes else ""
+        else:
+            flops, inverters = trace(instances, assigns, chain)
+            through = ""
         # each SDFH shifts its SI out inverted at QN
         invert = (flops + inverters) % 2
         lengths.append(flops)
         inverts.append(invert)
-        print(f"chain {chain}: {flops} flops, {inverters} inverters, scan_out {'inverted' if invert else 'true'}")
+        print(f"chain {chain}: {flops} flops, {inverters} inverters, scan_out {'inverted' if invert else 'true'}{through}")
     print(f"scan flops: {sum(lengths)} in chains, {total} in the netlist")
     if sum(lengths) != total:
         sys.exit("scan_chains: some scan flops are on no chain")

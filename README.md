@@ -68,7 +68,7 @@ commit.
 | DRC, LVS, router | clean | slice and top clean | sign-off runs S8, T11 |
 | Coverage | 90% lines and branches | 99.6% lines, 98.9% branches | top function run |
 | Mutants | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), 18 of 20 control (90%) in both runs | sign-off runs |
-| Scan | four chains a slice, one domain each | 4 chains of 1,728 to 1,729 flops, flushed in simulation | `make scan-slice` |
+| Scan | four chains a slice, one domain each | all 36 chains of the routed top (62,588 flops) and the slice's 4 shifted clean in simulation | `make scan-slice`, `make scan-top` |
 | Equivalence | netlists equal to the RTL | slice and top proved by sign-off; slice also by `make equiv-slice` | sign-off runs |
 
 ## Using the repository
