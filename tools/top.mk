@@ -159,3 +159,25 @@ top-eco:
 	FSC_LEFS="$$lefs" FSC_DEF=$(abspath $(TOP_OUT))/final.def FSC_IMAGE=$(abspath $(TOP_OUT))/final.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top/picture.tcl > $(TOP_WORK)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_WORK)/picture.log; exit 1; }
+
+# scan shift through all 36 chains of the routed top, each slice instance from the routed slice netlist,
+# on poppy with the platform's RVT cell models. lengths and inversions come from the clean netlists,
+# whichever top netlist is shifted
+TOP_SCAN_DIR     = build/top/scan
+TOP_SCAN_NETLIST ?= $(TOP_OUT)/final.v
+TOP_SCAN_THREADS ?= 4
+
+.PHONY: top-scan
+top-scan:
+	mkdir -p $(TOP_SCAN_DIR)
+	python3 scripts/scan_chains.py $(TOP_OUT)/final.v --module fsc_top --chains 36 \
+	  --block fsc_slice:4=$(SLICE_OUT)/final.v --include $(TOP_SCAN_DIR)/chains.svh
+	python3 scripts/cell_flavours.py <(cat $(TOP_SCAN_NETLIST) $(SLICE_OUT)/final.v) $(SLICE_CELL_MODELS) \
+	  --output $(TOP_SCAN_DIR)/flavours.v
+	$(POPPY) sim -nospecify --top fsc_top_scan_tb --seed 1 --threads $(TOP_SCAN_THREADS) \
+	  --build-threads $(TOP_SCAN_THREADS) -I$(TOP_SCAN_DIR) tests/scan/fsc_top_scan_tb.sv \
+	  $(TOP_SCAN_NETLIST) $(SLICE_OUT)/final.v $(TOP_SCAN_DIR)/flavours.v $(SLICE_CELL_MODELS) \
+	  sim/models/fakeram_256x64.v sim/models/fakeram_256x128.v > $(TOP_SCAN_DIR)/run.log 2>&1 \
+	  || { grep -E '^SCAN|^scan:|rror' $(TOP_SCAN_DIR)/run.log | head -60; exit 1; }
+	grep -E '^SCAN|^scan:' $(TOP_SCAN_DIR)/run.log
+	grep -qx 'SCAN PASS' $(TOP_SCAN_DIR)/run.log
