@@ -48,9 +48,10 @@ foreach line [split [read $channel] "\n"] {
 close $channel
 utl::info FLW 1013 "eco: $added hold buffers for shift mode"
 
-# functional setup, by sizing and new buffers alone, so that no net of an untouched cell changes
-repair_timing -setup -setup_margin $::env(FSC_ECO_SETUP_MARGIN) -skip_cell_moves -skip_pin_swap \
-  -skip_gate_cloning -skip_buffer_removal -skip_remap
+# functional setup, by sizing and new buffers alone, so that no net of an untouched cell changes.
+# FSC_ECO_REPAIR_ARGS holds the options that only the place-and-route tool knows
+repair_timing -setup -setup_margin $::env(FSC_ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
+  -skip_buffer_removal {*}$::env(FSC_ECO_REPAIR_ARGS)
 
 # only new and resized cells move
 set locked {}
