@@ -30,7 +30,7 @@ the table; `signoff/pending` lists every open item with its figure, and
 | --- | --- |
 | Specification, interface, design review | written; review findings each name their bench run or flow run |
 | RTL | complete at full size, `LANES` = 2 from measured cells; frozen at commit c89b9ac (see below) |
-| Testbench and reference model | 12 runs pass in Verilator and the four-state simulator |
+| Testbench and reference model | 12 runs pass in Verilator and the four-state simulator (all 12 rerun there on the final bench) |
 | Slice (`fsc_slice`) | routed at 54.0%, GDS, views; whole sign-off run: SIGNOFF PASS |
 | Top (`fsc_top`) | routed and merged; whole sign-off run: SIGNOFF OPEN, open on IR drop alone |
 | Flat timing | routed top and slices with extracted parasitics: setup +6.5 ps at SS, hold +9.6 ps at FF |
@@ -63,7 +63,7 @@ commit.
 | Slice utilization | 54% | 54.0% routed | `make utilization-slice` |
 | Slice outline | derived at RTL freeze | 20,019 um2 die, goal at most 20,020 | slice sign-off run |
 | SLVT share | at most 28% of cells | slice 5.3%, top 26.1%, overall 9.3% | `make slvt-share` |
-| Static IR drop | slice 1.0%, top 2.0% | slice 0.15%; top 2.60% VDD, 2.34% VSS (open) | sign-off runs S8, T11 |
+| Static IR drop | slice 1.0%, top 2.0% | slice 0.19%; top 2.60% VDD, 2.34% VSS (open) | sign-off runs S8, T11 |
 | Clock skew at port registers | 5% of the period or 30 ps | slice 10.2 ps; top 16.3 ps at SS, 18.4 ps at FF | `make port-skew` |
 | DRC, LVS, router | clean | slice and top clean | sign-off runs S8, T11 |
 | Coverage | 90% lines and branches | 99.6% lines, 98.9% branches | top function run |
