@@ -17,7 +17,7 @@ period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 0.3
 
 [routing]
 top_layer = "M5"
@@ -26,3 +26,7 @@ top_supply_layer = "M5"
 [power.macro_mw]
 fakeram_256x64 = 4.0
 fakeram_256x128 = 6.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 20020

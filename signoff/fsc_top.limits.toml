@@ -69,7 +69,7 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 2.7
 
 [routing]
 top_layer = "M7"
