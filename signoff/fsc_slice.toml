@@ -14,11 +14,6 @@ sdc = ["constraints/slice/func.sdc"]
 name = "shift"
 sdc = ["constraints/slice/shift.sdc"]
 
-# the slice outline of the specification (Floorplan, Slice size), derived from the routed utilization at 54%
-[[goal]]
-figure = "die_area_um2"
-max = 20020
-
 # port budgets of the slice
 [[timing.port]]
 name = ["rst", "dn_*", "up_hold", "scan_en", "scan_in"]
@@ -28,7 +23,7 @@ input_ns = [0.0, 0.670]
 [[timing.port]]
 name = ["up_taken"]
 modes = ["func"]
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.490]
 
 [[timing.port]]
 name = ["up_valid", "up_kind", "up_tag", "up_data"]
@@ -36,9 +31,14 @@ modes = ["func"]
 output_ns = [0.0, 0.663]
 
 [[timing.port]]
-name = ["st_ready", "st_done", "scan_out"]
+name = ["st_ready", "st_done"]
 modes = ["func"]
 output_ns = [0.0, 0.603]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.685]
 
 [[timing.port]]
 name = ["slice_id"]

@@ -28,11 +28,11 @@ set broadcast [get_ports {rst dn_* up_hold}]
 set_input_delay {*}$outside -max 670 $broadcast
 set_input_delay {*}$outside -min 0 $broadcast
 
-# up chain
+# up chain; up_taken from the routed flat run (Port budgets, Routed flat run)
 set up_word [get_ports {up_valid up_kind* up_tag* up_data*}]
 set_output_delay {*}$outside -max 663 $up_word
 set_output_delay {*}$outside -min 0 $up_word
-set_input_delay {*}$outside -max 400 [get_ports up_taken]
+set_input_delay {*}$outside -max 490 [get_ports up_taken]
 set_input_delay {*}$outside -min 0 [get_ports up_taken]
 
 # status
@@ -44,8 +44,8 @@ set_output_delay {*}$outside -min 0 $status
 set_input_delay {*}$outside -max 40 [get_ports slice_id*]
 set_input_delay {*}$outside -min 0 [get_ports slice_id*]
 
-# scan, routed like the broadcast and the status
+# scan, routed like the broadcast and the status; scan_out from the routed flat run (Port budgets, Routed flat run)
 set_input_delay {*}$outside -max 670 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max 603 [get_ports scan_out*]
+set_output_delay {*}$outside -max 685 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
