@@ -164,7 +164,7 @@ pictures:
 SIGNOFF_STEPS = views-slice signoff-slice eco-top signoff-top \
   latency-probe xcheck scan-slice scan-top utilization-slice check-floorplan-slice slvt-share flat-timing port-skew
 
-.PHONY: signoff views
+.PHONY: signoff
 signoff:
 	@passed=0; failed=0; failures=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -176,5 +176,117 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# hand-off views; the top's follow once it routes
-views: views-slice
+# hand-off views of both levels, read from the routed slice and the top's ECO variant where the flow left
+# them, never rebuilt here. VIEWS_RUN names the run for the manifest, or VIEWS_SLICE_RUN and VIEWS_TOP_RUN
+VIEWS_DIR       ?= build/views
+VIEWS_WORK       = $(VIEWS_DIR)/work
+VIEWS_THREADS   ?= 4
+VIEWS_RUN       ?=
+VIEWS_SLICE_RUN ?= $(VIEWS_RUN)
+VIEWS_TOP_RUN   ?= $(VIEWS_RUN)
+VIEWS_CONFIGS    = --config signoff/fsc_slice.toml --config signoff/fsc_top.toml
+
+include tools/views.mk
+
+views_lib_names = $(foreach corner,SS TT FF,$(1)_$(corner).lib)
+VIEWS_SLICE_FILES = $(addprefix $(VIEWS_DIR)/slice/,fsc_slice.gds fsc_slice.v fsc_slice.lef fsc_slice.spef \
+  $(call views_lib_names,fsc_slice))
+VIEWS_TOP_FILES = $(addprefix $(VIEWS_DIR)/top/,fsc_top.gds fsc_top.v fsc_top.lef fsc_top.spef \
+  $(call views_lib_names,fsc_top))
+
+views_source = $(patsubst $(CURDIR)/%,%,$(1))
+VIEWS_MADE_FROM = \
+  slice/fsc_slice.gds=$(SLICE_OUT)/final.gds \
+  slice/fsc_slice.v=$(SLICE_OUT)/final.v \
+  slice/fsc_slice.lef=$(call views_source,$(VIEWS_SLICE_ODB)) \
+  slice/fsc_slice.spef=$(call views_source,$(VIEWS_SLICE_ODB)) \
+  $(foreach lib,$(call views_lib_names,fsc_slice),slice/$(lib)=$(call views_source,$(VIEWS_SLICE_ODB))+$(SLICE_SDC)) \
+  top/fsc_top.gds=$(call views_source,$(TOP_ECO_RESULTS))/6_final.gds \
+  top/fsc_top.v=$(call views_source,$(TOP_ECO_RESULTS))/6_final.v \
+  top/fsc_top.lef=$(call views_source,$(VIEWS_TOP_ODB)) \
+  top/fsc_top.spef=$(call views_source,$(VIEWS_TOP_ODB)) \
+  $(foreach lib,$(call views_lib_names,fsc_top),top/$(lib)=$(call views_source,$(VIEWS_TOP_ODB))+$(TOP_SDC))
+
+.PHONY: views views-named views-sdc views-check views-check-fault
+
+views-named:
+	@[ -n "$(VIEWS_SLICE_RUN)" ] && [ -n "$(VIEWS_TOP_RUN)" ] \
+	  || { echo "views: name the run, as in make views VIEWS_RUN=T13"; exit 1; }
+	mkdir -p $(VIEWS_WORK)
+	rm -f $(VIEWS_TIMES)
+
+$(VIEWS_DIR)/slice/fsc_slice.gds: $(SLICE_OUT)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/slice/fsc_slice.v: $(SLICE_OUT)/final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/top/fsc_top.gds: $(TOP_ECO_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/top/fsc_top.v: $(TOP_ECO_RESULTS)/6_final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+# each mode's SDC as the sign-off configurations name it, with the files that it sources from the project
+views-sdc:
+	rm -rf $(VIEWS_DIR)/constraints
+	python3 scripts/views.py $(VIEWS_CONFIGS) sdc --into $(VIEWS_DIR)
+
+views: views-named $(VIEWS_SLICE_FILES) $(VIEWS_TOP_FILES) views-sdc
+	python3 scripts/views.py $(VIEWS_CONFIGS) manifest --views $(VIEWS_DIR) \
+	  --run slice=$(VIEWS_SLICE_RUN) --run top=$(VIEWS_TOP_RUN) $(addprefix --made-from ,$(VIEWS_MADE_FROM)) \
+	  > /dev/null
+	ls -l $(VIEWS_SLICE_FILES) $(VIEWS_TOP_FILES) $(VIEWS_DIR)/MANIFEST.txt
+	[ ! -f $(VIEWS_TIMES) ] || cat $(VIEWS_TIMES)
+
+# the views read back once: each GDS in KLayout, and on OpenROAD each level's netlist linked against the
+# views below it with its SPEF and each mode's SDC, then its own LEF and Liberty against the netlist's ports
+PYTHON_EXE ?= python3
+VIEWS_SLICES = 8
+
+# level, cell, mode, edges of the signal pins, layer of the supply pins, highest layer blocked whole,
+# macro LEF, macros with their count, libraries to link; the functional mode also reads the SPEF and the level's own views
+define views_check_level
+	FSC_ROOT=$(abspath $(VIEWS_DIR)) FSC_CHECK_CELL=$(2) FSC_CHECK_LEFS="$$(cat $(VIEWS_WORK)/lefs.txt)" \
+	  FSC_CHECK_MACRO_LEFS="$(7)" FSC_CHECK_MACROS="$(8)" FSC_CHECK_LIBS="$(9)" \
+	  FSC_CHECK_NETLIST=$(VIEWS_DIR)/$(1)/$(2).v FSC_CHECK_SDC=$(VIEWS_DIR)/constraints/$(1)/$(3).sdc \
+	  FSC_CHECK_SPEF=$(if $(filter func,$(3)),$(VIEWS_DIR)/$(1)/$(2).spef) \
+	  FSC_CHECK_LEF=$(if $(filter func,$(3)),$(VIEWS_DIR)/$(1)/$(2).lef) \
+	  FSC_CHECK_VIEW_LIBS="$(if $(filter func,$(3)),$(addprefix $(VIEWS_DIR)/$(1)/,$(call views_lib_names,$(2))))" \
+	  FSC_CHECK_EDGES="$(4)" FSC_CHECK_SUPPLY_LAYER=$(5) FSC_CHECK_OBS_TOP=$(6) \
+	  openroad -no_splash -exit -no_init -threads $(VIEWS_THREADS) scripts/check_views.tcl \
+	  > $(VIEWS_WORK)/check_$(1)_$(3).log 2>&1 \
+	  || { grep -E '^(FAIL|VIEWS)|ERROR|^Error' $(VIEWS_WORK)/check_$(1)_$(3).log; exit 1; }
+	grep -E '^(netlist|parasitics|sdc|lef|fsc_|VIEWS)' $(VIEWS_WORK)/check_$(1)_$(3).log
+endef
+
+VIEWS_SLICE_LINK = $$(cat $(VIEWS_WORK)/ss_libs.txt) $(SLICE_MACRO_LIBS)
+VIEWS_TOP_LINK   = $$(cat $(VIEWS_WORK)/ss_libs.txt) $(VIEWS_DIR)/slice/fsc_slice_SS.lib
+VIEWS_SLICE_LEF  = $(VIEWS_DIR)/slice/fsc_slice.lef
+
+views-check: views-platform
+	$(PYTHON_EXE) scripts/check_gds.py $(VIEWS_DIR)/slice/fsc_slice.gds --top fsc_slice --empty-ok '^fakeram_'
+	$(PYTHON_EXE) scripts/check_gds.py $(VIEWS_DIR)/top/fsc_top.gds --top fsc_top --empty-ok '^fakeram_' \
+	  --macro fsc_slice=$(VIEWS_SLICES) --same-as $(VIEWS_DIR)/slice/fsc_slice.gds
+	$(call views_check_level,slice,fsc_slice,func,north south,M5,M5,,,$(VIEWS_SLICE_LINK))
+	$(call views_check_level,slice,fsc_slice,shift,,,,,,$(VIEWS_SLICE_LINK))
+	$(call views_check_level,top,fsc_top,func,west east,M9,M7,$(VIEWS_SLICE_LEF),fsc_slice=$(VIEWS_SLICES),$(VIEWS_TOP_LINK))
+	$(call views_check_level,top,fsc_top,shift,,,,$(VIEWS_SLICE_LEF),fsc_slice=$(VIEWS_SLICES),$(VIEWS_TOP_LINK))
+
+# the same read-back on a copy of the views with the slice's TT Liberty cut short, which must fail
+VIEWS_FAULT_DIR = $(VIEWS_WORK)/fault
+views-check-fault:
+	rm -rf $(VIEWS_FAULT_DIR)
+	mkdir -p $(VIEWS_FAULT_DIR)
+	cp -rs $(abspath $(VIEWS_DIR))/slice $(abspath $(VIEWS_DIR))/top $(abspath $(VIEWS_DIR))/constraints $(VIEWS_FAULT_DIR)/
+	rm $(VIEWS_FAULT_DIR)/slice/fsc_slice_TT.lib
+	head -c $$(($$(stat -c %s $(VIEWS_DIR)/slice/fsc_slice_TT.lib) / 2)) $(VIEWS_DIR)/slice/fsc_slice_TT.lib \
+	  > $(VIEWS_FAULT_DIR)/slice/fsc_slice_TT.lib
+	if $(MAKE) --no-print-directory views-check VIEWS_DIR=$(VIEWS_FAULT_DIR); then \
+	  echo "views-check-fault: the cut Liberty view passed"; exit 1; fi
+	grep -q 'fsc_slice_TT.lib' $(VIEWS_FAULT_DIR)/work/check_slice_func.log
+	echo "views-check-fault: the cut Liberty view was refused"
