@@ -1,4 +1,4 @@
-array set arg {threads 8 sdc_dirs {} macro_libs {} macro_lefs {} blackbox {} stages {} dont_use {}}
+array set arg {threads 8 sdc_dirs {} macro_libs {} macro_lefs {} blackbox {} stages {} dont_use {} units 0}
 array set arg $argv
 foreach key {top rtl sdc netlist reports} {
   if {![info exists arg($key)]} {
@@ -36,6 +36,12 @@ set_dont_use $arg(dont_use)
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 set_port_buffer BUFx2_ASAP7_75t_R
 set_thread_count $arg(threads)
+
+# units kept as modules for a count by unit. -across optimises over their borders as the flat run
+# does, and only groups the cells afterwards
+if {$arg(units)} {
+  set_keep_hierarchy -all -across
+}
 
 if {$arg(blackbox) ne ""} {
   read_rtl -top $arg(top) -blackbox $arg(blackbox) {*}$arg(rtl)

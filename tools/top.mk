@@ -80,6 +80,19 @@ top-place: top-stale
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top/picture.tcl > $(TOP_WORK)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_WORK)/picture.log; exit 1; }
 
+# the top's cells by unit: the same synthesis with its units kept as modules, held cell by cell against
+# the run's netlist
+TOP_UNITS_DIR ?= build/top/units
+
+.PHONY: top-units
+top-units:
+	mkdir -p $(TOP_UNITS_DIR)
+	$(GATESYN) tools/synth.tcl top fsc_top rtl "$(TOP_RTL) $(SLICE_PORTS_RTL)" sdc $(TOP_SDC) sdc_dirs "$(SDC_DIRS)" \
+	  dont_use "$(DONT_USE)" threads $(THREADS) netlist $(TOP_UNITS_DIR)/fsc_top.v reports $(TOP_UNITS_DIR)/reports \
+	  $(TOP_SLICE_VIEWS) units 1 > $(TOP_UNITS_DIR)/synth.log 2>&1 || { tail -20 $(TOP_UNITS_DIR)/synth.log; exit 1; }
+	python3 scripts/unit_cells.py $(TOP_UNITS_DIR)/fsc_top.v --top fsc_top --macro fsc_slice \
+	  --same-as $(TOP_NETLIST) | tee $(TOP_UNITS_DIR)/units.txt
+
 # the top after placement: clock tree, routing and GDS
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it. the port budgets hold
 # the registers on port paths to 30 ps of the mean arrival
