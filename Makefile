@@ -152,12 +152,27 @@ signoff-slice:
 # flat timing across both levels, and skew at the port registers
 include tools/flat.mk
 
-# the README's layout picture, made from the top's latest layout picture
+# layout pictures of the routed top and slice for the README and the specification, drawn by OpenROAD
+# and scaled down by ImageMagick
+PICTURE_DIR ?= build/pictures
+
 .PHONY: pictures
 pictures:
-	test -f $(TOP_OUT)/placed.png || { echo "no picture of the top's layout; run make place-top"; exit 1; }
-	mkdir -p doc/images
-	convert $(or $(wildcard $(TOP_OUT)/final.png),$(TOP_OUT)/placed.png) -resize 1400x doc/images/fsc_top.png
+	test -f $(TOP_OUT)/final.def || { echo "no routed top; run make eco-top"; exit 1; }
+	test -f $(SLICE_OUT)/final.def || { echo "no routed slice; run make gds-slice"; exit 1; }
+	mkdir -p $(PICTURE_DIR) doc/images
+	lefs="$$($(TOP_ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //') \
+	  $$($(SLICE_ORFS) print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')"; \
+	FSC_LEFS="$$lefs" FSC_DEF=$(abspath $(TOP_OUT))/final.def FSC_SLICE_DEF=$(abspath $(SLICE_OUT))/final.def \
+	  FSC_IMAGE=$(abspath $(PICTURE_DIR))/fsc_top.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/top/picture.tcl > $(PICTURE_DIR)/fsc_top.log 2>&1 \
+	  || { tail -20 $(PICTURE_DIR)/fsc_top.log; exit 1; }
+	lefs="$$($(SLICE_ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')"; \
+	FSC_LEFS="$$lefs" FSC_DEF=$(abspath $(SLICE_OUT))/final.def FSC_IMAGE=$(abspath $(PICTURE_DIR))/fsc_slice.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/slice/picture.tcl > $(PICTURE_DIR)/fsc_slice.log 2>&1 \
+	  || { tail -20 $(PICTURE_DIR)/fsc_slice.log; exit 1; }
+	convert $(PICTURE_DIR)/fsc_top.png -resize 1400x doc/images/fsc_top.png
+	convert $(PICTURE_DIR)/fsc_slice.png -resize 500x doc/images/fsc_slice.png
 
 # every level from the RTL to GDS, its whole sign-off run, and the project's own checks;
 # every step runs even after a failure, and the failures are the next work
