@@ -342,33 +342,6 @@ it is lost. The up word can give the slice 223 ps more than today, and
 The new minima would let the slice shed part of the hold buffers on its input
 paths. Four of them take 149 ps of the commands' path inside slice 7.
 
-Constraint files
-----------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - File
-     - Contents
-   * - ``constraints/slice/func.sdc``, ``constraints/slice/shift.sdc``
-     - The slice in each mode
-   * - ``constraints/top/func.sdc``, ``constraints/top/shift.sdc``
-     - The top in each mode
-   * - ``constraints/top/ports.sdc``
-     - The top's ports by interface
-   * - ``constraints/derate.sdc``
-     - On-chip variation of 5% on cells and nets
-   * - ``constraints/sram_derate.sdc``
-     - 10% on the SRAM macros, which have a typical view only
-   * - ``constraints/drivers.sdc``
-     - The driving cell of every input
-
-The files are read from the repository root. A flow that runs elsewhere sets
-``FSC_ROOT`` to the root. The block views of the slice are written with
-``FSC_ABSTRACT`` set, which leaves out the driving cells. A driving cell on
-``clk`` would otherwise be counted into every arc of a view, and the top would
-read hold at the slice pins better than flat timing does.
-
 Routed flat run
 ~~~~~~~~~~~~~~~
 
@@ -448,3 +421,29 @@ absorbs them. The two new maxima are not yet in the slice's constraints,
 because a changed slice SDC takes both levels through their flows again, and
 they stand as an open item.
 
+Constraint files
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``constraints/slice/func.sdc``, ``constraints/slice/shift.sdc``
+     - The slice in each mode
+   * - ``constraints/top/func.sdc``, ``constraints/top/shift.sdc``
+     - The top in each mode
+   * - ``constraints/top/ports.sdc``
+     - The top's ports by interface
+   * - ``constraints/derate.sdc``
+     - On-chip variation of 5% on cells and nets
+   * - ``constraints/sram_derate.sdc``
+     - 10% on the SRAM macros, which have a typical view only
+   * - ``constraints/drivers.sdc``
+     - The driving cell of every input
+
+The files are read from the repository root. A flow that runs elsewhere sets
+``FSC_ROOT`` to the root. The block views of the slice are written with
+``FSC_ABSTRACT`` set, which leaves out the driving cells. A driving cell on
+``clk`` would otherwise be counted into every arc of a view, and the top would
+read hold at the slice pins better than flat timing does.
