@@ -421,6 +421,42 @@ absorbs them. The two new maxima are not yet in the slice's constraints,
 because a changed slice SDC takes both levels through their flows again, and
 they stand as an open item.
 
+Static IR drop
+--------------
+
+Static IR drop is budgeted like the clock period. The top's analysis ends at
+the slices' M5 supply pins and the slice's starts there, so the two drops add
+on each rail. The specification (section *Power*) gives 0.3% of the 0.7 V
+supply to the slice and 2.7% to the top, 3% in all, and derives the split. At
+the runs that set it, each share keeps the margin below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Worst drop measured
+     - Margin
+   * - Slice (run S8)
+     - 0.3% (2.10 mV)
+     - 0.189% (1.32 mV) on VSS, 0.158% (1.11 mV) on VDD
+     - 0.111% (0.77 mV)
+   * - Top (run T11)
+     - 2.7% (18.9 mV)
+     - 2.604% (18.2 mV) on VDD, 2.337% (16.4 mV) on VSS
+     - 0.096% (0.67 mV)
+   * - Both, VDD
+     - 3.0% (21.0 mV)
+     - 2.762% (19.3 mV)
+     - 0.238% (1.67 mV)
+   * - Both, VSS
+     - 3.0% (21.0 mV)
+     - 2.526% (17.7 mV)
+     - 0.473% (3.31 mV)
+
+Both runs were judged against the earlier shares of 1.0% and 2.0% and have
+not been run again under these.
+
 Constraint files
 ----------------
 

@@ -77,8 +77,8 @@ The block is fed at M9 bumps over an M8 and M9 mesh. Each rail's bumps are
 16 um pads 50 um apart, in three rows at the slices' centre line (104.09 um
 from the die's south edge) and 50 um either side of it, and in columns centred
 on the die, VDD from 14.24 um and VSS from 39.24 um, so that the rails
-alternate along a row. Static IR drop inside the block is held to 2.0% of the
-supply at the top and 1.0% inside each slice.
+alternate along a row. Static IR drop inside the block is held to 3% of the
+supply, of which 2.7% is the top's and 0.3% each slice's.
 Every SRAM figure rests on the platform's typical-only SRAM views and is an
 estimate.
 

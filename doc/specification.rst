@@ -439,7 +439,20 @@ runs in the south of the row and the broadcast and command runs in the north.
 Power
 -----
 
-Static IR drop is shared out as 1.0% of the supply inside a slice, fed at its
-M5 pins, and 2.0% at the top, which is fed at bumps on M9 modelled by their
-pad footprint. The SRAMs are counted at 4 mW (256 x 64) and 6 mW (256 x 128),
-28 mW a slice.
+Static IR drop may take 3% of the supply on each rail, from the bumps to any
+cell. The top's analysis ends at the slices' M5 supply pins and the slice's
+starts there, so the drops of the two levels add. The limit is shared out as
+0.3% of the supply inside a slice, fed at its M5 pins, and 2.7% at the top,
+which is fed at bumps on M9 modelled by their pad footprint. These are the
+specification's limits (``ir_drop_pct``) of the two levels. The SRAMs are
+counted at 4 mW (256 x 64) and 6 mW (256 x 128), 28 mW a slice.
+
+The shares were first 1.0% and 2.0%, and were moved once, from measured
+figures. The slice of run S8 read 0.19% at most (on VSS), so it used less
+than a fifth of its 1.0%. The routed top of run T11, with each slice's current
+(78 mA) drawn at the midpoints of its M5 supply pins, read 2.60% on VDD and
+2.34% on VSS, over its 2.0%. Added rail by rail, the two levels took 2.76% on
+VDD and 2.53% on VSS, inside the 3%. The slice's share was therefore cut to
+0.3%, which still holds its measured drop, and the top took the remaining
+2.7%. The margin that each share keeps at these runs is given in the port
+budget document (section *Static IR drop*).
