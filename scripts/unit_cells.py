@@ -8,6 +8,7 @@ import sys
 IDENTIFIER = r"(?:\\\S+|[A-Za-z_][\w$]*)"
 INSTANCE = re.compile(rf"^({IDENTIFIER})\s+({IDENTIFIER})\s*\((.*)\)$", re.S)
 MODULE = re.compile(rf"^module\s+({IDENTIFIER})\s*(?:\((.*)\))?$", re.S)
+PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 DECLARATIONS = {"input", "output", "inout", "wire", "reg", "tri", "supply0", "supply1", "assign"}
 
 
@@ -41,7 +42,8 @@ def parse(path):
             match = INSTANCE.match(statement)
             if not match:
                 sys.exit(f"unit_cells: unparsed statement in {current}: {statement[:80]}")
-            modules[current].append((match.group(1).lstrip("\\"), match.group(2).lstrip("\\")))
+            pins = dict(PIN.findall(match.group(3)))
+            modules[current].append((match.group(1).lstrip("\\"), match.group(2).lstrip("\\"), pins))
         current = None
     return modules
 
@@ -50,7 +52,7 @@ def leaves(modules, name, memo):
     """Cell types under a module, with their counts, flattened."""
     if name not in memo:
         counts = collections.Counter()
-        for kind, _ in modules[name]:
+        for kind, _, _ in modules[name]:
             if kind in modules:
                 counts.update(leaves(modules, kind, memo))
             else:
@@ -66,6 +68,9 @@ def main():
     parser.add_argument("--macro", action="append", default=[], help="a cell that is not the top's own")
     parser.add_argument("--register", default=r"^(DFF|SDF|DHL|DLL)", help="pattern of register cells")
     parser.add_argument("--same-as", help="a netlist that must hold the same cells by type")
+    parser.add_argument("--inverter", default=r"^INV", help="pattern of inverter cells")
+    parser.add_argument("--inverter-input", default="A")
+    parser.add_argument("--register-outputs", default="Q,QN")
     arguments = parser.parse_args()
 
     modules = parse(arguments.netlist)
@@ -77,7 +82,7 @@ def main():
     # count by instance of the top
     rows = []
     between = collections.Counter()
-    for kind, name in modules[arguments.top]:
+    for kind, name, _ in modules[arguments.top]:
         if kind in modules:
             rows.append((name, kind, leaves(modules, kind, memo)))
         elif kind not in arguments.macro:
@@ -98,6 +103,9 @@ def main():
         print(f"{name:<24} {kind:<22} {cells:>7} {registers:>9}")
     print(f"{'total':<24} {'':<22} {total_cells:>7} {total_registers:>9}")
 
+    inverter = re.compile(arguments.inverter)
+    print(f"between the units: {sum(n for kind, n in between.items() if inverter.search(kind))} inverters")
+
     everything = leaves(modules, arguments.top, memo)
     for macro in arguments.macro:
         print(f"{macro}: {everything.get(macro, 0)} instances, not counted")
@@ -116,6 +124,18 @@ def main():
             print(f"UNITS FAIL: {len(differences)} cell types differ from {arguments.same_as}")
             sys.exit(1)
         print(f"UNITS PASS: the same {sum(expected.values())} cells by type as {arguments.same_as}")
+
+        # inverters straight behind a register, in the reference's top module
+        outputs = arguments.register_outputs.split(",")
+        driven = set()
+        inverters = []
+        for kind, _, pins in reference[arguments.top]:
+            if register.search(kind):
+                driven.update(pins[pin] for pin in outputs if pin in pins)
+            elif inverter.search(kind):
+                inverters.append(pins.get(arguments.inverter_input))
+        behind = sum(1 for net in inverters if net in driven)
+        print(f"inverters: {len(inverters)} in the top module of {arguments.same_as}, {behind} driven by a register")
 
 
 if __name__ == "__main__":
