@@ -91,6 +91,11 @@ include ci.mk
 eco-top: gds-top
 	$(MAKE) top-eco
 
+# the top's cells by unit, for the specification's top size
+.PHONY: units-top
+units-top: synth-top
+	$(MAKE) top-units
+
 # SLVT share of the cells in each level and over the unit with its eight slices, and the same check on a
 # report of a top with too many SLVT cells, which must fail
 SLVT_LIMIT = 28

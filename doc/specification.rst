@@ -422,6 +422,13 @@ frame write and gather next to the frame-bank pins, the lanes in the middle
 and the voxel update next to the voxel-bank pins. Inputs are on the north edge
 and outputs on the south edge, on M5.
 
+.. figure:: images/fsc_slice.png
+   :width: 250px
+
+   The routed slice of run S8, north up, with wires, fill and taps left out
+   (drawn by ``make pictures``). The frame banks stand on the west side and
+   the voxel banks on the east side.
+
 Top size
 ~~~~~~~~
 
@@ -435,6 +442,110 @@ band along the south edge, which the slices' outputs and the up chain use,
 and a 25 um band along the north edge, which the taps to the slices' north
 pins use. The pass-through entry closes the west edge, so the pass-through
 runs in the south of the row and the broadcast and command runs in the north.
+
+.. figure:: images/fsc_top.png
+
+   The routed top of run T11, with wires, fill and taps left out and each
+   slice's SRAMs drawn from the slice of run S8 (``make pictures``). The west
+   region holds the top's logic, each channel its repeaters and up-chain
+   stage, and the east strip the pass-through exit.
+
+The plan estimated the top's own logic at about 12,000 cells. Synthesis of run
+T11 gives 21,570 cells besides the eight slices, 7,268 of them registers. The
+top's sign-off run reports the same figure as its size (21,531 cells without
+buffers and ties), against the 24,000 cells that the specification's limits
+plan for it. The table counts these cells by unit (``make units-top``, run
+T11). The count comes from a synthesis of the same RTL with the units kept as
+modules, in which logic is still optimised over their borders, and it holds
+the same cells, type by type, as the netlist of run T11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells
+     - Registers
+   * - Reset synchronizers
+     - ``u_clk_reset_sync``, ``u_hclk_reset_sync``
+     - 6
+     - 4
+   * - Ingress
+     - ``u_ingress``
+     - 393
+     - 166
+   * - Registers
+     - ``u_register_file``
+     - 2,658
+     - 996
+   * - Clock crossing, shadow
+     - ``u_snapshot_rx``
+     - 838
+     - 407
+   * - Clock crossing, status
+     - ``u_status_tx``
+     - 371
+     - 115
+   * - Frame control
+     - ``u_frame_control``
+     - 850
+     - 491
+   * - Frame setup
+     - ``u_frame_setup``
+     - 4,137
+     - 862
+   * - Command launch
+     - ``u_command_launch``
+     - 626
+     - 145
+   * - Up chain
+     - ``u_up_stage0`` to ``u_up_stage7``, 431 or 432 cells each, and 146 in
+       stage 7, whose inputs from a next stage are tied to zero
+     - 3,167
+     - 1,152
+   * - Record buffer and list writer
+     - ``u_list_writer``
+     - 2,753
+     - 1,251
+   * - Scroll engine
+     - ``u_scroll_engine``
+     - 716
+     - 250
+   * - AXI master
+     - ``u_axi_master``
+     - 793
+     - 362
+   * - Pass-through, stage 1 and credit stage 2
+     - ``u_pt_west``
+     - 538
+     - 533
+   * - Pass-through, stage 2 and credit stage 1
+     - ``u_pt_east``
+     - 1,063
+     - 533
+   * - Between the units
+     - the top module
+     - 2,661
+     - 1
+   * - Total
+     - 
+     - 21,570
+     - 7,268
+
+The cells between the units are those that synthesis left in the top module.
+Most of them (2,238) are inverters at the units' borders, and the register is
+the one that drives the slices' ``rst``.
+
+The estimate fell short of what the registers alone take. Every register of
+the top is a DFFHQN flop, whose only output is inverted (DFFHQx4 has no scan
+twin and is not used), and 5,216 of the netlist's 5,867 inverters are driven
+directly by a register. The registers and these inverters come to 12,484
+cells, more than the whole estimate. Most registers hold wide words that the
+function needs: two pass-through stages of 533 bits, eight up-chain stages of
+144 bits, the 32 records of the list writer, the registers themselves with
+their 403-bit shadow held again on the ``clk`` side, and the matrix and the
+multiplier's partial sums in frame setup. The top's own logic is therefore
+planned at the 21,570 cells of run T11, 2,430 below the 24,000 of the limits.
 
 Power
 -----
