@@ -129,12 +129,15 @@ if {$step eq "layout"} {
       {u_slice*/up_hold}             up_hold
       {u_slice*/up_taken}            up_taken
       {u_slice*/scan_*}              scan
+      {u_slice*/clk}                 clock
+      {u_slice*/slice_id*}           slice_id
       {u_pt_east.u_data_gate*/ENA}   pass_enable
       {u_pt_east.out_data*/D}        pass_forward
       {u_pt_east.out_sb*/D}          pass_forward
       {u_pt_east.out_valid*/D}       pass_forward
       {u_pt_west.out_credit*/D}      credit
-      {u_up_stage*.hold*/D}          up_hold
+      {u_up_stage*.hold*/D}          up_chain_hold
+      {u_up_stage*/D}                up_chain
       {port:scan_out*}               scan
       {*/SI}                         scan
     } {
@@ -162,29 +165,113 @@ if {$step eq "layout"} {
     return other
   }
 
+  # the bus of a net, from the start of its chain and the pins at its end
+  proc fsc_net_bus {net} {
+    set source ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match repeater_* [$inst getName]] || [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set source [fsc_chain_source $inst]
+      } else {
+        set source "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    set sinks {}
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT" && $source eq ""} {
+        set source "port:[$bterm getName]"
+      } elseif {[$bterm getIoType] eq "OUTPUT"} {
+        lappend sinks "port:[$bterm getName]"
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[string match repeater_* [$load getName]] || [regexp {^(BUF|INV|HB)} [[$load getMaster] getName]]} {
+        set sinks [concat $sinks [fsc_chain_sinks $load]]
+      } else {
+        lappend sinks "[$load getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    set bus [fsc_bus $source $sinks]
+    if {$bus eq "other"} {
+      set bus [fsc_bus [fsc_cone $net in] [fsc_cone $net out]]
+    }
+    return $bus
+  }
+
+  # the registers, ports and slice pins that a net reaches through logic, or that reach it. the up chain's
+  # selection logic and the repairs' buffers between channels have no name of their own
+  proc fsc_cone {net direction} {
+    set found {}
+    set frontier [list $net]
+    set seen {}
+    for {set depth 0} {$depth < 12 && [llength $frontier]} {incr depth} {
+      set next {}
+      foreach current $frontier {
+        if {[dict exists $seen $current]} continue
+        dict set seen $current 1
+        foreach bterm [$current getBTerms] {
+          if {($direction eq "out") == ([$bterm getIoType] eq "OUTPUT")} {
+            lappend found "port:[$bterm getName]"
+          }
+        }
+        foreach iterm [$current getITerms] {
+          if {$direction eq "out" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          if {[$master isBlock] || [$master isSequential]} {
+            lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+            continue
+          }
+          foreach other [$inst getITerms] {
+            if {[$other getNet] eq "NULL" || [[$other getNet] getSigType] ne "SIGNAL"} continue
+            if {$direction eq "out" ? [$other isOutputSignal] : [$other isInputSignal]} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+      set frontier $next
+    }
+    if {$direction eq "in"} {
+      return [expr {[llength $found] ? [lindex [lsort $found] 0] : ""}]
+    }
+    return $found
+  }
+
+  # the repeaters and taps, each with its bus
   set census [open [fsc_env FSC_REPEATERS] w]
-  puts $census "repeater region x_um y_um bus source"
+  puts $census "repeater region x_um y_um bus source master"
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match repeater_* $name]} continue
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set source [fsc_chain_source $inst]
-    puts $census [format "%s %d %.2f %.2f %s %s" $name [fsc_region $x $spans] \
-      [expr {double($x) / $dbu}] [expr {double([$box yMin]) / $dbu}] [fsc_bus $source [fsc_chain_sinks $inst]] \
-      [string map {" " _} $source]]
+    set bus [fsc_bus $source [fsc_chain_sinks $inst]]
+    if {$bus eq "other"} {
+      set bus [fsc_net_bus [[$inst findITerm Y] getNet]]
+    }
+    puts $census [format "%s %d %.2f %.2f %s %s %s" $name [fsc_region $x $spans] \
+      [expr {double($x) / $dbu}] [expr {double([$box yMin]) / $dbu}] $bus \
+      [string map {" " _} $source] [[$inst getMaster] getName]]
   }
   close $census
 
-  # routed wires by layer for every net that has a repeater or a slice pin
+  # routed wires by layer for every net that has a repeater or a slice pin or runs longer than a channel
+  # repeater's span, with the height of its longest M6 segment, which carries the east-west run
+  set long_span [expr {100.0 * $dbu}]
+  set run_layer M6
   if {[info exists ::env(FSC_WIRES)] && $::env(FSC_WIRES) ne ""} {
     set wires [open $::env(FSC_WIRES) w]
-    puts $wires "net layer length_um"
+    puts $wires "net bus span_um run_y_um run_um layers"
     foreach net [$block getNets] {
       if {[$net getSigType] ne "SIGNAL"} continue
       set wire [$net getWire]
       if {$wire eq "NULL"} continue
-      set crossing 0
+      set crossing [expr {[[$net getTermBBox] dx] > $long_span}]
       foreach iterm [$net getITerms] {
         if {[[[$iterm getInst] getMaster] isBlock] || [string match repeater_* [[$iterm getInst] getName]]} {
           set crossing 1
@@ -193,6 +280,8 @@ if {$step eq "layout"} {
       }
       if {!$crossing} continue
       set lengths {}
+      set run 0
+      set run_y 0
       set decoder [odb::dbWireDecoder]
       $decoder begin $wire
       set layer ""
@@ -207,7 +296,13 @@ if {$step eq "layout"} {
         } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
           set point [lrange [$decoder getPoint] 0 1]
           if {[llength $last] && $layer ne ""} {
-            dict incr lengths $layer [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+            set dx [expr {abs([lindex $point 0] - [lindex $last 0])}]
+            set dy [expr {abs([lindex $point 1] - [lindex $last 1])}]
+            dict incr lengths $layer [expr {$dx + $dy}]
+            if {$layer eq $run_layer && $dy == 0 && $dx > $run} {
+              set run $dx
+              set run_y [lindex $point 1]
+            }
           }
           set last $point
         } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_VIA} {
@@ -217,9 +312,13 @@ if {$step eq "layout"} {
         }
       }
       odb::delete_dbWireDecoder $decoder
-      dict for {layer run} $lengths {
-        puts $wires [format "%s %s %.1f" [$net getName] $layer [expr {double($run) / $dbu}]]
+      set layers {}
+      foreach layer [lsort [dict keys $lengths]] {
+        lappend layers [format "%s:%.1f" $layer [expr {double([dict get $lengths $layer]) / $dbu}]]
       }
+      puts $wires [format "%s %s %.1f %.2f %.1f %s" [string map {" " _} [$net getName]] [fsc_net_bus $net] \
+        [expr {double([[$net getTermBBox] dx]) / $dbu}] [expr {double($run_y) / $dbu}] [expr {double($run) / $dbu}] \
+        [expr {[llength $layers] ? [join $layers ,] : "-"}]]
     }
     close $wires
   }
