@@ -70,6 +70,7 @@ if {![dict size $arrivals]} {
 # registers on port paths: the timed ends of the inputs' fan-out and the starts of the outputs' fan-in.
 # ports under case analysis reach only untimed pins, and drop out
 set port_pins {}
+set port_registers {}
 foreach port [all_inputs -no_clocks] {
   foreach end [get_fanout -from $port -endpoints_only -flat] {
     set slack [get_property $end slack_max]
@@ -77,6 +78,7 @@ foreach port [all_inputs -no_clocks] {
     set cell [get_cells -of_objects $end]
     foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"] {
       dict set port_pins [get_full_name $clock_pin] [get_full_name $port]
+      dict lappend port_registers [get_full_name $port] [get_full_name $clock_pin]
     }
   }
 }
@@ -84,6 +86,7 @@ foreach port [all_outputs] {
   foreach start [get_fanin -to $port -startpoints_only -flat] {
     if {[get_property $start is_port] || ![get_property $start is_register_clock]} continue
     dict set port_pins [get_full_name $start] [get_full_name $port]
+    dict lappend port_registers [get_full_name $port] [get_full_name $start]
   }
 }
 
@@ -134,6 +137,51 @@ foreach clock [lsort -unique [dict values $sink_clock]] {
   if {$verdict eq "MISS"} {
     incr missed
   }
+}
+
+# clock arrival at the registers of each interface of the top, which its neighbour's clock must match
+if {$level eq "top" && [info exists ::env(FSC_INTERFACES)] && $::env(FSC_INTERFACES) ne ""} {
+  set interfaces [list \
+    depth     [concat $depth_inputs $depth_outputs] \
+    ahb       [concat $ahb_inputs $ahb_outputs] \
+    axi       [concat $axi_inputs $axi_outputs] \
+    pass_west {pt_in_data* pt_in_valid pt_in_sb* pt_in_credit*} \
+    pass_east {pt_out_data* pt_out_valid pt_out_sb* pt_out_credit*}]
+  set table [open $::env(FSC_INTERFACES) w]
+  puts $table "interface corner clock registers ports mean_ps min_ps max_ps"
+  foreach {interface patterns} $interfaces {
+    set pins {}
+    set ports 0
+    dict for {port registers} $port_registers {
+      foreach pattern $patterns {
+        if {[string match $pattern $port]} {
+          set pins [concat $pins $registers]
+          incr ports
+          break
+        }
+      }
+    }
+    set pins [lsort -unique $pins]
+    set clocks {}
+    foreach pin $pins {
+      if {[dict exists $sink_clock $pin]} {
+        dict lappend clocks [dict get $sink_clock $pin] [dict get $arrivals $pin]
+      }
+    }
+    if {![dict size $clocks]} {
+      close $table
+      fsc_stop "$interface: no register with a propagated clock on its ports"
+    }
+    dict for {clock values} $clocks {
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      puts $table [format "%s %s %s %d %d %.1f %.1f %.1f" $interface $corner $clock [llength $values] $ports $mean $low $high]
+      puts [format "%s %s %s %s: mean %.1f, %.1f to %.1f over %d registers of %d ports" $level $corner $interface $clock \
+        $mean $low $high [llength $values] $ports]
+    }
+  }
+  close $table
 }
 
 if {$missed} {
