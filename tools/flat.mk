@@ -94,7 +94,7 @@ define port_skew_run
 	  libs="$$($(TOP_ORFS) print-$${pair#*:} | sed 's/^[A-Z_]*: //') $(3)"; \
 	  FSC_ROOT=$(CURDIR) FSC_LEVEL=$(1) FSC_CORNER=$$corner FSC_LIBS="$$libs" FSC_NETLIST=$(2) \
 	    FSC_SPEF=build/signoff/fsc_$(1)/parasitics/$$corner.spef FSC_REPORT=$(FLAT_DIR)/port_skew_$(1)_$$corner.txt \
-	    FSC_PENDING=signoff/pending \
+	    FSC_PENDING=signoff/pending FSC_INTERFACES=$(if $(filter top,$(1)),$(FLAT_DIR)/port_latency_top_$$corner.txt) \
 	    $(LAYPNR) -exit -no_init -threads $(FLAT_THREADS) scripts/port_skew.tcl > $(FLAT_DIR)/port_skew_$(1)_$$corner.log 2>&1 \
 	    || { grep -E '^$(1) |FAIL|Error' $(FLAT_DIR)/port_skew_$(1)_$$corner.log; exit 1; }; \
 	  grep -E '^$(1) |pending' $(FLAT_DIR)/port_skew_$(1)_$$corner.log; \
