@@ -310,3 +310,37 @@ views-check-fault:
 	  echo "views-check-fault: the cut Liberty view passed"; exit 1; fi
 	grep -q 'fsc_slice_TT.lib' $(VIEWS_FAULT_DIR)/work/check_slice_func.log
 	echo "views-check-fault: the cut Liberty view was refused"
+
+# tables of the bus plan and the integration notes, from the flat run, the top's port skew run and the sign-off
+# runs of the layouts in build/. RUN and SLICE_RUN name the top's and the slice's run in the documents.
+# handoff-tables runs the flat timing and the port skew first, which take a few minutes
+TABLES_DIR = doc/generated
+BUS_BEFORE ?= $(if $(wildcard $(FLAT_DIR)/archive/grt_0108/func_SS/summary.txt),T2=$(FLAT_DIR)/archive/grt_0108)
+.PHONY: run-names bus-tables integration-tables handoff-tables handoff-tables-fault
+run-names:
+	@[ -n "$(RUN)" ] && [ -n "$(SLICE_RUN)" ] || { echo "name the runs, such as RUN=T13 SLICE_RUN=S9"; exit 1; }
+
+bus-tables: run-names
+	python3 scripts/bus_tables.py --flat $(FLAT_DIR) --run $(RUN) --slice-run $(SLICE_RUN) \
+	  $(if $(BUS_BEFORE),--before $(BUS_BEFORE)) --out $(TABLES_DIR)
+
+integration-tables: run-names
+	python3 scripts/integration_tables.py --flat $(FLAT_DIR) --def $(TOP_OUT)/final.def --signoff build/signoff \
+	  --config signoff/fsc_top.toml --run $(RUN) --slice-run $(SLICE_RUN) --out $(TABLES_DIR)
+
+handoff-tables: run-names
+	$(MAKE) --no-print-directory flat-timing
+	$(MAKE) --no-print-directory port-skew-top
+	$(MAKE) --no-print-directory bus-tables integration-tables
+
+# the table scripts on broken inputs, which must fail: a census without the cell column, and a top IR log
+# without its drop figure
+handoff-tables-fault:
+	rm -rf build/tables_fault
+	if python3 scripts/bus_tables.py --flat tests/tables/old_census --run X --slice-run X \
+	    --out build/tables_fault; then echo "handoff-tables-fault: the old census passed"; exit 1; fi
+	if python3 scripts/integration_tables.py --flat tests/tables/no_drop --def tests/tables/no_drop/pins.def \
+	    --signoff tests/tables/no_drop --config signoff/fsc_top.toml --run X --slice-run X \
+	    --out build/tables_fault; then echo "handoff-tables-fault: the IR log without its drop passed"; exit 1; fi
+	[ ! -e build/tables_fault ] || { echo "handoff-tables-fault: tables were written from broken inputs"; exit 1; }
+	echo "handoff-tables-fault: both broken inputs were refused"
