@@ -9,10 +9,10 @@ that it passes, and one at the east edge of the west region when it starts
 further west. The heights are spread evenly, in the order of the runs'
 sources, between a 30 um band along the south edge and a 25 um band along the
 north edge, which are left to the slices' outputs and the up chain and to the
-taps to the slices' north pins. The repeaters are held at their size through the repairs. A
-slice pin takes its wire from a tap buffer beside the last repeater on the
-driver's side. All figures are in picoseconds, setup at SS and hold at FF,
-unless a unit is given.
+taps to the slices' north pins. The repeaters are held at their size through
+the repairs. A slice pin takes its wire from a tap buffer beside the last
+repeater on the driver's side. All figures are in picoseconds, setup at SS
+and hold at FF, unless a unit is given.
 
 Geometry
 --------
@@ -33,7 +33,7 @@ Geometry
    * - East strip
      - 966.22 to 978.48 um, no repeaters
    * - Run heights
-     - 31.35 to 181.4 um; pass-through entry and exit pins 3 to 95 um
+     - 31.35 to 181.4 um, as planned
    * - Nets longer than 100 um with up to 32 loads
      - M6 and M7, with M2 to M5 closed beside the slices
 
@@ -96,183 +96,54 @@ Stages
 Repeaters
 ---------
 
-The counts are read from the routed top of run T11 (see `Runs`_).
+A stop is left out where it lies within 20 um of the run's last sink or
+within 5 um of its source. This is why the broadcast has fewer repeaters in
+channel 7, and why the broadcast and command runs whose registers stand east
+of the west region's repeater column start at channel 1. An inverter or buffer
+that drives a run is placed at its register or port. The up chain needs no
+repeaters, because a stage's word goes to the next stage one channel away
+with no channel between them, and a slice's word goes to the stage beside it.
 
-.. list-table::
-   :header-rows: 1
+The repeaters keep their cell through the repairs, but the taps do not. The
+repairs size each tap for the pins that it drives, so the taps of one bus
+differ in size and threshold voltage. A chain is one run from its source
+towards one side, and the channel columns give the repeaters in channels 1 to
+7 from west to east.
 
-   * - Bus
-     - Chains
-     - Repeaters
-     - Taps
-     - West region
-     - Each channel
-   * - Pass-through forward, data and sideband
-     - 528
-     - 4,224
-     - 0
-     - 528
-     - 528
-   * - Forward valid and stage-2 enable
-     - 1
-     - 8
-     - 0
-     - 1
-     - 1
-   * - Credit return
-     - 4
-     - 32
-     - 0
-     - 4
-     - 4
-   * - Beat broadcast
-     - 75
-     - 545
-     - 470
-     - 51
-     - 75, and 44 in channel 7
-   * - Commands
-     - 145
-     - 1,062
-     - 917
-     - 47
-     - 145
-   * - Slice reset
-     - 1
-     - 7
-     - 3
-     - 0
-     - 1
-   * - Hold of the up chain
-     - 2
-     - 7
-     - 4
-     - 0
-     - 1
-   * - Status
-     - 14
-     - 56
-     - 0
-     - 0
-     - 14 in channel 1, down to 2 in channel 7
-   * - Scan
-     - 73
-     - 372
-     - 0
-     - 64
-     - 68 in channel 1, down to 20 in channel 7
+.. include:: generated/bus_repeaters.rst
 
-The run has 6,314 repeaters and 1,394 taps. A stop is left out where it lies
-within 20 um of the last sink or within 5 um of the run's source, which is
-why the broadcast has fewer repeaters in channel 7, and why the broadcast and
-command runs whose registers stand east of the west region's repeater column
-start at channel 1. An
-inverter or buffer that drives a run stands at its register or port. The up
-chain needs no repeaters, because a stage's word goes to the next stage one
-channel away with no channel between them, and a slice's word goes to the
-stage beside it.
+Routing
+-------
+
+The router keeps every net longer than 100 um with up to 32 loads on M6 and
+M7. M6 is the platform's horizontal layer and M7 its vertical one, so M6
+carries the runs and M7 their moves between heights. The lower layers take the
+stubs at pins, registers and taps.
+
+.. include:: generated/bus_routing.rst
 
 Worst paths
 -----------
 
 The routed run times the top with its sign-off parasitics and each slice with
-its own, the clock propagated through the top's tree and into every slice.
-Setup slack is from the functional mode at SS, and hold slack from the
-functional mode at FF.
+its own, with the clock propagated through the top's tree and into every slice.
+Setup slack is from SS and hold slack from FF. Every row is from the
+functional mode unless it names the shift mode. A row for a slice pin gives
+the worst of the eight slices, and its path names that slice. ``scan_en`` is a
+constant in both modes, so it has no row.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Bus
-     - Setup, global routes (T2)
-     - Setup, routed (T11)
-     - Hold, routed (T11)
-     - Worst setup path, routed
-   * - Pass-through forward
-     - -209.2
-     - 45.7
-     - 259.5
-     - ``u_pt_west.out_data[36]`` to ``u_pt_east.out_data[36]``
-   * - Stage-2 clock-gate enable
-     - -185.0
-     - 73.7
-     - 377.5
-     - ``u_pt_west.out_valid`` to the gate's ``ENA``
-   * - Credit return
-     - 143.3
-     - 155.6
-     - 315.5
-     - ``u_pt_east.out_credit[2]`` to ``u_pt_west.out_credit[2]``
-   * - Beat broadcast
-     - -226.7
-     - 75.5
-     - 
-     - to slice 6
-   * - Commands
-     - -297.4
-     - 80.1
-     - 
-     - to slice 7
-   * - Slice reset
-     - -114.7
-     - 109.9
-     - 
-     - to slice 5
-   * - ``up_hold``, stage to slice
-     - 164.7
-     - 179.4
-     - 
-     - to slice 0
-   * - ``up_taken``
-     - -106.1
-     - 54.8
-     - 
-     - to slice 5
-   * - Up word, slice to stage
-     - 313.1
-     - 278.8
-     - 
-     - slice 4 to its stage
-   * - Up chain, stage to stage
-     - 21.2
-     - 77.5
-     - 13.6
-     - ``u_up_stage3.valid`` to ``u_up_stage2.data[0]``
-   * - Hold of the up chain, list writer to the stages
-     - -47.8
-     - 135.2
-     - 154.1
-     - ``u_list_writer.up_hold`` to ``u_up_stage5.hold``
-   * - Status
-     - 155.8
-     - 148.3
-     - 
-     - slice 7 to frame control
-   * - Scan in, functional mode
-     - -225.6
-     - 82.9
-     - 
-     - to slice 7
-   * - Scan out, functional mode
-     - 18.0
-     - 66.7
-     - 
-     - slice 6 to ``scan_out``
-
-The routed top's worst setup slack in the functional mode is +6.5 ps at SS,
-on ``m_axi_rdata[82]`` into its register under the port budget, and its worst
-hold slack +26.3 ps at SS and +9.6 ps at FF. In shift mode setup keeps at least
-676.8 ps and hold at least 9.6 ps. Every bus keeps at least 45 ps. The
-stage-2 enable keeps 73.7 ps, above the 30 ps that the design review asks
-for, so stage 2 stays gated.
+.. include:: generated/bus_paths.rst
 
 Runs
 ----
 
-The routed run is ``make flat-timing`` of 23 December 2026 on the top of run
-T11 after its ECO (``build/top/out/final.def``) with the parasitics of its
-sign-off run, and, for each of the eight instances, the routed slice of run S8
-(``build/slice/out/final.v``) with its sign-off parasitics at SS and FF.
-Every net with loads was annotated. The global-route figures are from the
-flat run on the global routes of run T2, which the first rebudget used. Paths through the slices' SRAMs
-rest on the typical-only SRAM views.
+The tables are written by ``scripts/bus_tables.py`` from the census and the
+reports of ``make flat-timing``, which reads the top's routed DEF with the
+parasitics of its sign-off run and, for each of the eight instances, the
+routed slice with its own sign-off parasitics at SS and FF. Every net with
+loads must be annotated, and the top's wires must be extracted, or the script
+writes nothing. ``make handoff-tables RUN=<top run> SLICE_RUN=<slice run>``
+runs the flat timing again and rewrites these tables with the integration
+notes' own. The column of run T2 is the flat run on the global routes of that
+run, which the first rebudget used. Paths through the slices' SRAMs rest on
+the typical-only SRAM views, so their slack is an estimate.

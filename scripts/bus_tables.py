@@ -212,6 +212,8 @@ def cells_text(counter, shown=3):
         if match:
             flavours.add(match.group(2))
     order = sorted(families.items(), key=lambda item: (-item[1], item[0]))
+    if len(order) == shown + 1:
+        shown += 1
     parts = [f"{count:,} {family}" for family, count in order[:shown]]
     rest = order[shown:]
     if rest:
