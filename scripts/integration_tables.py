@@ -312,7 +312,8 @@ def main():
         stamp, "",
         f"The latencies are from the clock pin to the registers on each interface's ports, in the routed top of "
         f"run {args.run} with the parasitics of its sign-off run. Each register's arrival is the midpoint of its "
-        f"early and late arrival under the 5% derate.", "", *latency])
+        f"early and late arrival under the 5% derate. Ports counts the ports with a register on their paths.",
+        "", *latency])
     write(os.path.join(args.out, "pin_map.rst"), [
         stamp, "",
         f"The routed top of run {args.run} has {pin_count:,} signal pins on a die of {width:.2f} x {height:.2f} um. "
