@@ -181,8 +181,8 @@ Second review
        clock must have.
      - Top sign-off run of T11 with extracted parasitics: the exit ports pass
        their 424 ps budgets (exit setup slack +99.2 ps at SS in the flat run),
-       and the exit registers sit 690.5 ps (SS) and 492.5 ps (FF) after the
-       ``clk`` pin, as the integration notes state.
+       and the integration notes give the exit registers' clock latency at SS
+       and FF, written from the same run.
    * - R2-4
      - Isolated noisy hits among misses added up, made a free voxel occupied
        and then dynamic.

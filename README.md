@@ -79,6 +79,7 @@ commit.
 | `make signoff` | Both levels from the RTL to GDS, the top's ECO stage, their whole sign-off runs, and the project's own checks |
 | `make views VIEWS_RUN=NAME` | Hand-off views of both levels in `build/views`: GDS, LEF, Liberty by corner, netlists, SPEF and the sign-off SDC, with a manifest that names the run |
 | `make views-check` | Reads the hand-off views back: the GDS in KLayout, and each level's netlist with its SPEF, SDC, LEF and Liberty in OpenROAD; `make views-check-fault` shows it refusing a cut Liberty file |
+| `make handoff-tables RUN=T11 SLICE_RUN=S8` | The flat timing and port skew of the layouts in `build/`, and the bus plan's and integration notes' tables in `doc/generated`, named after the given runs |
 
 The checkout needs the installed `signoff` command, which is the project's
 sign-off and judges every result, the OpenROAD flow scripts with the ASAP7
