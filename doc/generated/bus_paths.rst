@@ -1,4 +1,4 @@
-.. written by scripts/bus_tables.py from run T11 (top) and run S8 (slice), the top's final.def of 2026-12-23 05:54 UTC, commit e4145a8-dirty; make bus-tables rewrites it
+.. written by scripts/bus_tables.py from run T11 (top) and run S8 (slice), the top's final.def of 2026-12-23 05:54 UTC, commit 68529e3; make bus-tables rewrites it
 
 The figures are from the flat run on the routed top of run T11 and the routed slice of run S8, with extracted parasitics at both levels. The column of run T2 is the functional mode's setup slack of that earlier flat run.
 

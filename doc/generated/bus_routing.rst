@@ -1,4 +1,4 @@
-.. written by scripts/bus_tables.py from run T11 (top) and run S8 (slice), the top's final.def of 2026-12-23 05:54 UTC, commit e4145a8-dirty; make bus-tables rewrites it
+.. written by scripts/bus_tables.py from run T11 (top) and run S8 (slice), the top's final.def of 2026-12-23 05:54 UTC, commit 68529e3; make bus-tables rewrites it
 
 Wire lengths are read from the routes of run T11. A repeater height is the lower edge of the repeater's row. An M6 run height is that of a net's longest M6 segment, over the nets whose longest M6 segment is at least 100 um long.
 
