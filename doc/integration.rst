@@ -146,7 +146,7 @@ slice's sign-off run S8 gave 0.19%, fed at its own M5 supply pins. The routed
 top of run T11 gave 2.60% on VDD and 2.34% on VSS, with each slice's current
 drawn at the midpoints of its M5 supply pins rather than spread through the
 slice's own grid. The two levels are therefore measured apart, and the drop
-from a bump to a cell is their sum.
+from a bump to a cell is taken as their sum.
 
 Test
 ----
