@@ -11,30 +11,144 @@ are in picoseconds unless a unit is given.
 Hand-off views
 --------------
 
+The block is handed over as one set of views for each level, written by
+``make views`` into ``build/views``. The slice's views come from its routed
+database and the top's from its ECO variant, which is the top's final layout.
+Neither layout is rebuilt by the target, so the views always describe the
+layouts that the flow left. The run that made each layout is given as
+``VIEWS_RUN``, or as ``VIEWS_SLICE_RUN`` and ``VIEWS_TOP_RUN`` where the two
+levels come from different runs.
+
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Level
-     - Made by
-   * - GDS
-     - ``fsc_slice``; ``fsc_top`` with the slices merged once it routes
-     - ``make signoff``
-   * - LEF abstract
-     - ``fsc_slice`` (the top's once it routes)
-     - ``make views``
-   * - Liberty (SS, TT, FF)
-     - ``fsc_slice``, one corner per session (the top's once it routes)
-     - ``make views``
-   * - Netlist and SPEF
-     - ``fsc_slice``: the routed netlist and the SPEF of its sign-off run
-     - ``make views`` and ``make signoff``
-   * - SDC
-     - ``constraints/top/func.sdc`` and ``constraints/top/shift.sdc``
-     - committed
-   * - Bus plan and port budgets
-     - top and slice
-     - the bus plan and the port budget documents
+   * - File
+     - Content
+     - Made from
+   * - ``slice/fsc_slice.gds``
+     - The slice's layout. The SRAMs stand in it as empty cells.
+     - A copy of the routed slice's GDS
+   * - ``top/fsc_top.gds``
+     - The top's layout with the eight slices merged
+     - A copy of the ECO variant's GDS
+   * - ``slice/fsc_slice.lef``, ``top/fsc_top.lef``
+     - Abstracts with pins and blockages
+     - The routed database, in the session that writes the SPEF
+   * - ``slice/fsc_slice_SS.lib``, ``_TT``, ``_FF``; the same for ``fsc_top``
+     - Timing models of the functional mode at the three corners
+     - The routed database, the SPEF and the functional SDC, one corner a
+       session
+   * - ``slice/fsc_slice.v``, ``top/fsc_top.v``
+     - Final netlists
+     - Copies of the flow's final netlists
+   * - ``slice/fsc_slice.spef``, ``top/fsc_top.spef``
+     - Parasitics of each level's own nets
+     - An extraction of the routed database
+   * - ``constraints/``
+     - The SDC of each mode as signed off, with the files that each sources
+     - Copies of the committed constraints
+   * - ``MANIFEST.txt``
+     - Size, SHA-256, run and commit of every file
+     - ``scripts/views.py``
+
+Abstracts
+~~~~~~~~~
+
+Each abstract blocks every routing layer of its level over the whole outline,
+M1 to M5 for the slice and M1 to M7 for the top. The slice's 381 signal pins
+are on its north and south edges and its supply pins on M5. The top's 1,674
+signal pins are on the west edge (1,141) and the east edge (533), on M4 and
+M6. Its VDD and VSS pins are the M9 straps of its power mesh. Above M7 the
+top's abstract holds only what is there, so that the M9 pins stay open. M8
+carries its 38 straps as blockages, and M9 carries the pins alone. The writer
+had blocked M8 and M9 over the whole outline too, and the view script puts the
+straps in place of those two blockages. It stops if a signal wire lies above
+M7.
+
+Timing models
+~~~~~~~~~~~~~
+
+Every Liberty file holds one corner and is written in a session with only
+that corner's libraries loaded, because with several corners loaded the fast
+view took the slow clock-to-output. The functional SDC is read with
+``FSC_ABSTRACT`` set, which leaves out the driving cells, since a driving cell
+on a clock would be counted into every arc of the model. The clocks are
+propagated with a source latency of zero. The top's models read the slice's
+model of the same corner. The top instances no SRAM, so no SRAM view is
+loaded for it.
+
+The models leave out exceptions with ``-to`` or ``-through``. In the top's
+functional SDC these are the bounds and hold exclusions between ``clk`` and
+``hclk``. No port of the top has an arc to the other clock, so no arc of the
+model is affected.
+
+Parasitics
+~~~~~~~~~~
+
+The platform has a single set of extraction rules, and sign-off uses it for
+every corner. Each level therefore has one SPEF, which stands for both the
+maximum and the minimum RC corner. No scaled copy is made. The top's SPEF
+holds the top's own nets. For flat timing the slice's SPEF is read once for
+each of the eight instances (``read_spef -path``).
+
+Constraints
+~~~~~~~~~~~
+
+The SDC files are those that the sign-off configurations name for the modes
+``func`` and ``shift`` of each level, with the shared derates, the driving
+cells and the top's port lists that they source. They find these through
+``FSC_ROOT``, which must name the ``build/views`` folder. The helper that
+places the port budgets at the mean clock arrival belongs to the sign-off
+installation and is sourced from ``/opt/signoff/sdc.tcl`` where it lies. It is
+not copied, and the manifest gives its checksum.
+
+Manifest
+~~~~~~~~
+
+The manifest lists each view with its size, its SHA-256, the run that made
+its layout and the commit of the checkout that wrote the views, with
+``+changes`` where that checkout had uncommitted changes. The commit is that of
+the views, not that of the layouts, which are named by their run.
+
+Read-back
+~~~~~~~~~
+
+``make views-check`` reads every view back once, and ``make views-check-fault``
+shows it refusing a copy of the views whose TT slice model is cut in half. On
+the views of runs S8 and T11 it gave the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reader
+     - What is read
+     - Result
+   * - KLayout
+     - Both GDS files
+     - One top cell each. The top places ``fsc_slice`` eight times, and the
+       merged slice has the same shapes in every cell as the slice's own GDS. The only
+       empty cells are the two SRAMs.
+   * - OpenROAD
+     - The slice netlist linked to the platform and the SRAM views, with its
+       SPEF, both SDC files, its LEF and its three models
+     - Every loaded driver annotated (10 unloaded drivers without
+       parasitics). LEF and models have the netlist's 381 ports, and each
+       model has 762 arc sets. Functional slack at SS with the driving cells,
+       13.1 ps setup and 34.7 ps hold.
+   * - OpenROAD
+     - The top netlist linked to the platform and the slice's LEF and SS
+       model, with its SPEF, both SDC files, its LEF and its three models
+     - Eight slice instances. Every loaded driver annotated (21 unloaded).
+       LEF and models have the netlist's 1,674 ports, and each model has
+       3,260 arc sets. The pins, supply pins and blockages are as above.
+       Functional slack at SS with the driving cells, 3.9 ps setup and
+       25.7 ps hold.
+
+The read-back does not time the top's models in a parent design, and reads
+the TT and FF models only for their pins and arcs. The SPEF files are timed at
+SS alone. The abstracts are not compared with the GDS, and the GDS files get
+no DRC or LVS here, which the sign-off runs of the two layouts cover. The
+SRAMs have no layout in either GDS.
 
 Clocks
 ------
