@@ -63,9 +63,10 @@ set_output_delay {*}$hclk_outside -max 100 [get_ports $hclk_scan_outputs]
 set_output_delay {*}$hclk_outside -min 0 [get_ports $hclk_scan_outputs]
 
 # resets
-# the zero input delays only give the timer a launch clock, since the bounds below replace them
-set_input_delay {*}$clk_outside 0 [get_ports rst_n]
-set_input_delay {*}$hclk_outside 0 [get_ports hresetn]
+# the zero input delays only give the timer a launch clock at the clock's own edge. they take no reference
+# pin, because its latency would be counted ahead of the bound below and leave the reset a fifth of it
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock hclk 0 [get_ports hresetn]
 # rst_n and hresetn are asynchronous and enter only through two-flop synchronizers,
 # so each is bounded to one clk period from its port and has no hold check
 set_max_delay -ignore_clock_latency 943 -from [get_ports {rst_n hresetn}]
