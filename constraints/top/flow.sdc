@@ -2,6 +2,14 @@ set root [expr {[info exists ::env(FSC_ROOT)] ? $::env(FSC_ROOT) : "."}]
 set fsc_layout_flow 1
 source $root/constraints/top/func.sdc
 
+# the resets as shift mode times them, from the port registers' mean clock arrival. the functional input
+# delay counts from the clock's edge, where a hold check that no mode makes took 23 buffers. the layout
+# thus keeps each reset within 943 ps of that mean arrival, which is stricter than the functional bound
+unset_input_delay -clock clk [get_ports rst_n]
+unset_input_delay -clock hclk [get_ports hresetn]
+set_input_delay {*}$clk_outside 0 [get_ports rst_n]
+set_input_delay {*}$hclk_outside 0 [get_ports hresetn]
+
 # the layout flow leaves scan_en free, so that its tree is repaired for slew and the shift paths for hold.
 # held by case analysis, it carried no slew in the flow, and reached 38 enable pins at 337 ps in the sign-off
 # run, over the 320 ps limit. test_mode stays held, because it opens the resets' bypass to the outputs
