@@ -3,7 +3,7 @@ Runs
 
 One line for each layout run that reached a stage worth comparing. Timing is at
 SS for setup and FF for hold, in picoseconds. For runs S2 to S6 it is the
-flow's own figure at global route, and for S7, S8, T8 and T11 the sign-off
+flow's own figure at global route, and for S7 to S9, T8 and T11 the sign-off
 figure on the extracted layout. Overflow is the global router's count of tracks
 over the derated capacity after its repairs, or on its first pass where marked. Area is the standard-cell and
 macro area over the core. Records of the runs that decided something follow
@@ -102,6 +102,15 @@ the table.
      - 0
      - 0
      - 54.0%
+   * - S9
+     - slice
+     - sign-off
+     - +12.8
+     - 0
+     - +11.8
+     - 3
+     - 0
+     - 54.1%
    * - T1
      - top
      - detailed placement

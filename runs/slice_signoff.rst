@@ -88,3 +88,56 @@ including the new goal on ``die_area_um2`` (at most 20,020 um2). Its record
 check had failed first on the die and core areas of S7, which is why the
 figures were recorded again. The mutant check passed its bar but listed five
 survivors, which the verification document takes up.
+
+Rebudget from flat timing
+-------------------------
+
+Run S9 takes the two budgets that the routed flat run on T11 raised (the port
+budget document, section *Routed flat run*): ``up_taken`` from 400 to 490 ps
+and ``scan_out`` from 603 to 685 ps. The change is in the slice's functional
+SDC and its sign-off configuration, and the slice went through synthesis and
+layout again on the same outline and flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S8
+     - S9
+   * - ``up_taken`` input delay, max
+     - 400 ps
+     - 490 ps
+   * - ``scan_out`` output delay, max
+     - 603 ps
+     - 685 ps
+   * - Synthesized cells
+     - 23,407
+     - 23,425
+   * - Utilization
+     - 54.0%
+     - 54.1%
+   * - Setup (SS) / hold (FF)
+     - +14.0 / +9.8 ps
+     - +12.8 / +11.8 ps
+   * - Worst output setup (SS)
+     - 
+     - +39.0 ps, ``scan_out[3]``
+   * - Static IR drop, VDD / VSS
+     - 0.19%
+     - 0.166% / 0.147%
+   * - Power (workload)
+     - 54.6 mW
+     - 54.9 mW
+
+The whole run gave SIGNOFF PASS with 29 checks passed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 137 s
+   PASS  ir           2 of 2 items passed, 844 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS fsc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The worst setup path is the reset input ``rst`` into its register, and the
+slice absorbed both new budgets without a change to its RTL or floorplan. The
+IR figure is judged against the share of 0.3%.
