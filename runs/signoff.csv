@@ -20,16 +20,16 @@ fsc_top,bench_frame_done_cycles,4286
 fsc_top,bench_lanes,2
 fsc_top,bench_passthrough_latency,2
 fsc_top,carve_cycles_at_two_lanes,4272
-fsc_top,cell_area_um2,8937.19
+fsc_top,cell_area_um2,9055.13
 fsc_top,core_area_um2,200430
 fsc_top,die_area_um2,203592
 fsc_top,excepted_endpoints,2060
 fsc_top,exceptions,14
-fsc_top,hold_slack_ns,0.009651
+fsc_top,hold_slack_ns,0.009474
 fsc_top,max_delays_ns,0.943
 fsc_top,period_ns,0.943
-fsc_top,power_mw,462.193
-fsc_top,setup_slack_ns,0.003801
-fsc_top,synth_cells,21570
+fsc_top,power_mw,465.263
+fsc_top,setup_slack_ns,0.007691
+fsc_top,synth_cells,21581
 fsc_top,timed_endpoints,34382
-fsc_top,wire_length_um,1.58656e+06
+fsc_top,wire_length_um,1.5755e+06
