@@ -3,7 +3,7 @@ Runs
 
 One line for each layout run that reached a stage worth comparing. Timing is at
 SS for setup and FF for hold, in picoseconds. For runs S2 to S6 it is the
-flow's own figure at global route, and for S7 to S9, T8 and T11 the sign-off
+flow's own figure at global route, and for S7 to S9, T8, T11 and T13 to T15 the sign-off
 figure on the extracted layout. Overflow is the global router's count of tracks
 over the derated capacity after its repairs, or on its first pass where marked. Area is the standard-cell and
 macro area over the core. Records of the runs that decided something follow
@@ -228,3 +228,30 @@ the table.
      - 
      - 
      - 
+   * - T13
+     - top
+     - detailed route and ECO
+     - -25.5
+     - -26
+     - +9.5
+     - 12
+     - 0
+     - 84.6%
+   * - T14
+     - top
+     - detailed route and ECO
+     - +11.4
+     - 0
+     - +9.6
+     - 5
+     - 0
+     - 
+   * - T15
+     - top
+     - sign-off
+     - +7.7
+     - 0
+     - +9.5
+     - 12
+     - 0
+     - 84.6%

@@ -1,7 +1,7 @@
 Top sign-off runs
 =================
 
-Whole sign-off runs were made on three routed tops. A first run on T6 was
+Whole sign-off runs were made on four routed tops. A first run on T6 was
 stopped, because its netlist named a net and a cell alike and could not be
 read.
 
@@ -30,6 +30,11 @@ read.
      - +10.3 ps
      - 2.60%, 2.34%
      - IR
+   * - T15
+     - +7.7 ps
+     - +9.5 ps
+     - 2.62%, 2.35%
+     - none under the shares of 0.3% and 2.7% (the stale open-items row for IR)
 
 T11 is the routed top of the record on the top's routing, after its ECO. Its
 first whole run with ``--record`` passed 27 checks, and failed only where
@@ -67,3 +72,86 @@ the M7 crossings and the pin midpoints, and in the M8 mesh between the bump
 columns. Widening or doubling M8 was tried in the three runs of T9, and
 doubling the M7 straps in run T12, but each of them left global routing 35 to
 77 ps further behind (T12 missed by 101.5 ps), so the item stays open.
+
+Rebuilt on the slice of S9
+--------------------------
+
+The top was built again on the views of run S9, whose ``up_taken`` and
+``scan_out`` budgets came from the flat run on T11. Its own RTL, floorplan and
+grid were unchanged, and synthesis gave 21,581 cells of its own (21,570 on
+T11's views).
+
+Run T13, the first such layout, failed one endpoint in a timing-only run
+(``--only slack,electrical``):
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/SS: -0.025518 ns (at least 0), rst_n to u_clk_reset_sync.u_sync.meta$_DFF_P_/D; 1 of 16397 endpoints miss, by 0.02552 ns in all
+
+The reset's input delay took the mean clock arrival of the port registers
+(748.6 ps at SS) as its reference, and the timer counts that ahead of the
+``set_max_delay -ignore_clock_latency 943`` bound. The reset therefore had
+194 ps of wire, not the one period from the pin that the port budget document
+gives. The ECO's five shift-mode hold buffers on the same pin (shift mode
+still times both resets from that mean arrival, with a hold check) then took
+the path 25.5 ps past it. The functional SDC now gives both resets their zero
+input delay at the clock's own edge. With that SDC alone, T13 as routed passed
+setup at +7.7 ps and hold at +9.5 ps, and ``sdc``, ``constrained``,
+``exceptions`` and ``clocks`` passed.
+
+Run T14 rebuilt the top with the corrected SDC. The layout flow keeps the
+resets' hold check, because shift mode needs it, and it now timed that check
+from the clock's edge too: 189 ps that no mode asks for, mended with 23 hold
+buffers on ``rst_n``, which left the reset's bound 11.4 ps of slack. The flow
+SDC now sets both resets' input delay back to the mean arrival, so that the
+layout times them as shift mode does and keeps them within one period of that
+arrival, stricter than the functional bound. Run T15 is that flow. The layout
+steps then saw T13's constraints again, and T15 repeated T13's ECO figures
+and sign-off slacks to the picosecond.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T11
+     - T13
+     - T14
+     - T15
+   * - Setup (SS), functional SDC as then committed
+     - +3.9 ps
+     - -25.5 ps
+     - +11.4 ps
+     - +7.7 ps
+   * - Hold (FF)
+     - +10.3 ps
+     - +9.5 ps
+     - +9.6 ps
+     - +9.5 ps
+   * - Worst setup path
+     - status word into the register file
+     - ``rst_n`` into its synchronizer
+     - ``rst_n`` into its synchronizer
+     - ``pt_in_data[194]`` into stage 1
+   * - ECO hold buffers, shift mode
+     - 
+     - 21
+     - 8
+     - 21
+
+The whole run on T15 with ``--record`` passed 29 checks and failed only on the
+open-items row for IR, which the new shares left with nothing to cover:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 197 s
+   FAIL  ir           2 of 3 items passed, 693 s
+           fail pending/*: nothing fails under the pending row fsc_top:ir: remove the row
+   PASS  mutants      2 of 2 items passed, 1695 s
+   PASS  drc          3 of 3 items passed, 2244 s
+           note: the deck ran on 412 of the die's 2058 windows; --seed draws others
+   SIGNOFF FAIL fsc_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, record
+
+Static IR drop read 2.616% on VDD (18.3 mV at ``u_slice4``) and 2.347% on VSS,
+against the top's share of 2.7%. The row was removed. Power on the workload
+was 465.3 mW at TT, the clock latency 700.8 ps and the skew 65.0 ps.
