@@ -472,48 +472,48 @@ the same cells, type by type, as the netlist of run T11.
      - 4
    * - Ingress
      - ``u_ingress``
-     - 393
+     - 395
      - 166
    * - Registers
      - ``u_register_file``
-     - 2,658
+     - 2,666
      - 996
    * - Clock crossing, shadow
      - ``u_snapshot_rx``
-     - 838
+     - 837
      - 407
    * - Clock crossing, status
      - ``u_status_tx``
-     - 371
+     - 373
      - 115
    * - Frame control
      - ``u_frame_control``
-     - 850
+     - 854
      - 491
    * - Frame setup
      - ``u_frame_setup``
-     - 4,137
+     - 4,136
      - 862
    * - Command launch
      - ``u_command_launch``
-     - 626
+     - 615
      - 145
    * - Up chain
-     - ``u_up_stage0`` to ``u_up_stage7``, 431 or 432 cells each, and 146 in
+     - ``u_up_stage0`` to ``u_up_stage7``, 431 cells each, and 146 in
        stage 7, whose inputs from a next stage are tied to zero
-     - 3,167
+     - 3,163
      - 1,152
    * - Record buffer and list writer
      - ``u_list_writer``
-     - 2,753
+     - 2,757
      - 1,251
    * - Scroll engine
      - ``u_scroll_engine``
-     - 716
+     - 710
      - 250
    * - AXI master
      - ``u_axi_master``
-     - 793
+     - 802
      - 362
    * - Pass-through, stage 1 and credit stage 2
      - ``u_pt_west``
@@ -525,27 +525,27 @@ the same cells, type by type, as the netlist of run T11.
      - 533
    * - Between the units
      - the top module
-     - 2,661
+     - 2,666
      - 1
    * - Total
      - 
-     - 21,570
+     - 21,581
      - 7,268
 
 The cells between the units are those that synthesis left in the top module.
-Most of them (2,238) are inverters at the units' borders, and the register is
+Most of them (2,240) are inverters at the units' borders, and the register is
 the one that drives the slices' ``rst``.
 
 The estimate fell short of what the registers alone take. Every register of
 the top is a DFFHQN flop, whose only output is inverted (DFFHQx4 has no scan
-twin and is not used), and 5,216 of the netlist's 5,867 inverters are driven
-directly by a register. The registers and these inverters come to 12,484
+twin and is not used), and 5,227 of the netlist's 5,865 inverters are driven
+directly by a register. The registers and these inverters come to 12,495
 cells, more than the whole estimate. Most registers hold wide words that the
 function needs: two pass-through stages of 533 bits, eight up-chain stages of
 144 bits, the 32 records of the list writer, the registers themselves with
 their 403-bit shadow held again on the ``clk`` side, and the matrix and the
 multiplier's partial sums in frame setup. The top's own logic is therefore
-planned at the 21,570 cells of run T11, 2,430 below the 24,000 of the limits.
+planned at the 21,581 cells of run T15, 2,419 below the 24,000 of the limits.
 
 Power
 -----
