@@ -345,9 +345,9 @@ paths. Four of them take 149 ps of the commands' path inside slice 7.
 Routed flat run
 ~~~~~~~~~~~~~~~
 
-The flat run on the routed top of run T11 (the bus plan, section *Runs*)
-measured the same figures with extracted wires on both levels. Against the
-budgets in force, two ports are over.
+The flat run on the routed top of run T11 with the slice of run S8 measured
+the same figures with extracted wires on both levels. Against the budgets in
+force, two ports are over.
 
 .. list-table::
    :header-rows: 1
@@ -356,7 +356,7 @@ budgets in force, two ports are over.
      - Max in force
      - Measured, global routes
      - Measured, routed (slice)
-     - Flat slack, routed
+     - Flat slack, routed, at that slice
      - Max from the routed run
    * - ``dn_beat_*``
      - 670
@@ -413,13 +413,85 @@ budgets in force, two ports are over.
      - 66.7
      - 685
 
-Every boundary path of the routed top meets timing, with at least 54.8 ps, so
-the time that the global routes lost was found again in the top. The routed
-run therefore keeps seven budgets as they are and raises two: ``up_taken`` to
-490 ps and ``scan_out`` to 685 ps. The flat slack of both shows that the slice
-absorbs them. The two new maxima are not yet in the slice's constraints,
-because a changed slice SDC takes both levels through their flows again, and
-they stand as an open item.
+Every boundary path of the routed top meets timing, with at least 51.9 ps
+(``up_taken`` at slice 7, the worst over the eight slices), so the time that
+the global routes lost was found again in the top. The routed run therefore
+keeps seven budgets as they are and raises two: ``up_taken`` to 490 ps and
+``scan_out`` to 685 ps. These are the final values in the slice's functional
+SDC and its sign-off configuration. The slice was closed on them in run S9
+(setup +12.8 ps at SS, hold +11.8 ps at FF), and the top was built again on
+its views as run T15.
+
+After the rebudget
+~~~~~~~~~~~~~~~~~~
+
+The flat run on the routed top of run T15 and the slice of run S9 measured the
+same figures again. The flat slack is the worst over the eight slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Max in the slice's SDC
+     - Measured, T11 and S8 (slice)
+     - Measured, T15 and S9 (slice)
+     - Flat slack, T15 and S9
+   * - ``dn_beat_*``
+     - 670
+     - 642.7 (6)
+     - 660.6 (6)
+     - 63.6
+   * - ``dn_cmd_*``
+     - 670
+     - 649.2 (7)
+     - 652.8 (7)
+     - 70.7
+   * - ``rst``
+     - 670
+     - 604.0 (5)
+     - 547.8 (6)
+     - 156.8
+   * - ``up_hold``
+     - 670
+     - 586.5 (0)
+     - 619.8 (0)
+     - 153.7
+   * - ``up_taken``
+     - 490
+     - 486.3 (5)
+     - 552.7 (7)
+     - 40.1
+   * - ``scan_in``
+     - 670
+     - 641.8 (7)
+     - 609.7 (6)
+     - 67.4
+   * - ``up_valid``, ``up_kind``, ``up_tag``, ``up_data``
+     - 663
+     - 454.1 (4)
+     - 424.3 (1)
+     - 307.9
+   * - ``st_ready``, ``st_done``
+     - 603
+     - 577.6 (7)
+     - 534.1 (7)
+     - 176.9
+   * - ``scan_out``
+     - 685
+     - 683.1 (6)
+     - 665.9 (6)
+     - 65.0
+
+Every port but one now lies inside its budget. ``up_taken`` arrives at
+slice 7 at 552.7 ps, 62.7 ps over its 490, and at slices 0, 1, 4 and 5 at
+498 to 513 ps. Its path starts at the slice's own ``u_up_port.hold`` register,
+leaves on ``up_valid``, passes the up-chain stage in the channel and returns,
+so the measured figure holds the slice's output path as well as the stage.
+The slice keeps more than its budget asks on the return, and the flat slack is
+40.1 ps at slice 7, the least of any boundary path. The top's own setup slack
+in its sign-off run is +7.7 ps, on ``pt_in_data[194]`` under its port budget.
+No second rebudget was made, and ``up_taken``'s excess is listed among the
+known weaknesses in the integration notes.
 
 Static IR drop
 --------------
