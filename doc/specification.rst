@@ -451,13 +451,13 @@ runs in the south of the row and the broadcast and command runs in the north.
    stage, and the east strip the pass-through exit.
 
 The plan estimated the top's own logic at about 12,000 cells. Synthesis of run
-T11 gives 21,570 cells besides the eight slices, 7,268 of them registers. The
-top's sign-off run reports the same figure as its size (21,531 cells without
-buffers and ties), against the 24,000 cells that the specification's limits
-plan for it. The table counts these cells by unit (``make units-top``, run
-T11). The count comes from a synthesis of the same RTL with the units kept as
-modules, in which logic is still optimised over their borders, and it holds
-the same cells, type by type, as the netlist of run T11.
+T15 gives 21,581 cells besides the eight slices, 7,268 of them registers. The
+top's sign-off run on T15 reports the same figure as its size (21,542 cells
+without buffers and ties), against the 24,000 cells that the specification's
+limits plan for it. The table counts these cells by unit (``make units-top``,
+run T15). The count comes from a synthesis of the same RTL with the units kept
+as modules, in which logic is still optimised over their borders, and it
+holds the same cells, type by type, as the netlist of run T15.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,6 @@
-.. written by scripts/bus_tables.py from run T11 (top) and run S8 (slice), the top's final.def of 2026-12-23 05:54 UTC, commit 68529e3; make bus-tables rewrites it
+.. written by scripts/bus_tables.py from run T15 (top) and run S9 (slice), the top's final.def of 2026-12-23 08:55 UTC, commit a4bb92c-dirty; make bus-tables rewrites it
 
-The census of the routed top of run T11 holds 6,314 repeaters and 1,394 taps on the buses below.
+The census of the routed top of run T15 holds 6,295 repeaters and 1,394 taps on the buses below.
 
 .. list-table::
    :header-rows: 1
@@ -32,15 +32,15 @@ The census of the routed top of run T11 holds 6,314 repeaters and 1,394 taps on 
      - 4 4 4 4 4 4 4
    * - Beat broadcast
      - 75
-     - 545 ``BUFx16f_ASAP7_75t_SL``
-     - 396 BUFx2, 58 BUFx3, 15 BUFx6f, 1 BUFx12f; SL, L and R
-     - 51
+     - 548 ``BUFx16f_ASAP7_75t_SL``
+     - 416 BUFx2, 55 BUFx3, 1 BUFx4, 1 BUFx6f; SL, L and R
+     - 54
      - 75 75 75 75 75 75 44
    * - Commands
      - 145
-     - 1,062 ``BUFx16f_ASAP7_75t_SL``
-     - 591 BUFx2, 90 BUFx6f, 57 BUFx3, 179 of 8 other sizes; SL, L and R
-     - 47
+     - 1,056 ``BUFx16f_ASAP7_75t_SL``
+     - 560 BUFx2, 65 BUFx10, 62 BUFx3, 224 of 9 other sizes; SL, L and R
+     - 41
      - 145 145 145 145 145 145 145
    * - ``up_hold``, stage to slice
      - 1
@@ -51,13 +51,13 @@ The census of the routed top of run T11 holds 6,314 repeaters and 1,394 taps on 
    * - Hold of the up chain
      - 2
      - 7 ``BUFx16f_ASAP7_75t_SL``
-     - 3 BUFx2, 1 BUFx3; SL, L and R
+     - 5 BUFx2; SL, L and R
      - 1
      - 1 1 1 1 1 1 0
    * - Slice reset
      - 1
      - 7 ``BUFx16f_ASAP7_75t_SL``
-     - 2 BUFx3, 1 BUFx12f; SL and R
+     - 5 ``BUFx2_ASAP7_75t_R``
      - 0
      - 1 1 1 1 1 1 1
    * - Status
@@ -67,8 +67,8 @@ The census of the routed top of run T11 holds 6,314 repeaters and 1,394 taps on 
      - 0
      - 14 12 10 8 6 4 2
    * - Scan
-     - 73
-     - 372 ``BUFx16f_ASAP7_75t_SL``
+     - 72
+     - 356 ``BUFx16f_ASAP7_75t_SL``
      - none
      - 64
-     - 68 60 52 44 36 28 20
+     - 65 57 49 42 34 26 19

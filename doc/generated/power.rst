@@ -1,6 +1,6 @@
-.. written by scripts/integration_tables.py from run T11 (top) and run S8 (slice); make integration-tables rewrites it
+.. written by scripts/integration_tables.py from run T15 (top) and run S9 (slice); make integration-tables rewrites it
 
-The top's IR run of run T11 draws 462 mW at 0.70 V, of which the top's own cells take 25.5 mW. The slice's own run S8 draws 54.6 mW (78 mA) in each slice. A rail's current is its run's power over the supply, and the current per bump is that current spread evenly over the rail's bumps.
+The top's IR run of run T15 draws 465 mW at 0.70 V, of which the top's own cells take 26.4 mW. The slice's own run S9 draws 54.9 mW (78 mA) in each slice. A rail's current is its run's power over the supply, and the current per bump is that current spread evenly over the rail's bumps.
 
 .. list-table::
    :header-rows: 1
@@ -17,16 +17,16 @@ The top's IR run of run T11 draws 462 mW at 0.70 V, of which the top's own cells
      - 60 (3 rows of 20)
      - 345
      - 54.1, 104.1, 154.1
-     - 660
-     - 11.0
-     - 18.2 (2.60%)
+     - 664
+     - 11.1
+     - 18.3 (2.62%)
    * - VSS
      - 57 (3 rows of 19)
      - 315
      - 54.1, 104.1, 154.1
-     - 660
-     - 11.6
-     - 16.4 (2.34%)
+     - 664
+     - 11.7
+     - 16.4 (2.35%)
 
 .. list-table::
    :header-rows: 1
@@ -37,10 +37,10 @@ The top's IR run of run T11 draws 462 mW at 0.70 V, of which the top's own cells
      - Measured
    * - Inside a slice
      - 0.3%
-     - 0.16% VDD, 0.19% VSS
+     - 0.17% VDD, 0.15% VSS
    * - Top, bumps to the slices' pins
      - 2.7%
-     - 2.60% VDD, 2.34% VSS
+     - 2.62% VDD, 2.35% VSS
    * - Bump to any cell
      - 3.0%
      - 2.79% (worst of each level added)
