@@ -260,7 +260,8 @@ slice's sign-off run S8 gave 0.19%, fed at its own M5 supply pins. The routed
 top of run T11 gave 2.60% on VDD and 2.34% on VSS, with each slice's current
 drawn at the midpoints of its M5 supply pins rather than spread through the
 slice's own grid. The two levels are therefore measured apart, and the drop
-from a bump to a cell is taken as their sum.
+from a bump to a cell is taken as their sum. The final runs read 0.166% on VDD
+and 0.147% on VSS in the slice (S9), and 2.616% and 2.347% at the top (T15).
 
 Test
 ----
@@ -293,16 +294,18 @@ estimates:
 Known weaknesses and open items
 -------------------------------
 
-- The top's IR drop of run T11 was measured with each slice drawn at its M5
-  pin midpoints. The last 6 to 10 mV of the worst drop (at ``u_slice4``'s
-  centre on VDD, at ``u_slice7``'s on VSS) lie in the 0.6 um M6 straps along
-  that line. More centre-line straps were not tried, because the three runs
-  that changed M8 missed setup by 35 ps more at global routing. The VDD drop
-  of 2.60% leaves 0.10% of the supply under the top's share.
-- Two slice budgets are over the slice's constraints in force. The routed flat
-  run of T11 puts ``up_taken`` at 486.3 ps against 400 ps and ``scan_out`` at
-  683.1 ps against 603 ps, both with positive flat slack. The new maxima of
-  490 and 685 ps are not yet in the slice's constraints.
+- The top's IR drop is measured with each slice's current drawn at its M5
+  pin midpoints. The worst drop (at ``u_slice4``'s centre on VDD, at
+  ``u_slice7``'s on VSS) lies in the 0.6 um M6 straps along that line, and the
+  VDD drop of 2.616% in run T15 leaves 0.084% of the supply under the top's
+  share. More centre-line straps were not tried, because the three runs that
+  changed M8 missed setup by 35 ps more at global routing.
+- ``up_taken`` reaches slice 7 at 552.7 ps in the flat run on T15 and S9,
+  62.7 ps after the slice's budget of 490 ps, and slices 0, 1, 4 and 5 at 498
+  to 513 ps. The path runs from the slice's own ``u_up_port.hold`` register
+  through ``up_valid`` and the up-chain stage and back, and its flat slack is
+  40.1 ps, the least of any boundary path. No second rebudget was made (port
+  budget document, section *After the rebudget*).
 - Six mutants survive the sign-off mutant checks. The one in the gather's
   depth select changes the ports in a four-state simulator only, and the check
   runs the bench in Verilator. The verification document (section
