@@ -180,10 +180,11 @@ Second review
      - East-edge ports are timed against the mean clock arrival at the exit
        registers, and the integration notes give the latency that the NPU's
        clock must have.
-     - Top sign-off run of T11 with extracted parasitics: the exit ports pass
-       their 424 ps budgets (exit setup slack +99.2 ps at SS in the flat run),
-       and the integration notes give the exit registers' clock latency at SS
-       and FF, written from the same run.
+     - Top sign-off run of T15 with extracted parasitics: the exit ports pass
+       their 424 ps budgets (output setup slack +80.7 ps at SS, on
+       ``pt_out_data[27]``), and the integration notes give the exit
+       registers' clock latency at SS and FF, written from the flat run on
+       the same layout.
    * - R2-4
      - Isolated noisy hits among misses added up, made a free voxel occupied
        and then dynamic.
