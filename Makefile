@@ -46,6 +46,23 @@ ci-flow: synth-slice
 XCHECK_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.v)) $(sort $(wildcard rtl/top/*.v))
 include tools/checks.mk
 
+# the testbench in Verilator on the RTL, and on a copy with one sign-off mutant put back in,
+# which some run must fail
+BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(','.join(p.lstrip('+').split(' +')) \
+  for p in json.load(open('design.json'))['bench']['plusargs']))")
+MUTANT_BENCH ?= build/mutants
+
+.PHONY: bench
+bench:
+	tests/mutants/bench.sh . build/bench $(BENCH_RUNS)
+
+mutant-bench-%:
+	python3 scripts/mutants.py $* --out $(MUTANT_BENCH)/$*
+	tests/mutants/bench.sh $(MUTANT_BENCH)/$* $(MUTANT_BENCH)/$*/bench $(BENCH_RUNS); status=$$?; \
+	if [ $$status = 1 ]; then echo "mutant $* caught"; \
+	elif [ $$status = 0 ]; then echo "mutant $* survives every run"; exit 1; \
+	else exit 1; fi
+
 PROBE_DIR = build/probe
 .PHONY: latency-probe
 latency-probe:

@@ -1,0 +1,223 @@
+#!/usr/bin/env python3
+"""Copies rtl/ with one sign-off mutant written back into the source.
+
+A mutant that sign-off placed in one instance is gated there by slice_id and lane.
+"""
+
+import argparse
+import pathlib
+import shutil
+import sys
+
+
+MUTANTS = {
+    # slice run S8, 0: u_control.clear_address[6] inverted at the flop's output
+    "clear_address": [
+        ("rtl/slice/fsc_slice_control.v",
+         "  output reg  [7:0]   clear_address,",
+         "  output wire [7:0]   clear_address,"),
+        ("rtl/slice/fsc_slice_control.v",
+         "  // clear after reset\n",
+         "  // clear after reset\n"
+         "  reg [7:0] clear_count;\n"
+         "  assign clear_address = clear_count ^ 8'h40;\n\n"),
+        ("rtl/slice/fsc_slice_control.v",
+         "      clear_address <= 8'd0;",
+         "      clear_count   <= 8'd0;"),
+        ("rtl/slice/fsc_slice_control.v",
+         "      clear_address <= clear_address + 8'd1;",
+         "      clear_count   <= clear_address + 8'd1;"),
+    ],
+
+    # slice run S8, 25: g_lane[0].u_project.s5_u_high[5] inverted at the flop's output
+    "u_high": [
+        ("rtl/slice/fsc_project.v",
+         "  input  wire                 clk,\n",
+         "  input  wire                 clk,\n"
+         "  input  wire                 mutate,\n"),
+        ("rtl/slice/fsc_project.v",
+         "{s5_u_high, 8'd0}",
+         "{s5_u_high ^ {30'd0, mutate, 5'd0}, 8'd0}"),
+        ("rtl/slice/fsc_slice.v",
+         "        .TAG_WIDTH (1)) u_project (\n        .clk        (clk),\n",
+         "        .TAG_WIDTH (1)) u_project (\n        .clk        (clk),\n"
+         "        .mutate     (b == 0),\n"),
+    ],
+
+    # slice run S8, 28: last stuck at 1 in the logic of g_lane[0].u_voxel_update.column_release
+    "column_release": [
+        ("rtl/slice/fsc_voxel_update.v",
+         "            column_release <= 1'b1;\n        end\n",
+         "            column_release <= 1'b1;\n        end\n"
+         "        if (lane == 1'b0 && mask_next == 16'd0)\n"
+         "          column_release <= 1'b1;\n"),
+    ],
+
+    # slice run S8, 100: reset_q stuck at 0 for the reset of g_lane[1].u_project.valid
+    "project_valid": [
+        ("rtl/slice/fsc_project.v",
+         "  input  wire                 clk,\n",
+         "  input  wire                 clk,\n"
+         "  input  wire                 mutate,\n"),
+        ("rtl/slice/fsc_project.v",
+         "    if (rst)\n      valid <= {LATENCY{1'b0}};",
+         "    if (rst & ~mutate)\n      valid <= {LATENCY{1'b0}};"),
+        ("rtl/slice/fsc_slice.v",
+         "        .TAG_WIDTH (1)) u_project (\n        .clk        (clk),\n",
+         "        .TAG_WIDTH (1)) u_project (\n        .clk        (clk),\n"
+         "        .mutate     (b == 1),\n"),
+    ],
+
+    # slice run S8, 108: carve_start stuck at 0 in the logic of g_lane[0].u_step.base_ready
+    "base_ready": [
+        ("rtl/slice/fsc_lane_step.v",
+         "      next_column <= 9'd0;\n      step        <= 3'd0;\n      base_ready  <= 1'b0;\n",
+         "      next_column <= 9'd0;\n      step        <= 3'd0;\n"
+         "      if (lane)\n"
+         "        base_ready <= 1'b0;\n"
+         "      else if (load_column)\n"
+         "        base_ready <= 1'b0;\n"
+         "      else if (engine_run & last_step)\n"
+         "        base_ready <= 1'b1;\n"),
+    ],
+
+    # top run T11, 31: bit 6 of the select offset inverted in u_slice7.u_gather.g_lane[0].depth
+    "depth_select": [
+        ("rtl/slice/fsc_gather.v",
+         "  input  wire         clk,\n",
+         "  input  wire         clk,\n"
+         "  input  wire [2:0]   slice_id,\n"),
+        ("rtl/slice/fsc_gather.v",
+         "      wire [15:0] depth = word[16*s2_slot +: 16];",
+         "      wire [15:0] depth = slice_id == 3'd7 && b == 0 ? word[$signed({1'b1, s2_slot, 4'b0000}) +: 16]\n"
+         "                                                     : word[16*s2_slot +: 16];"),
+        ("rtl/slice/fsc_slice.v",
+         "    .POINTER_WIDTH (POINTER_WIDTH)) u_gather (\n    .clk                 (clk),\n",
+         "    .POINTER_WIDTH (POINTER_WIDTH)) u_gather (\n    .clk                 (clk),\n"
+         "    .slice_id            (slice_id),\n"),
+    ],
+
+    # top run T11, 92: rst stuck at 0 for the reset of u_up_stage0.valid
+    "up_stage_valid": [
+        ("rtl/top/fsc_up_stage.v",
+         "  input  wire         clk,\n",
+         "  input  wire         clk,\n"
+         "  input  wire         mutate,\n"),
+        ("rtl/top/fsc_up_stage.v",
+         "    if (rst)\n      valid <= 1'b0;",
+         "    if (rst & ~mutate)\n      valid <= 1'b0;"),
+    ] + [
+        ("rtl/top/fsc_top.v",
+         "  fsc_up_stage u_up_stage%d (\n    .clk         (clk),\n" % stage,
+         "  fsc_up_stage u_up_stage%d (\n    .clk         (clk),\n    .mutate      (1'b%d),\n"
+         % (stage, stage == 0))
+        for stage in range(8)
+    ],
+
+    # top run T11, 96: event_valid stuck at 1 in the enable of u_slice1.g_lane[0] byte 12
+    "byte_enable": [
+        ("rtl/slice/fsc_voxel_update.v",
+         "        .enable    (event_valid & (first | z == i)),",
+         "        .enable    ((event_valid | i == 12 && slice_id == 3'd1 && lane == 1'b0)\n"
+         "                    & (first | z == i)),"),
+    ],
+
+    # slice run with seed 7, 12: u_frame_write.write_data[45] stuck at 0 at the flop's output
+    "beat_bit": [
+        ("rtl/slice/fsc_frame_write.v",
+         "  output reg  [63:0] write_data);",
+         "  output wire [63:0] write_data);\n\n  reg [63:0] write_word;\n"
+         "  assign write_data = write_word & ~(64'd1 << 45);"),
+        ("rtl/slice/fsc_frame_write.v",
+         "    write_data <= beat_data;",
+         "    write_word <= beat_data;"),
+    ],
+
+    # slice run with seed 7, 94: 'cmd_addr[1:0] == i' stuck at 1 in config_load[3]
+    "config_load": [
+        ("rtl/slice/fsc_slice_control.v",
+         "cmd_op == OP_CFG & cmd_addr[1:0] == i;",
+         "cmd_op == OP_CFG & (cmd_addr[1:0] == i | i == 3);"),
+    ],
+
+    # top run with seed 7, 1: bit 31 of the next u_sum stuck at 0 in u_slice6.g_lane[1].u_step
+    "u_sum_sign": [
+        ("rtl/slice/fsc_lane_step.v",
+         "      u_sum <= u_base;",
+         "      u_sum <= u_base & {~(slice_id == 3'd6 && lane == 1'b1), 31'h7FFF_FFFF};"),
+        ("rtl/slice/fsc_lane_step.v",
+         "      u_sum <= u_sum + matrix_u[95:64];",
+         "      u_sum <= (u_sum + matrix_u[95:64]) & {~(slice_id == 3'd6 && lane == 1'b1), 31'h7FFF_FFFF};"),
+    ],
+
+    # top run with seed 7, 7: in_w_sum[25] stuck at 0 in the range test of u_slice6.g_lane[0].u_project
+    "w_range": [
+        ("rtl/slice/fsc_project.v",
+         "  input  wire                 clk,\n",
+         "  input  wire                 clk,\n"
+         "  input  wire                 mutate,\n"),
+        ("rtl/slice/fsc_project.v",
+         "~|in_w_sum[30:22]",
+         "~|(in_w_sum[30:22] & {5'h1F, ~mutate, 3'h7})"),
+        ("rtl/slice/fsc_slice.v",
+         "        .TAG_WIDTH (1)) u_project (\n        .clk        (clk),\n",
+         "        .TAG_WIDTH (1)) u_project (\n        .clk        (clk),\n"
+         "        .mutate     (slice_id == 3'd6 && b == 0),\n"),
+    ],
+
+    # top run with seed 7, 30: u_slice0.g_lane[1].u_project.s5_u_low[11] stuck at 1 at the flop's output
+    "u_low": [
+        ("rtl/slice/fsc_project.v",
+         "  input  wire                 clk,\n",
+         "  input  wire                 clk,\n"
+         "  input  wire                 mutate,\n"),
+        ("rtl/slice/fsc_project.v",
+         "{8'd0, s5_u_low}",
+         "{8'd0, s5_u_low | {24'd0, mutate, 11'd0}}"),
+        ("rtl/slice/fsc_slice.v",
+         "        .TAG_WIDTH (1)) u_project (\n        .clk        (clk),\n",
+         "        .TAG_WIDTH (1)) u_project (\n        .clk        (clk),\n"
+         "        .mutate     (slice_id == 3'd0 && b == 1),\n"),
+    ],
+
+    # not a sign-off mutant: the carve ignores every miss, which the proofs must refuse
+    "no_miss": [
+        ("rtl/slice/fsc_voxel_update.v",
+         "  wire [7:0]  new_voxel  = updated(old_voxel, event_hit, event_miss,",
+         "  wire [7:0]  new_voxel  = updated(old_voxel, event_hit, 1'b0,"),
+    ],
+}
+
+
+def write_copy(root, name, out):
+    source = root / "rtl"
+    target = out / "rtl"
+    if target.exists():
+        shutil.rmtree(target)
+    shutil.copytree(source, target)
+    for path, old, new in MUTANTS[name]:
+        file = out / path
+        text = file.read_text()
+        count = text.count(old)
+        if count != 1:
+            sys.exit(f"mutants.py: {name}: {count} matches in {path} for {old.splitlines()[0]!r}")
+        file.write_text(text.replace(old, new))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("name", nargs="?", choices=sorted(MUTANTS))
+    parser.add_argument("--out", type=pathlib.Path)
+    parser.add_argument("--list", action="store_true")
+    args = parser.parse_args()
+    if args.list:
+        print(" ".join(MUTANTS))
+        return
+    if not args.name or not args.out:
+        parser.error("a mutant name and --out are needed")
+    root = pathlib.Path(__file__).resolve().parent.parent
+    write_copy(root, args.name, args.out)
+
+
+if __name__ == "__main__":
+    main()
