@@ -1601,6 +1601,29 @@ module fsc_tb;
         else run_frame(banded_frame(100, 400, 100, 1200), $sformatf("readout frame %0d", f));
       end
 
+      // a view from 8 m before plane 0 with 80 mm voxels, where every depth has bit 13 set
+      pose = make_pose(-100.0, 31.0, 7.6, 0.0, 2.0, 20.0, 40.0, 80);
+      make_snapshot(s, pose, 30, thresholds(1, 1, 2), LIST_BASE + 32'h4000);
+      idle_commit(s, "readout far pose");
+      run_frame(banded_frame(8200, 9800, 9800, 16000), "readout far frame");
+
+      // views that leave every voxel outside, one with the principal point at 1,023 px so that U
+      // of slice 6, 8.4 m away, passes 2^31, and one from 123 m before plane 0, where W of
+      // slice 6 is past its limit but its low 22 bits are not
+      pose = make_pose(-162.0, 32.0, 8.0, 0.0, 0.0, 0.0, 40.0, 40);
+      pose.ppx = 1023.0;
+      make_snapshot(s, pose, 30, thresholds(1, 1, 2), LIST_BASE + 32'h5000);
+      idle_commit(s, "readout pose beside the image");
+      run_frame(flat_frame(65535), "readout frame with U past 2^31");
+      if (model.stat_outside != 65536) fail($sformatf("readout: %0d voxels in view beside the image", 65536 - model.stat_outside));
+      pose = make_pose(-481.0, 32.0, 8.0, 0.0, 0.0, 0.0, 40.0, 255);
+      pose.ppx = 0.5;
+      pose.ppy = 0.5;
+      make_snapshot(s, pose, 30, thresholds(1, 1, 2), LIST_BASE + 32'h6000);
+      idle_commit(s, "readout pose beyond the depth limit");
+      run_frame(flat_frame(65535), "readout frame beyond the depth limit");
+      if (model.stat_outside != 65536) fail($sformatf("readout: %0d voxels in view beyond the depth limit", 65536 - model.stat_outside));
+
       // a level view whose position and principal point, found by a search over poses, put
       // U y of every voxel of column x 0 y 38 just above a pixel edge
       pose = make_pose(-20.0, 30.1, 8.025, 0.0, 0.0, 0.0, 40.0, 40);
@@ -1612,6 +1635,18 @@ module fsc_tb;
       $display("readout pose 3: %0d voxels on a pixel edge", edge_voxels);
       if (edge_voxels < 16) fail($sformatf("readout pose 3 puts %0d voxels on a pixel edge, expected 16", edge_voxels));
       run_frame(frame, "readout frame 3, a column on a pixel edge");
+
+      // a search over focal length and principal point puts column x 0 y 17, of the other
+      // lane, just below a pixel edge
+      pose = make_pose(-18.0, 28.05, 8.0, 0.0, 0.0, 0.0, 30.140625, 40);
+      pose.ppx = 26.8125;
+      make_snapshot(s, pose, 30, thresholds(1, 1, 2), LIST_BASE + 32'h7000);
+      idle_commit(s, "readout pose 4");
+      frame = banded_frame(800, 1600, 2000, 3400);
+      edge_voxels = edge_depths(frame, 2048);
+      $display("readout pose 4: %0d voxels on a pixel edge", edge_voxels);
+      if (edge_voxels < 16) fail($sformatf("readout pose 4 puts %0d voxels on a pixel edge, expected 16", edge_voxels));
+      run_frame(frame, "readout frame 4, a column below a pixel edge");
 
       // each commit waits for the last scroll, and the tiles are compared at the end
       for (int k = 0; k < 64; k++) begin
@@ -1629,7 +1664,7 @@ module fsc_tb;
         model_apply();
       end
       check_scrolls("readout");
-      expect_checked(4, 20, 64);
+      expect_checked(8, 20, 64);
     endtask
 
   endclass
