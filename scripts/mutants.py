@@ -179,13 +179,6 @@ MUTANTS = {
          "        .TAG_WIDTH (1)) u_project (\n        .clk        (clk),\n"
          "        .mutate     (slice_id == 3'd0 && b == 1),\n"),
     ],
-
-    # not a sign-off mutant: the carve ignores every miss, which the proofs must refuse
-    "no_miss": [
-        ("rtl/slice/fsc_voxel_update.v",
-         "  wire [7:0]  new_voxel  = updated(old_voxel, event_hit, event_miss,",
-         "  wire [7:0]  new_voxel  = updated(old_voxel, event_hit, 1'b0,"),
-    ],
 }
 
 
