@@ -107,6 +107,7 @@ slice-check-placed:
 
 # equivalence with the RTL
 include tools/equiv.mk
+include tools/mutants.mk
 
 # the slice after placement
 include tools/slice.mk
