@@ -20,9 +20,9 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# function checks on the RTL, with mutants
+# function checks on the RTL, with mutants, and the top's line and branch coverage
 signoff-function-top:
-	signoff run signoff/fsc_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out build/signoff/ci_top_function
+	signoff run signoff/fsc_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci_top_function
 
 signoff-function-slice:
 	signoff run signoff/fsc_slice.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out build/signoff/ci_slice_function

@@ -75,7 +75,7 @@ commit.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: function checks with mutants, the latency probe, the unknown-output check, the slice flow through global placement, equivalence, the floorplan and scan check, the early constraint checks of both levels, and the SLVT check's refusal of a bad report |
+| `make ci` | The test command: function checks with mutants and the top's coverage, the latency probe, the unknown-output check, the slice flow through global placement, equivalence, the floorplan and scan check, the early constraint checks of both levels, and the SLVT check's refusal of a bad report |
 | `make signoff` | Both levels from the RTL to GDS, the top's ECO stage, their whole sign-off runs, and the project's own checks |
 | `make views VIEWS_RUN=NAME` | Hand-off views of both levels in `build/views`: GDS, LEF, Liberty by corner, netlists, SPEF and the sign-off SDC, with a manifest that names the run |
 | `make views-check` | Reads the hand-off views back: the GDS in KLayout, and each level's netlist with its SPEF, SDC, LEF and Liberty in OpenROAD; `make views-check-fault` shows it refusing a cut Liberty file |
