@@ -118,7 +118,7 @@ MUTANTS = {
     "byte_enable": [
         ("rtl/slice/fsc_voxel_update.v",
          "        .enable    (event_valid & (first | z == i)),",
-         "        .enable    ((event_valid | i == 12 && slice_id == 3'd1 && lane == 1'b0)\n"
+         "        .enable    ((event_valid | (i == 12 && slice_id == 3'd1 && lane == 1'b0))\n"
          "                    & (first | z == i)),"),
     ],
 
