@@ -220,11 +220,17 @@ Runs
        come from a near and a far band, with 5% unmeasured. Then a level
        view along +x from 800 mm before plane 0, with the principal point at
        31.390625 px in u, under which ``U y`` of every voxel of column x 0,
-       y 38 lies less than 2,048 from a pixel edge (a multiple of
-       2^(16 + e)). These 16 voxels get a hit depth at their own pixel and no
-       depth at either neighbour in u, so that a small error in the product
-       changes their state. Then 64 +x scrolls with zero fill evict every
-       plane of the window, and each tile is compared bit for bit.
+       y 38 lies less than 2,048 above a pixel edge (a multiple of
+       2^(16 + e)), and a view at 30.140625 px focal length whose column
+       x 0, y 17 lies 1,432 below one. These voxels get a hit depth at their
+       own pixel and no depth at either neighbour in u, so that a small error
+       in the product changes their state. Before them come a view from 8 m
+       with 80 mm voxels and depths of 8,200 to 16,000 mm, and two views that
+       must leave every voxel outside: one with the principal point at
+       1,023 px, where U of slice 6 passes 2^31, and one from 123 m, where W
+       of slice 6 lies between 2^25 and 2^25 + 2^22. Then 64 +x scrolls with
+       zero fill evict every plane of the window, and each tile is compared
+       bit for bit.
      - DR-03, DR-04
 
 Running
@@ -250,8 +256,8 @@ before it there and after it in the four-state simulator.
 
 The twelve runs must take less than 40 s of Verilator wall time one after
 another, because the sign-off mutant and gate-level checks repeat them many
-times. They take about 36 s, of which ``workload`` and ``readout`` take about
-6 s each.
+times. ``make bench`` builds the bench and runs them all. They take about 33 s,
+of which ``readout`` takes about 8 s and ``workload`` about 5 s.
 
 Scan shift
 ----------
@@ -313,12 +319,135 @@ its 2,346 bits wrong.
 Surviving mutants
 -----------------
 
-The sign-off mutant checks leave the six mutants below alive, the first three
-in the slice's run and the last three in the top's. Apart from the gather's
-depth select, none of them can change anything at the ports of ``fsc_top``
-under stimulus that the interface document allows. That one changes the ports
-only in a four-state simulator, and the check runs the bench in Verilator.
-Each is given as the sign-off command prints it.
+The sign-off mutant check draws 30 mutants over all modules and 20 in control
+logic at each level. In the slice's run the mutated slice stands in all eight
+slice instances of the top bench, and in the top's run each mutant lies in the
+one instance that its text names. ``scripts/mutants.py NAME --out DIR`` writes a
+copy of ``rtl/`` with one survivor written back into the source, gated to its
+instance by ``slice_id`` and ``lane``, and ``make mutant-bench-NAME`` runs the
+twelve runs on that copy in Verilator. The target passes only when a run fails,
+so it fails on a copy whose mutant survives, as it does on ``config_load``.
+
+Four draws were run, the default draw of runs S8 and T11 and a second draw of
+each level with ``--seed 7``. Run S8 came before readout frame 3 and the long
+stall over plane 61 were added, and run T11 and the first seed-7 runs before
+the four readout frames that the seed-7 survivors asked for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bench
+     - All modules
+     - Control logic
+     - Survivors
+   * - S8, slice, default draw
+     - without frame 3 and the long stall
+     - 27 of 30
+     - 18 of 20
+     - 0, 25, 28, 100, 108
+   * - Slice, default draw
+     - current
+     - 29 of 30
+     - 18 of 20
+     - 0, 100, 108
+   * - Slice, ``--seed 7``
+     - without the seed-7 frames
+     - 29 of 30
+     - 19 of 20
+     - 12, 94
+   * - Slice, ``--seed 7``
+     - current
+     - 30 of 30
+     - 19 of 20
+     - 94
+   * - T11, top, default draw
+     - without the seed-7 frames
+     - 29 of 30
+     - 18 of 20
+     - 31, 92, 96
+   * - Top, default draw
+     - current
+     - 29 of 30
+     - 18 of 20
+     - 31, 92, 96
+   * - Top, ``--seed 7``
+     - without the seed-7 frames
+     - 27 of 30
+     - 17 of 20
+     - 1, 7, 30, 91, 101, 110
+   * - Top, ``--seed 7``
+     - current
+     - 30 of 30
+     - 17 of 20
+     - 91, 101, 110
+
+Mutants that the check proved equivalent, or set aside by its own rules, are
+replaced by new draws and are not among the 30 and 20. Each mutant below is
+given as the sign-off command prints it, with the name of its copy.
+
+Caught by the bench
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - Mutant
+     - Copy
+     - Failing run
+   * - S8 25: ``rtl/slice/fsc_project.v:155: g_lane[0].u_project.s5_u_high[5]
+       inverted (Yosys's $dff, pin Q, bit 5 of 36)``
+     - ``u_high``
+     - ``readout``, frame 3, where column x 0, y 38 lies 1,840 above a pixel
+       edge and the mutant takes 8,192 from its product
+   * - S8 28: ``rtl/slice/fsc_voxel_update.v:154:
+       g_lane[0].u_voxel_update.last stuck at 1 in 'if (last) begin', in the
+       logic of g_lane[0].u_voxel_update.column_release``
+     - ``column_release``
+     - ``axi_stall``, the 1,200-cycle stall over plane 61, whose frame-done
+       interrupt never comes
+   * - Slice, seed 7, 12: ``rtl/slice/fsc_frame_write.v:22:
+       u_frame_write.write_data[45] stuck at 0 (Yosys's $dff, pin Q, bit 45
+       of 64)``
+     - ``beat_bit``
+     - ``readout``, the view from 8 m, whose depths all have bit 13 set
+   * - Top, seed 7, 1: ``rtl/slice/fsc_lane_step.v:113: bit 31 of the value
+       after 'if (load_column) begin' stuck at 0, in the logic of
+       u_slice6.g_lane[1].u_step.u_sum (Yosys's $mux, pin Y, bit 31 of 32)``
+     - ``u_sum_sign``
+     - ``readout``, the view with the principal point at 1,023 px, where
+       ``LIST_COUNT`` read 121 against 0
+   * - Top, seed 7, 7: ``rtl/slice/fsc_project.v:33:
+       u_slice6.g_lane[0].u_project.in_w_sum[25] stuck at 0 in
+       '~|in_w_sum[30:22]', in the logic of
+       u_slice6.g_lane[0].u_project.w_in_range (Yosys's $reduce_or, pin A, bit
+       3 of 9)``
+     - ``w_range``
+     - ``readout``, the view from 123 m, where ``LIST_COUNT`` read 82
+       against 0
+   * - Top, seed 7, 30: ``rtl/slice/fsc_project.v:155:
+       u_slice0.g_lane[1].u_project.s5_u_low[11] stuck at 1 (Yosys's $dff,
+       pin Q, bit 11 of 36)``
+     - ``u_low``
+     - ``readout``, frame 4, where column x 0, y 17 lies 1,432 below a pixel
+       edge and the mutant adds 2,048 to its product
+
+Not caught
+~~~~~~~~~~
+
+None of the mutants below changes the ports of ``fsc_top`` under stimulus that
+the interface document allows, by the reasoning given for each, except the
+gather's depth select, which changes them only in four-state simulation.
+None of this reasoning is proved, which is a weakness of the mutant record. An
+equivalence check from reset of the whole slice with mutant 108, behind a
+harness that held every slice reset for 24 cycles, ended undecided when its
+900 s budget ran out, and so did the same check on a copy that ignores every
+miss, which differs at the ports and should have been refused. If one of these
+arguments is wrong, the bench misses a fault of that kind, and only review
+stands against it. Every copy named below passes all twelve runs of its
+``make mutant-bench-NAME``, as its mutant does in the sign-off check. Mutants
+91, 101 and 110 of the top's seed-7 draw have no copy.
 
 .. list-table::
    :header-rows: 1
@@ -326,45 +455,53 @@ Each is given as the sign-off command prints it.
 
    * - Mutant
      - Why no run can fail on it
-   * - ``rtl/slice/fsc_slice_control.v:140: u_control.clear_address[6]
-       inverted (Yosys's $dff, pin Q, bit 6 of 8)``
+   * - S8 0: ``rtl/slice/fsc_slice_control.v:140: u_control.clear_address[6]
+       inverted (Yosys's $dff, pin Q, bit 6 of 8)``, copy ``clear_address``
      - The counter then presents count n with bit 6 inverted when n is even.
        That is still every address of the voxel banks once in 256 cycles,
        and address 255 still comes last, at count 255. The banks are zeroed
        in another order, and ``st_ready`` rises in the same cycle. Nothing
        reads the banks during the clear, and the clear address is used
        nowhere else.
-   * - ``rtl/slice/fsc_project.v:26: reset_q stuck at 0 as the condition of
-       'valid <= {LATENCY{1'b0}};', in the logic of
-       g_lane[1].u_project.valid``
+   * - S8 100: ``rtl/slice/fsc_project.v:26: reset_q stuck at 0 as the
+       condition of 'valid <= {LATENCY{1'b0}};', in the logic of
+       g_lane[1].u_project.valid``, copy ``project_valid``
      - The lane's ``voxel_valid`` is reset, so the six-stage valid pipeline
        shifts in zeros from the first cycle of reset and is empty seven
        cycles later. The slice's reset lasts as long as ``rst_n``, which is
        at least 24 cycles. A valid that leaves the pipeline before that meets
        the gather's request queue, whose pointers are held in reset.
-   * - ``rtl/slice/fsc_lane_step.v:131: u_control.carve_start stuck at 0 as
-       the condition of 'end else if (carve_start) begin', in the logic of
-       g_lane[0].u_step.base_ready``
+   * - S8 108: ``rtl/slice/fsc_lane_step.v:131: u_control.carve_start stuck
+       at 0 as the condition of 'end else if (carve_start) begin', in the
+       logic of g_lane[0].u_step.base_ready``, copy ``base_ready``
      - ``base_ready`` is already low whenever ``carve_start`` is high. It is
        set only while ``next_column`` is below 256 and cleared when that
        column is loaded, so it is low after column 255 is loaded, and reset
        leaves it low. Slice control raises ``carve_start`` only when it is
        not carving, and a carve ends only after both voxel updates have
        finished their 256 columns, which follows that last load.
-   * - ``rtl/slice/fsc_gather.v:137: bit 6 of a constant inverted in
+   * - T11 31: ``rtl/slice/fsc_gather.v:137: bit 6 of a constant inverted in
        'word[16*s2_slot +: 16]', in the logic of
        u_slice7.u_gather.g_lane[0].depth (Yosys's $shiftx, pin B, bit 6 of
-       7)``
+       7)``, copy ``depth_select``
      - Yosys reads the select as a shift by the signed 7-bit offset
        {0, ``s2_slot``, 0000}. With bit 6 set, the offset becomes 16 times
        ``s2_slot`` minus 64, so every bit of ``depth`` falls outside the
-       64-bit word and reads X. Verilator keeps only the six index bits that
-       a 64-bit vector needs, so the mutant reads the same slot as the design
-       in every cycle, and no run can fail on it there. In the four-state
-       simulator the ``axi_stall`` and ``readout`` runs fail on it, because
-       the depths of slice 7, lane 0 become X.
-   * - ``rtl/top/fsc_up_stage.v:44: u_axi_master.rst stuck at 0 as the
-       condition of 'valid <= 1'b0;', in the logic of u_up_stage0.valid``
+       64-bit word and reads X. The mutant therefore changes behaviour that
+       the specification defines: the depth of each voxel is its pixel's, and
+       a netlist of the mutant may give any value there. Verilator keeps only
+       the six index bits that a 64-bit vector needs, so its model of the
+       mutant reads the same slot as the design in every cycle, and no run in
+       Verilator can fail on it. A small test of the same select printed the
+       slot's word in Verilator and ``xxxx`` in Icarus Verilog.
+       ``make mutant-four-state-depth_select`` runs the copy in the
+       four-state simulator, where ``axi_stall`` fails with ``LIST_COUNT`` at
+       496 against 960 and ``readout`` with 8 against 11 in frame 1. The
+       sign-off check runs only Verilator, so this mutant stays a survivor
+       there whatever the bench does.
+   * - T11 92: ``rtl/top/fsc_up_stage.v:44: u_axi_master.rst stuck at 0 as
+       the condition of 'valid <= 1'b0;', in the logic of
+       u_up_stage0.valid``, copy ``up_stage_valid``
      - Only the first cycles of a reset differ. Stage 0 then keeps its word
        at the first reset edge if its ``hold`` is high, and afterwards loads
        the valids of stage 1 and slice 0. The first reset edge clears
@@ -374,10 +511,11 @@ Each is given as the sign-off command prints it.
        master are in reset while the stray word is offered, and the registers
        without reset that it loads (a record entry, the eviction address and
        data) are written again before they are next read.
-   * - ``rtl/slice/fsc_voxel_update.v:116:
+   * - T11 96: ``rtl/slice/fsc_voxel_update.v:116:
        u_slice1.g_lane[0].u_voxel_update.event_valid stuck at 1 in
        'event_valid & (first | z == i)', in the logic of
-       u_slice1.g_lane[0].u_voxel_update.g_byte[12].u_gate.enable``
+       u_slice1.g_lane[0].u_voxel_update.g_byte[12].u_gate.enable``, copy
+       ``byte_enable``
      - Byte 12 of the lane's column word then also loads in cycles without
        an event. At z 12 it loads the voxel rule's result for neither a hit
        nor a miss, which is its own value, because the gather raises
@@ -388,3 +526,33 @@ Each is given as the sign-off command prints it.
        takes place in the first cycle at z 0 and so sees the byte before the
        extra load. The write-back waits longer only while the banks are
        cleared after reset, and no carve runs then.
+   * - Slice, seed 7, 94: ``rtl/slice/fsc_slice_control.v:81: 'cmd_addr[1:0]
+       == i' stuck at 1 in 'taken & cmd_op == OP_CFG & cmd_addr[1:0] == i', in
+       the logic of u_control.config_load``, copy ``config_load``
+     - The mutant lies in word 3, so every CFG command also loads the
+       settings word. The frame setup sends words 0 to 3 in order each time,
+       and a reset that cuts the sequence short restarts it from word 0, so
+       the settings word holds word 3's data before every carve. The slice's
+       own command table allows the words in any order, so a bench at the
+       slice's ports that sent word 3 before another word would catch it.
+   * - Top, seed 7, 91: ``rtl/slice/fsc_gather.v:37: bit 4 of 'stamp + 7'd1'
+       stuck at 1, in the logic of u_slice2.u_gather.stamp (Yosys's $add, pin
+       Y, bit 4 of 7)``, and 101: ``rtl/slice/fsc_gather.v:33:
+       u_slice1.u_gather.stamp[4] stuck at 0 (Yosys's $dff, pin Q, bit 4 of
+       7)``
+     - The stamp only decides which lane reads first when both want
+       different words of one frame bank. A wrong stamp lets the younger
+       request go first, which changes the cycle in which a depth is read but
+       not the depth, because no beat is written during a carve and a read
+       that meets the write of a late beat waits for it in either order. The
+       records then reach the list in another order and at other times, and
+       the interface document leaves the order of the list free. Carve and
+       frame-done stay within their budgets in every run.
+   * - Top, seed 7, 110: ``rtl/top/fsc_command_launch.v:54:
+       u_command_launch.carve_valid inverted as the condition of 'end else
+       if (carve_valid) begin', in the logic of u_command_launch.dn_cmd_data``
+     - ``dn_cmd_data`` then clears in idle cycles and keeps the previous
+       command's data with a CARVE command, in place of the reverse. A slice
+       loads its command data only with ``dn_cmd_valid``, and reads it only
+       for a CFG or WRITE command, which brings its own data. CARVE uses no
+       data.

@@ -67,7 +67,7 @@ commit.
 | Clock skew at port registers | 5% of the period or 30 ps | slice 10.2 ps; top 16.3 ps at SS, 18.4 ps at FF | `make port-skew` |
 | DRC, LVS, router | clean | slice and top clean | sign-off runs S8, T11 |
 | Coverage | 90% lines and branches | 99.6% lines, 98.9% branches | top function run |
-| Mutants | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), 18 of 20 control (90%) in both runs | sign-off runs |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), 18 of 20 control (90%) in both runs; with `--seed 7` 30 of 30 at both levels, 19 of 20 control in the slice and 17 of 20 at the top | sign-off runs, `doc/verification.rst` |
 | Scan | four chains a slice, one domain each | all 36 chains of the routed top (62,588 flops) and the slice's 4 shifted clean in simulation | `make scan-slice`, `make scan-top` |
 | Equivalence | netlists equal to the RTL | slice and top proved by sign-off; slice also by `make equiv-slice` | sign-off runs |
 
