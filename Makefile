@@ -157,6 +157,8 @@ scan-top-fault:
 	echo "scan-top-fault: the cut chain was caught"
 
 # the slice's whole sign-off. one run at a time fits the machine, so this waits for any other to end
+# SIGNOFF_ARGS adds options to both levels' runs, such as --release --record for a release
+SIGNOFF_ARGS ?=
 SIGNOFF_SLICE_OUT = build/signoff/fsc_slice
 .PHONY: signoff-slice
 signoff-slice:
@@ -167,7 +169,7 @@ signoff-slice:
 	done; \
 	if pgrep -f 'from [s]ignoff.cli import' > /dev/null; then echo "signoff-slice: another run still going"; exit 1; fi
 	mkdir -p $(dir $(SIGNOFF_SLICE_OUT))
-	signoff run signoff/fsc_slice.toml --out $(SIGNOFF_SLICE_OUT) > $(SIGNOFF_SLICE_OUT).log 2>&1 \
+	signoff run signoff/fsc_slice.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_SLICE_OUT) > $(SIGNOFF_SLICE_OUT).log 2>&1 \
 	  || { tail -40 $(SIGNOFF_SLICE_OUT).log; exit 1; }
 	tail -20 $(SIGNOFF_SLICE_OUT).log
 
@@ -196,9 +198,10 @@ pictures:
 	convert $(PICTURE_DIR)/fsc_top.png -resize 1400x doc/images/fsc_top.png
 	convert $(PICTURE_DIR)/fsc_slice.png -resize 500x doc/images/fsc_slice.png
 
-# every level from the RTL to GDS, its whole sign-off run, and the project's own checks;
+# every level from the RTL to GDS, its whole sign-off run, and the project's own checks. the top's layout comes
+# ahead of the slice's sign-off, which may wait for another run to end;
 # every step runs even after a failure, and the failures are the next work
-SIGNOFF_STEPS = views-slice signoff-slice eco-top signoff-top \
+SIGNOFF_STEPS = views-slice eco-top signoff-slice signoff-top \
   latency-probe xcheck scan-slice scan-top utilization-slice check-floorplan-slice slvt-share flat-timing port-skew
 
 .PHONY: signoff
