@@ -136,7 +136,7 @@ signoff-top:
 	done; \
 	if pgrep -f 'from [s]ignoff.cli import' > /dev/null; then echo "signoff-top: another run still going"; exit 1; fi
 	mkdir -p $(dir $(SIGNOFF_TOP_OUT))
-	signoff run signoff/fsc_top.toml --out $(SIGNOFF_TOP_OUT) > $(SIGNOFF_TOP_OUT).log 2>&1 \
+	signoff run signoff/fsc_top.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_TOP_OUT) > $(SIGNOFF_TOP_OUT).log 2>&1 \
 	  || { tail -60 $(SIGNOFF_TOP_OUT).log; exit 1; }
 	tail -20 $(SIGNOFF_TOP_OUT).log
 
