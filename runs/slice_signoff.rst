@@ -141,3 +141,31 @@ The whole run gave SIGNOFF PASS with 29 checks passed:
 The worst setup path is the reset input ``rst`` into its register, and the
 slice absorbed both new budgets without a change to its RTL or floorplan. The
 IR figure is judged against the share of 0.3%.
+
+DRC draws
+---------
+
+A whole run checks a sample of the die's DRC windows, 47 of the slice's 231.
+Eight further draws of the DRC check alone (``--only drc --seed N``, N = 11 to
+18, each in its own output folder) were run on the routed slice of run S9.
+``scripts/drc_windows.py`` counts the windows that the draws covered, from
+the clipped GDS that each draw keeps.
+
+.. code-block:: text
+
+   build/signoff/fsc_slice: PASS 3 of 3 items passed, 611 s, 21155 stock markers in 8 rules; 47 windows, 47 not in an earlier draw
+   build/signoff/drc_fsc_slice_seed11: PASS 3 of 3 items passed, 351 s, 20566 stock markers in 9 rules; 47 windows, 29 not in an earlier draw
+   build/signoff/drc_fsc_slice_seed12: PASS 3 of 3 items passed, 341 s, 21029 stock markers in 8 rules; 47 windows, 19 not in an earlier draw
+   build/signoff/drc_fsc_slice_seed13: PASS 3 of 3 items passed, 355 s, 20841 stock markers in 9 rules; 47 windows, 12 not in an earlier draw
+   build/signoff/drc_fsc_slice_seed14: PASS 3 of 3 items passed, 334 s, 20857 stock markers in 8 rules; 47 windows, 7 not in an earlier draw
+   build/signoff/drc_fsc_slice_seed15: PASS 3 of 3 items passed, 346 s, 20668 stock markers in 8 rules; 47 windows, 3 not in an earlier draw
+   build/signoff/drc_fsc_slice_seed16: PASS 3 of 3 items passed, 383 s, 19976 stock markers in 8 rules; 47 windows, 8 not in an earlier draw
+   build/signoff/drc_fsc_slice_seed17: PASS 3 of 3 items passed, 346 s, 20792 stock markers in 8 rules; 47 windows, 5 not in an earlier draw
+   build/signoff/drc_fsc_slice_seed18: PASS 3 of 3 items passed, 388 s, 19548 stock markers in 8 rules; 47 windows, 6 not in an earlier draw
+   union: 136 of 231 windows (58.9%)
+
+Every draw found no violation outside the rules that stock blocks break too,
+which the check does not judge. The nine draws covered 136 of the 231
+windows. Each new draw added fewer windows, so the draws are not uniform over
+the die. The other 95 windows were not checked, and why the draws return to
+the same windows was not found out.
