@@ -306,10 +306,14 @@ Known weaknesses and open items
   through ``up_valid`` and the up-chain stage and back, and its flat slack is
   40.1 ps, the least of any boundary path. No second rebudget was made (port
   budget document, section *After the rebudget*).
-- Six mutants survive the sign-off mutant checks. The one in the gather's
-  depth select changes the ports in a four-state simulator only, and the check
-  runs the bench in Verilator. The verification document (section
-  *Surviving mutants*) gives the reason for each.
+- Mutants 0, 100 and 108 of the slice's sign-off draw and 92 and 96 of the
+  top's survive, as do 94, 91, 101 and 110 of the draws with seed 7. Each is
+  argued in the verification document (section *Surviving mutants*) to change
+  nothing that the interface document defines, and none is proved, because
+  every equivalence check tried on them ended undecided. Mutant 31 (the
+  gather's depth select) changes the ports only in a four-state simulator,
+  and the sign-off check runs the bench in Verilator, which reads the mutant
+  as the design.
 - The reference model leaves one case of the voxel rule open, a miss that
   clears an occupied voxel whose dynamic flag is already set and whose hit
   count is at least ``Td``. No run depends on it.
