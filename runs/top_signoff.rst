@@ -155,3 +155,25 @@ open-items row for IR, which the new shares left with nothing to cover:
 Static IR drop read 2.616% on VDD (18.3 mV at ``u_slice4``) and 2.347% on VSS,
 against the top's share of 2.7%. The row was removed. Power on the workload
 was 465.3 mW at TT, the clock latency 700.8 ps and the skew 65.0 ps.
+
+DRC draws
+---------
+
+A whole run checks 412 of the top's 2,058 DRC windows. Three further draws of
+the DRC check alone (``--only drc --seed N``, N = 11 to 13, each in its own
+output folder, four cores each) were run on the routed top of run T15, and
+``scripts/drc_windows.py`` counted the windows that the draws covered:
+
+.. code-block:: text
+
+   build/signoff/fsc_top: PASS 3 of 3 items passed, 2244 s, 282245 stock markers in 14 rules; 412 windows, 412 not in an earlier draw
+   build/signoff/drc_fsc_top_seed11: PASS 3 of 3 items passed, 2905 s, 272825 stock markers in 14 rules; 412 windows, 207 not in an earlier draw
+   build/signoff/drc_fsc_top_seed12: PASS 3 of 3 items passed, 2842 s, 275392 stock markers in 14 rules; 412 windows, 145 not in an earlier draw
+   build/signoff/drc_fsc_top_seed13: PASS 3 of 3 items passed, 2825 s, 274793 stock markers in 14 rules; 412 windows, 113 not in an earlier draw
+   union: 877 of 2058 windows (42.6%)
+
+No draw found a violation outside the rules that stock blocks break too. The
+four draws covered 877 of the 2,058 windows, and the other 1,181 were not
+checked. A fourth further draw (seed 14) was stopped after 50 of its 412
+windows so that the release run could start, and is not counted, so the top
+has three further draws where four were asked for.
