@@ -11,7 +11,7 @@ SLICE_SIGNOFF_SPEF = build/signoff/fsc_slice/parasitics
 TOP_SIGNOFF_SPEF   = build/signoff/fsc_top/parasitics
 
 # the top's routed layout once it exists, else its placement. its SPEF comes from its sign-off run when that
-# run is newer than the layout, else the wires are estimated. FLAT_TOP_DB names a flow database after global
+# run read that layout, by its checksum, else the wires are estimated. FLAT_TOP_DB names a flow database after global
 # routing instead, whose clock tree is then timed and whose wires are estimated along their routes
 FLAT_TOP_DB    ?=
 FLAT_TOP_ROUTED = $(if $(wildcard $(TOP_OUT)/final.def),1,0)
@@ -30,7 +30,7 @@ flat-layout:
 	  cp $(FLAT_TOP_DB) $(FLAT_DIR)/top/layout.odb; echo global > $(FLAT_DIR)/top/wires.kind; \
 	else \
 	  cp $(FLAT_TOP_DEF) $(FLAT_DIR)/top/layout.def; \
-	  if [ $(FLAT_TOP_ROUTED) = 1 ] && [ $(TOP_SIGNOFF_SPEF)/SS.spef -nt $(FLAT_TOP_DEF) ]; then \
+	  if [ $(FLAT_TOP_ROUTED) = 1 ] && python3 scripts/signoff_current.py $(TOP_SIGNOFF_SPEF)/../report.json $(FLAT_TOP_DEF); then \
 	    echo extracted > $(FLAT_DIR)/top/wires.kind; \
 	  else \
 	    echo placement > $(FLAT_DIR)/top/wires.kind; \
@@ -55,8 +55,8 @@ flat-layout:
 # one session for each mode and corner. every session runs, and the target fails after them if any failed
 flat-timing: flat-layout
 	@for corner in SS FF; do \
-	  [ $(SLICE_SIGNOFF_SPEF)/$$corner.spef -nt $(SLICE_OUT)/final.def ] \
-	    || { echo "flat-timing: $(SLICE_SIGNOFF_SPEF)/$$corner.spef is missing or older than the slice's layout"; exit 1; }; \
+	  [ -f $(SLICE_SIGNOFF_SPEF)/$$corner.spef ] && python3 scripts/signoff_current.py $(SLICE_SIGNOFF_SPEF)/../report.json $(SLICE_OUT)/final.def \
+	    || { echo "flat-timing: no sign-off parasitics of the slice's layout at $$corner"; exit 1; }; \
 	done
 	@failed=0; \
 	for mode in $(FLAT_MODES); do \
@@ -83,13 +83,14 @@ flat-timing: flat-layout
 	done; \
 	cat $(FLAT_DIR)/*_SS/summary.txt $(FLAT_DIR)/*_FF/summary.txt > $(FLAT_DIR)/summary.txt 2>/dev/null; \
 	grep -E '^(mode|top wires|clocks|unannotated|setup|hold)' $(FLAT_DIR)/summary.txt; \
+	if grep -qE '^(setup|hold) wns -' $(FLAT_DIR)/summary.txt; then echo "flat-timing: negative slack"; failed=1; fi; \
 	[ $$failed = 0 ]
 
 # skew and insertion at the port registers of each level, from its routed layout and sign-off parasitics
 define port_skew_run
 	@for pair in $(FLAT_CORNERS); do \
 	  corner=$${pair%%:*}; \
-	  [ build/signoff/fsc_$(1)/parasitics/$$corner.spef -nt $(4) ] \
+	  [ -f build/signoff/fsc_$(1)/parasitics/$$corner.spef ] && python3 scripts/signoff_current.py build/signoff/fsc_$(1)/report.json $(4) \
 	    || { echo "port-skew: no sign-off parasitics of the $(1)'s routed layout $(4) at $$corner"; exit 1; }; \
 	  libs="$$($(TOP_ORFS) print-$${pair#*:} | sed 's/^[A-Z_]*: //') $(3)"; \
 	  FSC_ROOT=$(CURDIR) FSC_LEVEL=$(1) FSC_CORNER=$$corner FSC_LIBS="$$libs" FSC_NETLIST=$(2) \

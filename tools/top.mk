@@ -117,9 +117,9 @@ top-route: top-stale
 top-gds: top-stale
 	$(TOP_ORFS) $(TOP_RESULTS)/6_final.gds
 	mkdir -p $(TOP_OUT)
-	cp $(TOP_RESULTS)/6_final.def $(TOP_OUT)/final.def
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_OUT)/final.gds
-	cp $(TOP_RESULTS)/6_final.v $(TOP_OUT)/final.v
+	for kind in def gds v; do \
+	  cmp -s $(TOP_RESULTS)/6_final.$$kind $(TOP_OUT)/final.$$kind || cp $(TOP_RESULTS)/6_final.$$kind $(TOP_OUT)/final.$$kind; \
+	done
 	lefs="$$($(TOP_ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')"; \
 	FSC_LEFS="$$lefs" FSC_DEF=$(abspath $(TOP_OUT))/final.def FSC_IMAGE=$(abspath $(TOP_OUT))/final.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top/picture.tcl > $(TOP_WORK)/picture.log 2>&1 \
@@ -168,7 +168,9 @@ top-eco:
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	mkdir -p $(TOP_OUT)
-	for kind in def gds v; do cp $(TOP_ECO_RESULTS)/6_final.$$kind $(TOP_OUT)/final.$$kind; done
+	for kind in def gds v; do \
+	  cmp -s $(TOP_ECO_RESULTS)/6_final.$$kind $(TOP_OUT)/final.$$kind || cp $(TOP_ECO_RESULTS)/6_final.$$kind $(TOP_OUT)/final.$$kind; \
+	done
 	lefs="$$($(TOP_ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')"; \
 	FSC_LEFS="$$lefs" FSC_DEF=$(abspath $(TOP_OUT))/final.def FSC_IMAGE=$(abspath $(TOP_OUT))/final.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top/picture.tcl > $(TOP_WORK)/picture.log 2>&1 \
