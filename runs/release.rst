@@ -1,0 +1,94 @@
+Release 1.0
+===========
+
+Release 1.0 is commit d752f37. A clean clone of that commit, with an empty
+``build/``, ran ``make signoff SIGNOFF_ARGS=--release THREADS=8`` on
+23 December 2026. Every level was built again from the RTL to GDS, the top's
+ECO stage included, and each level's whole sign-off run applied the release
+bars, under which an open item fails, in its own output folder
+(``build/signoff/fsc_slice`` and ``build/signoff/fsc_top``). The project's
+own checks followed in the same command.
+
+The rebuilt layouts equal those of runs S9 and T15 byte for byte: the slice's
+and the top's ``final.def`` and the top's ``final.v`` have the same checksums
+as the layouts of those runs. The figures of the README and the documents
+therefore hold for the release.
+
+Slice
+-----
+
+.. code-block:: text
+
+   signoff 1.6d: fsc_slice (block, asap7); logs in build/signoff/fsc_slice
+   PASS  slack        36 of 36 items passed, 75 s
+   PASS  drc          3 of 3 items passed, 289 s
+           note: the deck ran on 47 of the die's 231 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 422 s
+   PASS  ir           2 of 2 items passed, 495 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... synth_cells=23425 die_area_um2=20019 ... power_mw=54.858 period_ns=0.943 setup_slack_ns=0.01277 hold_slack_ns=0.011755 ...
+   SIGNOFF PASS fsc_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock check is not applicable in the clone, which has no locked limits
+beside it to compare with; the limits that the clone reads are the committed
+copies in ``signoff/``.
+
+Top
+---
+
+.. code-block:: text
+
+   signoff 1.6d: fsc_top (block, asap7); logs in build/signoff/fsc_top
+   PASS  equiv        6 of 6 items passed, 58 s
+   PASS  coverage     3 of 3 items passed, 65 s
+   PASS  slack        36 of 36 items passed, 113 s
+   PASS  ir           2 of 2 items passed, 463 s
+   PASS  lvs          7 of 7 items passed, 492 s
+   PASS  mutants      2 of 2 items passed, 926 s
+   PASS  drc          3 of 3 items passed, 1223 s
+           note: the deck ran on 412 of the die's 2058 windows; --seed draws others
+   PASS  record       20 of 20 items passed, 0 s
+   figures: ... synth_cells=21581 ... power_mw=465.26 period_ns=0.943 setup_slack_ns=0.007691 hold_slack_ns=0.009474 ...
+   SIGNOFF PASS fsc_top: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+
+Own checks
+----------
+
+The same command then ran the project's own checks. Of its 13 steps, 12
+passed: the layouts, both sign-off runs, the latency probe, the four-state
+check, scan shift of the slice and of the top, utilization, the floorplan
+check, the SLVT share and flat timing. ``port-skew`` failed, and
+``flat-timing`` had passed on estimated wires:
+
+.. code-block:: text
+
+   port-skew: no sign-off parasitics of the top's routed layout build/top/out/final.def at SS
+   failed steps: port-skew
+   12 passed, 1 failed
+
+Both took the sign-off parasitics as current only if they were newer than the
+layout's DEF. The SLVT step reaches the top's utilization through the ECO
+target, which ran the ECO again and copied the same ``final.def`` over the one
+that sign-off had read, so the DEF became newer than the parasitics. Flat
+timing then estimated the top's wires and printed a setup slack of -104.6 ps,
+which it did not count as a failure. Commit ccb4783 and dd1c400 correct this:
+a file is current when the sign-off report holds its checksum, flat timing
+fails on a negative slack, and the top's outputs are copied only when their
+content changes. Both checks were run again on the release build at dd1c400
+(``make flat-timing port-skew``, 48 s):
+
+.. code-block:: text
+
+   top FF clk: port registers 509.3 to 546.2 over 1492, worst +35.4 from the mean at u_pt_east.out_data[1]$_DFF_P_/CLK (pt_out_data[1]), limit 47.2: PASS
+   mode func corner SS: setup wns 15.4, hold wns 26.0
+   mode func corner FF: setup wns 221.2, hold wns 3.7
+   mode shift corner FF: setup wns 808.8, hold wns -2.0 tns -2.0, worst rst_n -> u_clk_reset_sync.u_sync.meta$_DFF_P_/D
+   flat-timing: negative slack
+
+Port skew passes at both levels. Flat timing fails by 2.0 ps of hold in shift
+mode at FF, from ``rst_n`` into its synchronizer, where the top's own sign-off
+run keeps at least +9.5 ps. The same figure stands in the flat run of T15 in
+the working build, where it was not noticed before the check failed on it.
+The cause of the 11.5 ps between the two analyses on this path was not found
+in this session. The miss stays listed; the mend would be one more hold buffer
+on that input in the top's ECO stage, followed by the top's sign-off again.

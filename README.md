@@ -16,13 +16,19 @@ after its ECO, with each slice's SRAMs drawn from the slice of run S9.
 
 ## Release 1.0
 
-Release 1.0 is commit d752f37. Its figures come from the layouts of runs S9
-(slice) and T15 (top) and from `make signoff SIGNOFF_ARGS=--release` in a
-clean clone of that commit, which built both levels from the RTL to GDS again
-(see `runs/release.rst`). Later commits change only documents and run
-records.
+Release 1.0 is commit d752f37 for the RTL, constraints, flows and sign-off
+configuration. A clean clone of it ran `make signoff SIGNOFF_ARGS=--release`,
+which built both levels from the RTL to GDS again, byte for byte the layouts
+of runs S9 (slice) and T15 (top), and gave SIGNOFF PASS under the release bars
+at both levels (`runs/release.rst`). Commits ccb4783 and dd1c400 then
+corrected how two own checks decide that the sign-off parasitics are current,
+and the later commits change only documents and run records. The figures
+below come from those runs.
 
-RELEASE_STATE
+Both levels are signed off by the sign-off command. The unit is not fully
+closed on the project's own checks: flat timing across both levels misses
+hold in shift mode at FF by 2.0 ps, on `rst_n` into its synchronizer, where
+the top's sign-off run keeps +9.5 ps. Every other own check passes.
 
 | Item | State |
 | --- | --- |
@@ -31,12 +37,15 @@ RELEASE_STATE
 | Testbench and reference model | 12 runs pass in Verilator and the four-state simulator |
 | Slice (`fsc_slice`) | run S9, routed at 54.1% inside the outline derived at RTL freeze; whole sign-off run: SIGNOFF PASS |
 | Top (`fsc_top`) | run T15, routed, ECO, merged with the slices' GDS; whole sign-off run: SIGNOFF PASS |
-| Own checks | scan shift at both levels, four-state check, flat timing, latency probe, utilization, SLVT share, port skew and clock latency at the port registers: all pass |
+| Own checks | scan shift at both levels, four-state check, latency probe, utilization, SLVT share, port skew and clock latency at the port registers pass; flat timing misses shift-mode hold at FF by 2.0 ps |
 | Open items | none in `signoff/pending` |
 
 Known weaknesses, each written out in the integration notes and the
 verification document:
 
+- Flat timing misses hold in shift mode at FF by 2.0 ps on `rst_n` into its
+  synchronizer (+9.5 ps in the top's own sign-off run); the cause of the
+  difference was not found, and the mend would be one more ECO hold buffer.
 - `up_taken` reaches slice 7 at 552.7 ps in the flat run, 62.7 ps over the
   slice's budget of 490 ps, with a flat slack of 40.1 ps. No second rebudget
   was made.
@@ -46,7 +55,7 @@ verification document:
   ended undecided. Mutant 31 changes the ports only in a four-state simulator;
   sign-off runs the bench in Verilator, which reads the mutant as the design.
 - DRC was checked on a sample of windows: nine draws covered 136 of the
-  slice's 231 windows and five draws DRC_TOP_UNION of the top's 2,058, all
+  slice's 231 windows and four draws 877 of the top's 2,058, all
   clean. The other windows were not checked.
 - Every figure that rests on the SRAMs' typical-only views is an estimate.
 
@@ -65,7 +74,7 @@ commit.
 
 | Target | Specification | Measured | Where |
 | --- | --- | --- | --- |
-| Clock | 943 ps at SS, hold at FF, 5% OCV | slice: setup +12.8 ps, hold +11.8 ps; top: setup +7.7 ps, hold +9.5 ps; flat: setup +15.4 ps, hold +3.7 ps | sign-off runs S9, T15; `make flat-timing` on T15 and S9 |
+| Clock | 943 ps at SS, hold at FF, 5% OCV | slice: setup +12.8 ps, hold +11.8 ps; top: setup +7.7 ps, hold +9.5 ps; flat, functional: setup +15.4 ps, hold +3.7 ps; flat, shift: hold -2.0 ps (miss) | sign-off runs S9, T15; `make flat-timing` on T15 and S9 |
 | Carve, two lanes | 4,600 cycles | 4,272 (workload), 4,189 (300-cycle write stall) | bench `workload`, `axi_stall` |
 | Frame-done | 5,000 cycles | 4,286 (workload), 4,534 (write stall) | bench `workload`, `axi_stall` |
 | Pass-through latency | 2 cycles | 2 | bench `workload` |
