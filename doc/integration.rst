@@ -115,7 +115,8 @@ Read-back
 
 ``make views-check`` reads every view back once, and ``make views-check-fault``
 shows it refusing a copy of the views whose TT slice model is cut in half. On
-the views of runs S8 and T11 it gave the following.
+the views of runs S9 and T15, written from the release build, it gave the
+following.
 
 .. list-table::
    :header-rows: 1
@@ -131,18 +132,18 @@ the views of runs S8 and T11 it gave the following.
    * - OpenROAD
      - The slice netlist linked to the platform and the SRAM views, with its
        SPEF, both SDC files, its LEF and its three models
-     - Every loaded driver annotated (10 unloaded drivers without
+     - Every loaded driver annotated (17 unloaded drivers without
        parasitics). LEF and models have the netlist's 381 ports, and each
        model has 762 arc sets. Functional slack at SS with the driving cells,
-       13.1 ps setup and 34.7 ps hold.
+       12.1 ps setup and 31.1 ps hold.
    * - OpenROAD
      - The top netlist linked to the platform and the slice's LEF and SS
        model, with its SPEF, both SDC files, its LEF and its three models
-     - Eight slice instances. Every loaded driver annotated (21 unloaded).
+     - Eight slice instances. Every loaded driver annotated (24 unloaded).
        LEF and models have the netlist's 1,674 ports, and each model has
        3,260 arc sets. The pins, supply pins and blockages are as above.
-       Functional slack at SS with the driving cells, 3.9 ps setup and
-       25.7 ps hold.
+       Functional slack at SS with the driving cells, 6.2 ps setup and
+       28.5 ps hold.
 
 The read-back does not time the top's models in a parent design, and reads
 the TT and FF models only for their pins and arcs. The SPEF files are timed at

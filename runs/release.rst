@@ -92,3 +92,12 @@ the working build, where it was not noticed before the check failed on it.
 The cause of the 11.5 ps between the two analyses on this path was not found
 in this session. The miss stays listed; the mend would be one more hold buffer
 on that input in the top's ECO stage, followed by the top's sign-off again.
+
+Hand-off views
+--------------
+
+``make views VIEWS_SLICE_RUN=S9 VIEWS_TOP_RUN=T15`` then wrote both levels'
+views from the release build, and ``make views-check`` read them back and
+passed (``GDS PASS`` and ``VIEWS PASS`` for both levels, exit 0). The
+manifest names commit dd1c400, the checkout that wrote the views. The views
+themselves are not committed.
