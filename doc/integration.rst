@@ -303,8 +303,10 @@ Known weaknesses and open items
   changed M8 missed setup by 35 ps more at global routing.
 - The flat run on T15 and S9 misses hold in shift mode at FF by 2.0 ps, from
   ``rst_n`` into its synchronizer, where the top's own sign-off run keeps
-  +9.5 ps. The difference between the two analyses on this path was not
-  traced, and no ECO buffer was added for it.
+  +9.5 ps. The flat session takes the reference of the port delays over the
+  slices' registers as well as the top's, which at FF lies about 13 ps
+  earlier than the mean of the top's own registers that the port budgets
+  name. The flat check was not changed, and no ECO buffer was added.
 - ``up_taken`` reaches slice 7 at 552.7 ps in the flat run on T15 and S9,
   62.7 ps after the slice's budget of 490 ps, and slices 0, 1, 4 and 5 at 498
   to 513 ps. The path runs from the slice's own ``u_up_port.hold`` register

@@ -89,9 +89,16 @@ Port skew passes at both levels. Flat timing fails by 2.0 ps of hold in shift
 mode at FF, from ``rst_n`` into its synchronizer, where the top's own sign-off
 run keeps at least +9.5 ps. The same figure stands in the flat run of T15 in
 the working build, where it was not noticed before the check failed on it.
-The cause of the 11.5 ps between the two analyses on this path was not found
-in this session. The miss stays listed; the mend would be one more hold buffer
-on that input in the top's ECO stage, followed by the top's sign-off again.
+The 11.5 ps between the two analyses come from the input's reference. The
+flat session sources the top's shift SDC with the slices' registers loaded,
+so the mean clock arrival that the port delays count from is taken over the
+top's 6,270 registers and the slices' 55,320 together. At FF the slices' means
+lie between 483.9 and 506.5 ps and the top's at 510.8 ps, which puts the flat
+reference about 13 ps earlier than the top's own, and an input launched that
+much earlier needs as much more hold. The port budgets count from the top's
+own registers, as the top's sign-off run does, so the flat check is the more
+pessimistic of the two here. It was not changed in this session, and the
+miss stays listed.
 
 Hand-off views
 --------------

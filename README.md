@@ -44,8 +44,10 @@ Known weaknesses, each written out in the integration notes and the
 verification document:
 
 - Flat timing misses hold in shift mode at FF by 2.0 ps on `rst_n` into its
-  synchronizer (+9.5 ps in the top's own sign-off run); the cause of the
-  difference was not found, and the mend would be one more ECO hold buffer.
+  synchronizer (+9.5 ps in the top's own sign-off run). The flat session
+  takes the port delays' reference over the slices' registers as well as the
+  top's, about 13 ps earlier at FF than the top's own mean, which the port
+  budgets name; the check was not changed.
 - `up_taken` reaches slice 7 at 552.7 ps in the flat run, 62.7 ps over the
   slice's budget of 490 ps, with a flat slack of 40.1 ps. No second rebudget
   was made.
