@@ -331,7 +331,11 @@ so it fails on a copy whose mutant survives, as it does on ``config_load``.
 Four draws were run, the default draw of runs S8 and T11 and a second draw of
 each level with ``--seed 7``. Run S8 came before readout frame 3 and the long
 stall over plane 61 were added, and run T11 and the first seed-7 runs before
-the four readout frames that the seed-7 survivors asked for.
+the four readout frames that the seed-7 survivors asked for. The release runs
+of Release 1.0, on the layouts of S9 and T15 with the final bench, drew the
+default mutants again: 29 of 30 and 18 of 20 were caught at each level, and
+the survivors were 0, 100 and 108 in the slice and 31, 92 and 96 in the top,
+the same as below.
 
 .. list-table::
    :header-rows: 1
