@@ -64,8 +64,9 @@ verification document:
 ### RTL freeze
 
 RTL freeze is declared at commit c89b9ac, the last change under `rtl/`. The
-runs since then called for no RTL change: the routed top meets timing across
-both levels, and the pass-through's stage-2 clock gate keeps 139.1 ps of
+runs since then called for no RTL change: the routed top meets setup and
+functional hold across both levels (the shift-mode miss above lies in the
+flat check's reference, not in the RTL), and the pass-through's stage-2 clock gate keeps 139.1 ps of
 enable slack in the flat run on T15 against the 30 ps rule of the design
 review. The slice outline is 100.062 x 200.070 um (20,019 um2), derived in the
 specification from the routed utilization at 54%. After the freeze, an RTL
