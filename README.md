@@ -39,6 +39,7 @@ the top's sign-off run keeps +9.5 ps. Every other own check passes.
 | Top (`fsc_top`) | run T15, routed, ECO, merged with the slices' GDS; whole sign-off run: SIGNOFF PASS |
 | Own checks | scan shift at both levels, four-state check, latency probe, utilization, SLVT share, port skew and clock latency at the port registers pass; flat timing misses shift-mode hold at FF by 2.0 ps |
 | Open items | none in `signoff/pending` |
+| CI | `make ci` (12 steps, the top's coverage among them) passed in a clean clone with an empty HOME in 15 min 46 s, at commit 67326b4 |
 
 Known weaknesses, each written out in the integration notes and the
 verification document:
