@@ -393,6 +393,47 @@ for {set index 0} {$index < $slice_count} {incr index} {
   read_spef -path u_slice$index $slice_spef
 }
 
+# clock arrival at a register, midway between early and late, as the port budgets count it
+proc fsc_clock_arrival {pin {clock clk}} {
+  with_output_to_variable text {report_arrival -digits 3 $pin}
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return ""
+  }
+  expr {($early + $late) / 2}
+}
+
+# the top's sign-off sees the slices as blocks, so its port reference is the top register nearest the mean
+# arrival of the top's own registers. the top's SDC calls this in place of at_mean_arrival here
+proc fsc_port_reference {clock} {
+  if {!$::clock_tree_built} {
+    return [list -clock $clock]
+  }
+  set_propagated_clock [all_clocks]
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {[string match u_slice* [get_full_name $pin]]} continue
+    set view [get_property [get_cells -of_objects $pin] liberty_cell]
+    if {[string match fakeram* [get_property $view name]] || [get_property $view is_clock_gate]} continue
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name $clocks] ne $clock} continue
+    set arrival [fsc_clock_arrival $pin $clock]
+    if {$arrival ne ""} {
+      lappend arrivals [list $pin $arrival]
+    }
+  }
+  if {![llength $arrivals]} {
+    fsc_stop "no register of the top's own on $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 1}]] / [llength $arrivals]}]
+  set nearest [lindex [lsort -real -index 0 [lmap item $arrivals {
+    list [expr {abs([lindex $item 1] - $mean)}] {*}$item
+  }]] 0]
+  lassign $nearest - pin arrival
+  set ::fsc_reference($clock) [format "%s at %.1f, the mean of %d top registers %.1f" \
+    [get_full_name $pin] $arrival [llength $arrivals] $mean]
+  return [list -clock $clock -reference_pin $pin]
+}
+
 # constraints of the mode, with the slices' SRAM derate, which the top's own SDC has no use for
 set ::clock_tree_built $tree
 source $root/constraints/top/$mode.sdc
@@ -437,14 +478,6 @@ foreach line [split $annotation "\n"] {
   }
 }
 
-# clock arrival at the registers of each level, midway between early and late, as the port budgets count it
-proc fsc_clock_arrival {pin} {
-  with_output_to_variable text {report_arrival -digits 3 $pin}
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    return ""
-  }
-  expr {($early + $late) / 2}
-}
 
 set arrivals {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
@@ -502,6 +535,11 @@ fsc_say $summary "clocks: [expr {$tree ? "propagated through the top's tree and 
 fsc_say $summary "unannotated drivers: $unannotated with loads, $dangling without loads, $partial partial"
 fsc_say $summary "setup wns [fsc_ps $setup_slack] tns $setup_tns, worst $setup_start -> $setup_end"
 fsc_say $summary "hold wns [fsc_ps $hold_slack] tns [fsc_ps $hold_tns], worst $hold_start -> $hold_end"
+foreach clock {clk hclk} {
+  if {[info exists ::fsc_reference($clock)]} {
+    fsc_say $summary "port reference $clock: $::fsc_reference($clock)"
+  }
+}
 foreach level [lsort [dict keys $level_means]] {
   set values [dict get $arrivals $level]
   fsc_say $summary [format "clock arrival %s: mean %.1f min %.1f max %.1f over %d registers" $level \

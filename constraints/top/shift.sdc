@@ -22,8 +22,15 @@ if {![info exists ::env(FSC_ABSTRACT)]} {
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set clk_outside [at_mean_arrival clk]
-set hclk_outside [at_mean_arrival hclk]
+# ports count from the top's own registers. a flat session with the slices' netlists supplies
+# fsc_port_reference, since at_mean_arrival would average the slices' registers in with them
+if {[llength [info commands fsc_port_reference]]} {
+    set clk_outside [fsc_port_reference clk]
+    set hclk_outside [fsc_port_reference hclk]
+} else {
+    set clk_outside [at_mean_arrival clk]
+    set hclk_outside [at_mean_arrival hclk]
+}
 
 # clk: every port of its domain, resets included
 set clk_inputs [get_ports [concat $depth_inputs $axi_inputs $pass_inputs $clk_scan_inputs rst_n]]
