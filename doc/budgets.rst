@@ -464,8 +464,8 @@ same figures again. The flat slack is the worst over the eight slices.
    * - ``scan_in``
      - 670
      - 641.8 (7)
-     - 609.7 (6)
-     - 67.4
+     - 617.4 (6)
+     - 59.7
    * - ``up_valid``, ``up_kind``, ``up_tag``, ``up_data``
      - 663
      - 454.1 (4)
@@ -479,8 +479,14 @@ same figures again. The flat slack is the worst over the eight slices.
    * - ``scan_out``
      - 685
      - 683.1 (6)
-     - 665.9 (6)
-     - 65.0
+     - 669.2 (6)
+     - 61.6
+
+The scan ports' figures are from the flat run at commit 745e6e9, whose top
+ports count from the top's own registers as in the top's sign-off run. The
+earlier flat run on the same layouts had taken that reference over the slices'
+registers too, and read 609.7 ps and 665.9 ps for them. The other figures come
+from paths that start and end in registers and did not change.
 
 Every port but one now lies inside its budget. ``up_taken`` arrives at
 slice 7 at 552.7 ps, 62.7 ps over its 490, and at slices 0, 1, 4 and 5 at

@@ -100,7 +100,12 @@ cells and the top's port lists that they source. They find these through
 ``FSC_ROOT``, which must name the ``build/views`` folder. The helper that
 places the port budgets at the mean clock arrival belongs to the sign-off
 installation and is sourced from ``/opt/signoff/sdc.tcl`` where it lies. It is
-not copied, and the manifest gives its checksum.
+not copied, and the manifest gives its checksum. In a flat session of the
+top with the slices' netlists, the top's SDC takes its port reference from a
+procedure ``fsc_port_reference`` when the session defines one, because the
+sign-off helper would then average the slices' registers in with the top's.
+The flat timing script defines it as the top register nearest the mean of the
+top's own registers, which is what the top's sign-off run counts from.
 
 Manifest
 ~~~~~~~~
@@ -301,12 +306,6 @@ Known weaknesses and open items
   VDD drop of 2.616% in run T15 leaves 0.084% of the supply under the top's
   share. More centre-line straps were not tried, because the three runs that
   changed M8 missed setup by 35 ps more at global routing.
-- The flat run on T15 and S9 misses hold in shift mode at FF by 2.0 ps, from
-  ``rst_n`` into its synchronizer, where the top's own sign-off run keeps
-  +9.5 ps. The flat session takes the reference of the port delays over the
-  slices' registers as well as the top's, which at FF lies about 13 ps
-  earlier than the mean of the top's own registers that the port budgets
-  name. The flat check was not changed, and no ECO buffer was added.
 - ``up_taken`` reaches slice 7 at 552.7 ps in the flat run on T15 and S9,
   62.7 ps after the slice's budget of 490 ps, and slices 0, 1, 4 and 5 at 498
   to 513 ps. The path runs from the slice's own ``u_up_port.hold`` register

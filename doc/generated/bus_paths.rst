@@ -1,4 +1,4 @@
-.. written by scripts/bus_tables.py from run T15 (top) and run S9 (slice), the top's final.def of 2026-12-23 08:55 UTC, commit a4bb92c-dirty; make bus-tables rewrites it
+.. written by scripts/bus_tables.py from run T15 (top) and run S9 (slice), the top's final.def of 2026-12-23 09:36 UTC, commit 745e6e9; make bus-tables rewrites it
 
 The figures are from the flat run on the routed top of run T15 and the routed slice of run S9, with extracted parasitics at both levels. The column of run T2 is the functional mode's setup slack of that earlier flat run.
 
@@ -28,13 +28,13 @@ The figures are from the flat run on the routed top of run T15 and the routed sl
      - ``u_pt_east.out_credit[1]`` to ``u_pt_west.out_credit[1]``
    * - Pass-through entry, west pins to stage 1
      - 19.1
-     - 15.4
-     - 3.7
+     - 7.7
+     - 16.4
      - ``pt_in_data[194]`` to ``u_pt_west.out_data[194]``
    * - Pass-through exit, stage 2 to east pins
      - 7.8
-     - 18.5
-     - 55.1
+     - 15.1
+     - 27.4
      - ``u_pt_east.out_data[27]`` to ``pt_out_data[27]``
    * - Beat broadcast
      - -226.7
@@ -83,23 +83,23 @@ The figures are from the flat run on the routed top of run T15 and the routed sl
      - from slice 7, ``u_slice7/u_control.st_done`` to ``u_frame_control.done_flags[7]``
    * - Scan in, functional mode
      - -225.6
-     - 67.4
-     - 106.8
+     - 59.7
+     - 119.5
      - to slice 6, ``scan_in[27]`` to ``u_slice6/reset_q``
    * - Scan out, functional mode
      - 18.0
-     - 65.0
-     - 77.3
+     - 61.6
+     - 85.3
      - from slice 6, ``u_slice6/u_up_port.up_data[62]`` to ``scan_out[25]``
    * - Scan in, shift mode
      -
-     - 5,224.4
-     - 106.8
+     - 5,216.7
+     - 119.5
      - to slice 6, ``scan_in[27]`` to ``u_slice6/reset_q``
    * - Scan out, shift mode
      -
-     - 5,222.0
-     - 77.3
+     - 5,218.6
+     - 85.3
      - from slice 6, ``u_slice6/u_up_port.up_data[62]`` to ``scan_out[25]``
 
-Over these buses setup keeps at least 15.4 ps and hold at least 3.7 ps. The stage-2 enable keeps 139.1 ps, above the 30 ps that the design review asks for, so stage 2 stays gated. The run's worst setup slack in the functional mode at SS is 15.4 ps, from ``pt_in_data[194]`` to ``u_pt_west.out_data[194]``, and its worst hold slack at FF is 3.7 ps, from ``pt_out_credit[3]`` to ``u_pt_east.out_credit[3]``.
+Over these buses setup keeps at least 7.7 ps and hold at least 10.8 ps. The stage-2 enable keeps 139.1 ps, above the 30 ps that the design review asks for, so stage 2 stays gated. The run's worst setup slack in the functional mode at SS is 7.7 ps, from ``pt_in_data[194]`` to ``u_pt_west.out_data[194]``, and its worst hold slack at FF is 9.5 ps, from ``ahb_hwdata[28]`` to ``u_register_file.list_base[24]``.

@@ -1,4 +1,4 @@
-.. written by scripts/bus_tables.py from run T15 (top) and run S9 (slice), the top's final.def of 2026-12-23 08:55 UTC, commit a4bb92c-dirty; make bus-tables rewrites it
+.. written by scripts/bus_tables.py from run T15 (top) and run S9 (slice), the top's final.def of 2026-12-23 09:36 UTC, commit 745e6e9; make bus-tables rewrites it
 
 The census of the routed top of run T15 holds 6,295 repeaters and 1,394 taps on the buses below.
 
