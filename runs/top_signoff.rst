@@ -159,10 +159,11 @@ was 465.3 mW at TT, the clock latency 700.8 ps and the skew 65.0 ps.
 DRC draws
 ---------
 
-A whole run checks 412 of the top's 2,058 DRC windows. Three further draws of
-the DRC check alone (``--only drc --seed N``, N = 11 to 13, each in its own
-output folder, four cores each) were run on the routed top of run T15, and
-``scripts/drc_windows.py`` counted the windows that the draws covered:
+A whole run checks 412 of the top's 2,058 DRC windows. Four further draws of
+the DRC check alone (``--only drc --seed N``, N = 11 to 14, each in its own
+output folder) were run on the routed top of run T15, seeds 11 to 13 on four
+cores each and seed 14 on eight, and ``scripts/drc_windows.py`` counted the
+windows that the draws covered:
 
 .. code-block:: text
 
@@ -170,10 +171,12 @@ output folder, four cores each) were run on the routed top of run T15, and
    build/signoff/drc_fsc_top_seed11: PASS 3 of 3 items passed, 2905 s, 272825 stock markers in 14 rules; 412 windows, 207 not in an earlier draw
    build/signoff/drc_fsc_top_seed12: PASS 3 of 3 items passed, 2842 s, 275392 stock markers in 14 rules; 412 windows, 145 not in an earlier draw
    build/signoff/drc_fsc_top_seed13: PASS 3 of 3 items passed, 2825 s, 274793 stock markers in 14 rules; 412 windows, 113 not in an earlier draw
-   union: 877 of 2058 windows (42.6%)
+   build/signoff/drc_fsc_top_seed14: PASS 3 of 3 items passed, 1686 s, 278524 stock markers in 14 rules; 412 windows, 102 not in an earlier draw
+   union: 979 of 2058 windows (47.6%)
 
 No draw found a violation outside the rules that stock blocks break too. The
-four draws covered 877 of the 2,058 windows, and the other 1,181 were not
-checked. A fourth further draw (seed 14) was stopped after 50 of its 412
-windows so that the release run could start, and is not counted, so the top
-has three further draws where four were asked for.
+five draws covered 979 of the 2,058 windows, and the other 1,079 were not
+checked. The further draws read a GDS that differs from the record run's only
+in its date fields: the top's layout was merged again later from the same
+``final.def``, and a comparison of the two files record by record, dates left
+out, found them equal (15,776,408 records each).
