@@ -1,5 +1,44 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 745e6e9. It differs from Release 1.0 in the flat timing
+script and in the top's two SDC files, which take the port reference from the
+flat script's ``fsc_port_reference`` where a flat session defines it (flat run
+record, section *T15 and S9, with the top's own port reference*). Outside a
+flat session the SDC files behave as before.
+
+A clean clone of that commit, with an empty ``build/`` and an empty HOME, ran
+``make signoff SIGNOFF_ARGS=--release THREADS=8`` on 23 December 2026, from
+15:22 to 16:16 UTC (53 min 28 s). It rebuilt both levels from the RTL to GDS,
+the top's ECO stage included. The slice's and the top's ``final.def`` and the
+top's ``final.v`` have the checksums of runs S9 and T15, so the SDC change
+moved no cell or wire. Both whole sign-off runs passed under the release
+bars, and all 13 steps of the command passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS fsc_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fsc_top: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+   mode func corner SS: setup wns 7.7, worst pt_in_data[194] -> u_pt_west.out_data[194]$_DFF_P_/D
+   mode func corner FF: hold wns 9.5, worst ahb_hwdata[28] -> u_register_file.list_base[24]$_DFFE_PP_/D
+   mode shift corner FF: hold wns 9.5
+   top FF clk: port registers 509.3 to 546.2 over 1492, worst +35.4 from the mean at u_pt_east.out_data[1]$_DFF_P_/CLK (pt_out_data[1]), limit 47.2: PASS
+   SLVT PASS
+   13 passed, 0 failed
+
+The slice's figures equal those of Release 1.0 (setup +12.8 ps, hold
++11.8 ps, 23,425 cells, 54.858 mW), as do the top's (setup +7.7 ps, hold
++9.5 ps, 21,581 cells, 465.26 mW). The mutant checks' survivors were the same
+as in Release 1.0: 0, 100 and 108 in the slice, 31, 92 and 96 in the top.
+``signoff/pending`` is empty. This run is the one that the closure criterion
+asks for: SIGNOFF PASS at both levels and every own check passing, from one
+``make signoff`` in a clean checkout.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit d752f37. A clean clone of that commit, with an empty
 ``build/``, ran ``make signoff SIGNOFF_ARGS=--release THREADS=8`` on
@@ -15,7 +54,7 @@ as the layouts of those runs. The figures of the README and the documents
 therefore hold for the release.
 
 Slice
------
+~~~~~
 
 .. code-block:: text
 
@@ -34,7 +73,7 @@ beside it to compare with; the limits that the clone reads are the committed
 copies in ``signoff/``.
 
 Top
----
+~~~
 
 .. code-block:: text
 
@@ -52,7 +91,7 @@ Top
    SIGNOFF PASS fsc_top: 30 passed; not applicable: lock, frozen, antenna, rebuilt
 
 Own checks
-----------
+~~~~~~~~~~
 
 The same command then ran the project's own checks. Of its 13 steps, 12
 passed: the layouts, both sign-off runs, the latency probe, the four-state
@@ -101,7 +140,7 @@ pessimistic of the two here. It was not changed in this session, and the
 miss stays listed.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make views VIEWS_SLICE_RUN=S9 VIEWS_TOP_RUN=T15`` then wrote both levels'
 views from the release build, and ``make views-check`` read them back and
