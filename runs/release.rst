@@ -37,6 +37,11 @@ as in Release 1.0: 0, 100 and 108 in the slice, 31, 92 and 96 in the top.
 asks for: SIGNOFF PASS at both levels and every own check passing, from one
 ``make signoff`` in a clean checkout.
 
+``make views VIEWS_SLICE_RUN=S9 VIEWS_TOP_RUN=T15`` and ``make views-check``
+then ran in the same clone (2 minutes). The manifest names commit 745e6e9, and
+the check printed ``GDS PASS`` and ``VIEWS PASS`` for both levels and exited
+0. The views' SDC copies hold the port reference change.
+
 Release 1.0
 -----------
 

@@ -41,7 +41,7 @@ Release 1.1 corrects it (`runs/flat_timing.rst`).
 | Top (`fsc_top`) | run T15, routed, ECO, merged with the slices' GDS; whole sign-off run: SIGNOFF PASS |
 | Own checks | scan shift at both levels, four-state check, latency probe, utilization, SLVT share, flat timing, port skew and clock latency at the port registers: all pass |
 | Open items | none in `signoff/pending` |
-| CI | `make ci` (12 steps, the top's coverage among them) passed in a clean clone with an empty HOME in 15 min 46 s, at commit 67326b4 |
+| CI | `make ci` (12 steps, the top's coverage among them) passed in a clean clone with an empty HOME in 16 min 3 s, at commit 5d6af6f |
 
 Known weaknesses, each written out in the integration notes and the
 verification document:
