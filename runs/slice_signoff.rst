@@ -142,6 +142,18 @@ The worst setup path is the reset input ``rst`` into its register, and the
 slice absorbed both new budgets without a change to its RTL or floorplan. The
 IR figure is judged against the share of 0.3%.
 
+The S9 run was not written to ``runs/signoff.csv``, which still held S8's
+figures (23,407 cells, setup +14.0 ps). A whole run with ``--record`` on S9,
+rebuilt from commit 837ec1b on 23 December 2026 with 2 cores, wrote them:
+
+.. code-block:: text
+
+   synth_cells=23425 die_area_um2=20019 core_area_um2=19536 cell_area_um2=4891 wire_length_um=2.0467e+05 power_mw=54.858 setup_slack_ns=0.01277 hold_slack_ns=0.011755
+   SIGNOFF PASS fsc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The record check is not applicable in a run that writes the record, which is
+why this run counts 28 checks passed and not 29.
+
 DRC draws
 ---------
 
