@@ -63,6 +63,20 @@ mutant-bench-%:
 	elif [ $$status = 0 ]; then echo "mutant $* survives every run"; exit 1; \
 	else exit 1; fi
 
+# the slice testbench at the slice's own ports, and the same on a mutated copy
+SLICE_BENCH_TESTS := config_order
+
+.PHONY: slice-bench
+slice-bench:
+	tests/mutants/slice_bench.sh . build/slice_bench $(SLICE_BENCH_TESTS)
+
+mutant-slice-bench-%:
+	python3 scripts/mutants.py $* --out $(MUTANT_BENCH)/$*
+	tests/mutants/slice_bench.sh $(MUTANT_BENCH)/$* $(MUTANT_BENCH)/$*/slice_bench $(SLICE_BENCH_TESTS); status=$$?; \
+	if [ $$status = 1 ]; then echo "mutant $* caught"; \
+	elif [ $$status = 0 ]; then echo "mutant $* survives every test"; exit 1; \
+	else exit 1; fi
+
 PROBE_DIR = build/probe
 .PHONY: latency-probe
 latency-probe:
