@@ -179,6 +179,47 @@ MUTANTS = {
          "        .TAG_WIDTH (1)) u_project (\n        .clk        (clk),\n"
          "        .mutate     (slice_id == 3'd0 && b == 1),\n"),
     ],
+
+    # top run with seed 7, 91: bit 4 of the next stamp stuck at 1 in u_slice2.u_gather
+    "stamp_next": [
+        ("rtl/slice/fsc_gather.v",
+         "  input  wire         clk,\n",
+         "  input  wire         clk,\n"
+         "  input  wire [2:0]   slice_id,\n"),
+        ("rtl/slice/fsc_gather.v",
+         "      stamp <= stamp + 7'd1;",
+         "      stamp <= (stamp + 7'd1) | {2'd0, slice_id == 3'd2, 4'd0};"),
+        ("rtl/slice/fsc_slice.v",
+         "    .POINTER_WIDTH (POINTER_WIDTH)) u_gather (\n    .clk                 (clk),\n",
+         "    .POINTER_WIDTH (POINTER_WIDTH)) u_gather (\n    .clk                 (clk),\n"
+         "    .slice_id            (slice_id),\n"),
+    ],
+
+    # top run with seed 7, 101: u_slice1.u_gather.stamp[4] stuck at 0 at the flop's output
+    "stamp_bit": [
+        ("rtl/slice/fsc_gather.v",
+         "  input  wire         clk,\n",
+         "  input  wire         clk,\n"
+         "  input  wire [2:0]   slice_id,\n"),
+        ("rtl/slice/fsc_gather.v",
+         "  reg [6:0] stamp;\n",
+         "  reg  [6:0] stamp_q;\n"
+         "  wire [6:0] stamp = stamp_q & ~{2'd0, slice_id == 3'd1, 4'd0};\n"),
+        ("rtl/slice/fsc_gather.v",
+         "      stamp <= 7'd0;\n    else\n      stamp <= stamp + 7'd1;",
+         "      stamp_q <= 7'd0;\n    else\n      stamp_q <= stamp + 7'd1;"),
+        ("rtl/slice/fsc_slice.v",
+         "    .POINTER_WIDTH (POINTER_WIDTH)) u_gather (\n    .clk                 (clk),\n",
+         "    .POINTER_WIDTH (POINTER_WIDTH)) u_gather (\n    .clk                 (clk),\n"
+         "    .slice_id            (slice_id),\n"),
+    ],
+
+    # top run with seed 7, 110: carve_valid inverted in the load of u_command_launch.dn_cmd_data
+    "command_data": [
+        ("rtl/top/fsc_command_launch.v",
+         "      dn_cmd_data  <= 128'd0;\n    end\n  end\n",
+         "    end\n    if (!scroll_valid && !setup_valid && !carve_valid)\n      dn_cmd_data <= 128'd0;\n  end\n"),
+    ],
 }
 
 
