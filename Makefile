@@ -77,6 +77,8 @@ mutant-slice-bench-%:
 	elif [ $$status = 0 ]; then echo "mutant $* survives every test"; exit 1; \
 	else exit 1; fi
 
+include tests/equiv/proofs.mk
+
 PROBE_DIR = build/probe
 .PHONY: latency-probe
 latency-probe:
