@@ -131,35 +131,43 @@ def gate_clocks(netlist):
 
 
 def share_start(netlist, first):
-    """Every flop of the mutated copy shows at the first cycle the value of its twin in the RTL copy."""
+    """Twin flops of the two copies power up at zero and show one shared free value in the first cycle."""
     names = bit_names(netlist.module)
-    by_name = {value: bit for bit, value in names.items()}
-    flops = {}
+    flop_bits = {}
     for name, cell in netlist.cells.items():
         if cell["type"] in FLOPS:
             for bit in cell["connections"]["Q"]:
-                flops[bit] = name
+                net, index = names.get(bit, ("", 0))
+                if net.startswith(("u_gold.", "u_gate.")):
+                    flop_bits[(net[:7], net[7:], index)] = bit
+    starts = {}
     shared = unpaired = 0
     for name, cell in list(netlist.cells.items()):
         if cell["type"] not in FLOPS:
             continue
         q = cell["connections"]["Q"]
-        if not names.get(q[0], ("",))[0].startswith("u_gate."):
-            continue
-        twins = []
-        for bit in q:
-            net, index = names.get(bit, ("", 0))
-            twin = by_name.get(("u_gold." + net[7:], index)) if net.startswith("u_gate.") else None
-            if twin is None or twin not in flops:
-                unpaired += 1
-                print(f"miter: no twin for {net}[{index}]")
-                twins.append(None)
-            else:
-                shared += 1
-                twins.append(twin)
         raw = netlist.bits(len(q))
+        start = []
+        init = []
+        for own, bit in zip(raw, q):
+            net, index = names.get(bit, ("", 0))
+            side, rest = net[:7], net[7:]
+            other = {"u_gold.": "u_gate.", "u_gate.": "u_gold."}.get(side)
+            if other is None or (other, rest, index) not in flop_bits:
+                if side == "u_gate.":
+                    unpaired += 1
+                    print(f"miter: no twin for {net}[{index}]")
+                start.append(own)
+                init.append("x")
+                continue
+            if (rest, index) not in starts:
+                starts[(rest, index)] = netlist.anyseq(1)[0]
+            shared += side == "u_gate."
+            start.append(starts[(rest, index)])
+            init.append("0")
         cell["connections"]["Q"] = raw
-        start = [twin if twin is not None else own for twin, own in zip(twins, raw)]
+        netlist.module["netnames"][f"$miter$raw${name}"] = {
+            "hide_name": 1, "bits": raw, "attributes": {"init": "".join(reversed(init))}}
         y = netlist.mux(raw, start, first)
         # a flop that holds must hold the shared value, not its own first one
         if cell["type"] == "$dffe":

@@ -49,6 +49,9 @@ module fsc_gather_check (
   fsc_gather #(
     .POINTER_WIDTH (4)) u_gather (
     .clk                 (clk),
+`ifdef FSC_SLICE_ID
+    .slice_id            (`FSC_SLICE_ID),
+`endif
     .rst                 (rst),
     .scan_en             (scan_en),
     .carve_start         (carve_start),

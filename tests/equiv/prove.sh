@@ -1,7 +1,7 @@
 #!/bin/bash
 # usage: prove.sh MUTANT TOP WORK SECONDS "UNITS" [MITER_OPTIONS...]
 # proves the scope TOP (tests/equiv/TOP.v over the RTL units UNITS) equal on the RTL and on the copy
-# with MUTANT, from a reset of at least 24 cycles. Exits 0 when proved, 1 when the two differ and 2
+# with MUTANT, or on the RTL twice for MUTANT none, from a reset of at least 24 cycles. Exits 0 when proved, 1 when the two differ and 2
 # when no answer came within SECONDS.
 set -u -o pipefail
 
@@ -13,7 +13,13 @@ units=$5
 shift 5
 
 mkdir -p "$work"
-python3 scripts/mutants.py "$mutant" --out "$work/copy" || exit 2
+if [ "$mutant" = none ]; then
+  rm -rf "$work/copy"
+  mkdir -p "$work/copy"
+  cp -r rtl "$work/copy/rtl"
+else
+  python3 scripts/mutants.py "$mutant" --out "$work/copy" || exit 2
+fi
 scope="tests/equiv/$top.v tests/equiv/fsc_reset_hold.v"
 gold=$(for unit in $units; do echo "rtl/$unit"; done)
 gate=$(for unit in $units; do echo "$work/copy/rtl/$unit"; done)
