@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Writes the sequential miter of a check scope on the RTL and on a mutated copy as AIGER.
 
-Both copies share their inputs and power up in one and the same arbitrary state. The
-first cycles hold reset_request high, and from then on every output of the scope and
-every macro pin that the macro reads must agree, or the miter's output rises.
+Both copies share their inputs and power up in one and the same arbitrary state, with
+reset_request held high for the first cycles. From the first cycle on, every output of
+the scope and every macro pin that the macro reads must agree, or the miter's output
+rises. An output named by --quiet-while masks the others in its cycles.
 """
 
 import argparse
@@ -131,43 +132,41 @@ def gate_clocks(netlist):
 
 
 def share_start(netlist, first):
-    """Twin flops of the two copies power up at zero and show one shared free value in the first cycle."""
+    """Twin flops of the two copies show one shared free value in the first cycle, and a flop without a twin its own."""
     names = bit_names(netlist.module)
-    flop_bits = {}
+    flop_bits = set()
     for name, cell in netlist.cells.items():
         if cell["type"] in FLOPS:
             for bit in cell["connections"]["Q"]:
                 net, index = names.get(bit, ("", 0))
-                if net.startswith(("u_gold.", "u_gate.")):
-                    flop_bits[(net[:7], net[7:], index)] = bit
+                flop_bits.add((net[:7], net[7:], index))
     starts = {}
     shared = unpaired = 0
     for name, cell in list(netlist.cells.items()):
         if cell["type"] not in FLOPS:
             continue
         q = cell["connections"]["Q"]
+        if all(names.get(bit, ("", 0))[0] == "cycle" for bit in q):
+            continue
+        sides = {names.get(bit, ("", 0))[0][:7] for bit in q}
+        if not sides <= {"u_gold.", "u_gate."}:
+            sys.exit(f"miter.py: flop {name} belongs to neither copy")
         raw = netlist.bits(len(q))
         start = []
-        init = []
-        for own, bit in zip(raw, q):
+        for bit in q:
             net, index = names.get(bit, ("", 0))
             side, rest = net[:7], net[7:]
-            other = {"u_gold.": "u_gate.", "u_gate.": "u_gold."}.get(side)
-            if other is None or (other, rest, index) not in flop_bits:
-                if side == "u_gate.":
-                    unpaired += 1
-                    print(f"miter: no twin for {net}[{index}]")
-                start.append(own)
-                init.append("x")
+            other = {"u_gold.": "u_gate.", "u_gate.": "u_gold."}[side]
+            if (other, rest, index) not in flop_bits:
+                unpaired += 1
+                print(f"miter: no twin for {net}[{index}]")
+                start.append(netlist.anyseq(1)[0])
                 continue
             if (rest, index) not in starts:
                 starts[(rest, index)] = netlist.anyseq(1)[0]
             shared += side == "u_gate."
             start.append(starts[(rest, index)])
-            init.append("0")
         cell["connections"]["Q"] = raw
-        netlist.module["netnames"][f"$miter$raw${name}"] = {
-            "hide_name": 1, "bits": raw, "attributes": {"init": "".join(reversed(init))}}
         y = netlist.mux(raw, start, first)
         # a flop that holds must hold the shared value, not its own first one
         if cell["type"] == "$dffe":
@@ -178,14 +177,16 @@ def share_start(netlist, first):
             del cell["connections"]["EN"]
             del cell["port_directions"]["EN"]
             cell["parameters"].pop("EN_POLARITY", None)
+        if not cell["parameters"].get("CLK_POLARITY", 1):
+            sys.exit(f"miter.py: {name} takes the falling edge")
         # the old Q bits keep their readers through a buffer
         netlist.cell("$pos", {"A_SIGNED": 0, "A_WIDTH": len(q), "Y_WIDTH": len(q)}, {"A": y, "Y": q},
                      {"A": "input", "Y": "output"})
     return shared, unpaired
 
 
-def compare_macros(netlist, active):
-    """Macros leave the miter. Both copies read one free word, and the pins that the macro reads must agree."""
+def compare_macros(netlist):
+    """Macros leave the miter. Both copies read one free word, and the pins that the macro reads must agree in every cycle."""
     macros = {name: cell for name, cell in netlist.cells.items() if cell["type"] in MACROS}
     faults = []
     pairs = 0
@@ -214,13 +215,15 @@ def compare_macros(netlist, active):
         sys.exit("miter.py: a macro of the mutated copy has no twin")
     fault = netlist.gate("$reduce_or", [f[0] for f in faults]) if faults else ["0"]
     netlist.cell("$pos", {"A_SIGNED": 0, "A_WIDTH": 1, "Y_WIDTH": 1},
-                 {"A": netlist.gate("$and", active, fault), "Y": netlist.net("macro_fault")},
+                 {"A": fault, "Y": netlist.net("macro_fault")},
                  {"A": "input", "Y": "output"})
     return pairs
 
 
 def miter_top(ports, reset_cycles, quiet):
     inputs = [(n, w) for n, d, w in ports if d == "input"]
+    if "reset_request" not in [n for n, _ in inputs]:
+        sys.exit("miter.py: the scope has no reset_request")
     outputs = [(n, w) for n, d, w in ports if d == "output"]
     lines = ["module miter (", "  input  wire clk,"]
     lines += [f"  input  wire [{w - 1}:0] {n}," for n, w in inputs if n not in ("clk", "scan_en")]
@@ -237,10 +240,15 @@ def miter_top(ports, reset_cycles, quiet):
         connections = [f".{n}({tied.get(n, n)})" for n, _ in inputs]
         connections += [f".{n}({side}_{n})" for n, _ in outputs]
         lines.append(f"  {side} u_{side} ({', '.join(connections)});")
-    compared = [n for n, _ in outputs if n not in quiet]
-    differ = " | ".join(f"(gold_{n} != gate_{n})" for n in compared)
-    condition = "active" + "".join(f" & ~gold_{q}" for q in quiet)
-    lines += ["", f"  assign bad = macro_fault | {condition} & ({differ});", "endmodule"]
+    names = [n for n, _ in outputs]
+    for q in quiet:
+        if q not in names:
+            sys.exit(f"miter.py: --quiet-while {q} is no output of the scope")
+    # the quiet outputs themselves agree in every cycle, so gold's alone can mask the rest
+    always = " | ".join(f"(gold_{n} != gate_{n})" for n in quiet) or "1'b0"
+    compared = " | ".join(f"(gold_{n} != gate_{n})" for n in names if n not in quiet) or "1'b0"
+    condition = "1'b1" + "".join(f" & ~gold_{q}" for q in quiet)
+    lines += ["", f"  assign bad = macro_fault | {always} | {condition} & ({compared});", "endmodule"]
     return "\n".join(lines) + "\n"
 
 
@@ -283,10 +291,9 @@ def main():
     netlist = Netlist(design["modules"]["miter"])
 
     gate_clocks(netlist)
-    active = netlist.net("active")
     first = netlist.gate("$logic_not", netlist.gate("$reduce_or", netlist.net("cycle")))
     shared, unpaired = share_start(netlist, first)
-    pairs = compare_macros(netlist, active)
+    pairs = compare_macros(netlist)
     for name in [n for n in design["modules"] if n != "miter"]:
         del design["modules"][name]
     (out / "miter.json").write_text(json.dumps(design))
@@ -295,9 +302,13 @@ def main():
     run_yosys("; ".join([
         f"read_json {out}/miter.json",
         "hierarchy -top miter", "opt_clean",
-        "setundef -undriven -anyseq", "flatten", "opt -fast",
-        "techmap", "opt -fast -nodffe -nosdff", "dffunmap", "abc -g AND", "opt_clean", "stat",
+        # undriven nets and x bits become free in each copy on its own, before any optimization can pick a value
+        "check", "setundef -undriven -anyseq", "setundef -anyseq", "techmap", "setundef -anyseq",
+        "opt -fast -nodffe -nosdff", "dffunmap", "abc -g AND", "opt_clean", "stat",
         f"write_aiger -zinit -map {out}/miter.aim {out}/miter.aig"]), out / "aiger.log")
+    undriven = [line.strip() for line in (out / "aiger.log.full").read_text().splitlines() if "has no driver" in line]
+    for line in undriven:
+        print(f"miter: free because undriven: {line}")
 
 
 if __name__ == "__main__":
