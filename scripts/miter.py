@@ -25,13 +25,15 @@ def run_yosys(script, log):
         sys.exit(f"miter.py: yosys failed, see {log}")
 
 
-def read_copy(files, top, name, defines):
+def read_copy(files, top, name, defines, taps):
     reads = [f"read_verilog {' '.join('-D' + d for d in defines)} {f}" for f in files]
     boxes = " ".join(sorted(MACROS | {CLOCK_GATE}))
+    # a tap drives an undriven wire of the scope from a net deep inside it
+    connects = [f"connect -nounset -set {wire} \\{path} " for wire, path in (t.split("=", 1) for t in taps)]
     return "; ".join(reads + [
         f"blackbox {boxes}",
         f"hierarchy -top {top}",
-        "proc", "memory -nomap", "memory_map", "opt_clean", "flatten", "opt_clean",
+        "proc", "memory -nomap", "memory_map", "opt_clean", "flatten"] + connects + ["opt_clean",
         f"rename {top} {name}",
         f"design -stash {name}"])
 
@@ -185,8 +187,11 @@ def share_start(netlist, first):
     return shared, unpaired
 
 
-def compare_macros(netlist):
-    """Macros leave the miter. Both copies read one free word, and the pins that the macro reads must agree in every cycle."""
+def compare_macros(netlist, clearing=None):
+    """Macros leave the miter. Both copies read one free word, and the pins that the macro reads must agree in every cycle.
+
+    While clearing is high, the pins may differ, but each copy must write zeros and read nothing.
+    """
     macros = {name: cell for name, cell in netlist.cells.items() if cell["type"] in MACROS}
     faults = []
     pairs = 0
@@ -205,10 +210,22 @@ def compare_macros(netlist):
                          {"A": word, "Y": pins["rd_out"]}, {"A": "input", "Y": "output"})
         enable = gold["ce_in"]
         write = netlist.gate("$and", enable, gold["we_in"])
-        faults.append(netlist.gate("$ne", gold["ce_in"], gate["ce_in"]))
-        faults.append(netlist.gate("$and", enable, netlist.gate("$ne", gold["we_in"], gate["we_in"])))
-        faults.append(netlist.gate("$and", enable, netlist.gate("$ne", gold["addr_in"], gate["addr_in"])))
-        faults.append(netlist.gate("$and", write, netlist.gate("$ne", gold["wd_in"], gate["wd_in"])))
+        differ = [
+            netlist.gate("$ne", gold["ce_in"], gate["ce_in"]),
+            netlist.gate("$and", enable, netlist.gate("$ne", gold["we_in"], gate["we_in"])),
+            netlist.gate("$and", enable, netlist.gate("$ne", gold["addr_in"], gate["addr_in"])),
+            netlist.gate("$and", write, netlist.gate("$ne", gold["wd_in"], gate["wd_in"]))]
+        if clearing is None:
+            faults += differ
+        else:
+            others = netlist.gate("$logic_not", clearing)
+            faults += [netlist.gate("$and", others, d) for d in differ]
+            for pins in (gold, gate):
+                # a clear writes zeros, and reads nothing
+                read = netlist.gate("$and", pins["ce_in"], netlist.gate("$logic_not", pins["we_in"]))
+                data = netlist.gate("$and", pins["ce_in"], netlist.gate("$reduce_or", pins["wd_in"]))
+                faults.append(netlist.gate("$and", clearing, read))
+                faults.append(netlist.gate("$and", clearing, data))
         del netlist.cells[name]
         del netlist.cells[twin_name]
     if len(macros) != 2 * pairs:
@@ -220,7 +237,7 @@ def compare_macros(netlist):
     return pairs
 
 
-def miter_top(ports, reset_cycles, quiet):
+def miter_top(ports, reset_cycles, quiet, low):
     inputs = [(n, w) for n, d, w in ports if d == "input"]
     if "reset_request" not in [n for n, _ in inputs]:
         sys.exit("miter.py: the scope has no reset_request")
@@ -248,7 +265,11 @@ def miter_top(ports, reset_cycles, quiet):
     always = " | ".join(f"(gold_{n} != gate_{n})" for n in quiet) or "1'b0"
     compared = " | ".join(f"(gold_{n} != gate_{n})" for n in names if n not in quiet) or "1'b0"
     condition = "1'b1" + "".join(f" & ~gold_{q}" for q in quiet)
-    lines += ["", f"  assign bad = macro_fault | {always} | {condition} & ({compared});", "endmodule"]
+    for n in low:
+        if n not in names:
+            sys.exit(f"miter.py: --must-stay-low {n} is no output of the scope")
+    raised = "".join(f" | gold_{n} | gate_{n}" for n in low)
+    lines += ["", f"  assign bad = macro_fault | {always} | {condition} & ({compared}){raised};", "endmodule"]
     return "\n".join(lines) + "\n"
 
 
@@ -257,10 +278,16 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--gold", nargs="+", required=True)
     parser.add_argument("--gate", nargs="+", required=True)
-    parser.add_argument("--gate-define", action="append", default=[])
+    parser.add_argument("--define", action="append", default=[], help="a define of both copies")
+    parser.add_argument("--gate-define", action="append", default=[], help="a define of the mutated copy")
     parser.add_argument("--reset-cycles", type=int, default=24)
     parser.add_argument("--quiet-while", action="append", default=[],
                         help="an output of the scope in whose cycles the outputs are not compared")
+    parser.add_argument("--tap", action="append", default=[],
+                        help="WIRE=PATH: the scope's undriven WIRE shows the flattened net PATH, in both copies")
+    parser.add_argument("--clear-while", help="an output of the scope in whose cycles the macros are cleared")
+    parser.add_argument("--must-stay-low", action="append", default=[],
+                        help="an output of the scope that must stay low in both copies")
     parser.add_argument("--out", type=pathlib.Path, required=True)
     args = parser.parse_args()
     out = args.out
@@ -268,8 +295,8 @@ def main():
 
     # both copies, flat, and the scope's ports
     run_yosys("; ".join([
-        read_copy(args.gold, args.top, "gold", []),
-        read_copy(args.gate, args.top, "gate", args.gate_define),
+        read_copy(args.gold, args.top, "gold", args.define, args.tap),
+        read_copy(args.gate, args.top, "gate", args.define + args.gate_define, args.tap),
         "design -copy-from gold -as gold gold",
         "design -copy-from gate -as gate gate",
         f"write_json {out}/copies.json"]), out / "copies.log")
@@ -278,7 +305,9 @@ def main():
     gate_ports = [(n, p["direction"], len(p["bits"])) for n, p in copies["gate"]["ports"].items()]
     if sorted(ports) != sorted(gate_ports):
         sys.exit("miter.py: the two copies have different ports")
-    (out / "miter.v").write_text(miter_top(ports, args.reset_cycles, args.quiet_while))
+    if args.clear_while and args.clear_while in args.quiet_while:
+        sys.exit("miter.py: the clear output must be compared in every cycle")
+    (out / "miter.v").write_text(miter_top(ports, args.reset_cycles, args.quiet_while, args.must_stay_low))
 
     # one flat module with both copies and the comparison
     run_yosys("; ".join([
@@ -293,7 +322,8 @@ def main():
     gate_clocks(netlist)
     first = netlist.gate("$logic_not", netlist.gate("$reduce_or", netlist.net("cycle")))
     shared, unpaired = share_start(netlist, first)
-    pairs = compare_macros(netlist)
+    clearing = netlist.net(f"gold_{args.clear_while}") if args.clear_while else None
+    pairs = compare_macros(netlist, clearing)
     for name in [n for n in design["modules"] if n != "miter"]:
         del design["modules"][name]
     (out / "miter.json").write_text(json.dumps(design))

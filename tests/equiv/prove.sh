@@ -39,8 +39,8 @@ if grep -q '^Networks are equivalent' "$work/dprove.log"; then
   grep '^Networks are equivalent' "$work/dprove.log"
   exit 0
 fi
-if grep -q 'NOT EQUIVALENT' "$work/dprove.log"; then
-  grep -E 'NOT EQUIVALENT|was asserted' "$work/dprove.log"
+if grep -qi '^Networks are not equivalent' "$work/dprove.log"; then
+  grep -i -E '^Networks are not equivalent|was asserted' "$work/dprove.log"
   exit 1
 fi
 grep -E '^Networks are|UNDECIDED' "$work/dprove.log" || tail -n 3 "$work/dprove.log"
