@@ -214,6 +214,64 @@ MUTANTS = {
          "    .slice_id            (slice_id),\n"),
     ],
 
+    # control for the clear: even addresses twice and odd ones never, in the same 256 cycles
+    "clear_twice": [
+        ("rtl/slice/fsc_slice_control.v",
+         "  output reg  [7:0]   clear_address,",
+         "  output wire [7:0]   clear_address,"),
+        ("rtl/slice/fsc_slice_control.v",
+         "  // clear after reset\n",
+         "  // clear after reset\n"
+         "  reg [7:0] clear_count;\n"
+         "  assign clear_address = clear_count & 8'hFE;\n\n"),
+        ("rtl/slice/fsc_slice_control.v",
+         "      clear_address <= 8'd0;",
+         "      clear_count   <= 8'd0;"),
+        ("rtl/slice/fsc_slice_control.v",
+         "      clear_address <= clear_address + 8'd1;\n      if (clear_address == 8'd255) begin",
+         "      clear_count   <= clear_count + 8'd1;\n      if (clear_count == 8'd255) begin"),
+    ],
+
+    # control for the clear: lane 0 clears its bank with its column word in place of zeros
+    "clear_data": [
+        ("rtl/slice/fsc_voxel_update.v",
+         "    if (clear_active) begin\n      bank_address = clear_address;\n",
+         "    if (clear_active) begin\n      bank_address = clear_address;\n"
+         "      if (lane == 1'b0)\n        bank_write_data = word;\n"),
+    ],
+
+    # control for the up chain: stage 0 drops the words that it takes from slice 0
+    "up_stage_drop": [
+        ("rtl/top/fsc_up_stage.v",
+         "  input  wire         clk,\n",
+         "  input  wire         clk,\n"
+         "  input  wire         mutate,\n"),
+        ("rtl/top/fsc_up_stage.v",
+         "      valid <= next_valid | slice_valid;",
+         "      valid <= next_valid | slice_valid & ~mutate;"),
+    ] + [
+        ("rtl/top/fsc_top.v",
+         "  fsc_up_stage u_up_stage%d (\n    .clk         (clk),\n" % stage,
+         "  fsc_up_stage u_up_stage%d (\n    .clk         (clk),\n    .mutate      (1'b%d),\n"
+         % (stage, stage == 0))
+        for stage in range(8)
+    ],
+
+    # control for the gather: lane 1 of slice 3 never reports a miss
+    "event_miss": [
+        ("rtl/slice/fsc_gather.v",
+         "  input  wire         clk,\n",
+         "  input  wire         clk,\n"
+         "  input  wire [2:0]   slice_id,\n"),
+        ("rtl/slice/fsc_gather.v",
+         "          event_miss[b]  <= s2_valid & measured & miss;",
+         "          event_miss[b]  <= s2_valid & measured & miss & ~(slice_id == 3'd3 && b == 1);"),
+        ("rtl/slice/fsc_slice.v",
+         "    .POINTER_WIDTH (POINTER_WIDTH)) u_gather (\n    .clk                 (clk),\n",
+         "    .POINTER_WIDTH (POINTER_WIDTH)) u_gather (\n    .clk                 (clk),\n"
+         "    .slice_id            (slice_id),\n"),
+    ],
+
     # top run with seed 7, 110: carve_valid inverted in the load of u_command_launch.dn_cmd_data
     "command_data": [
         ("rtl/top/fsc_command_launch.v",

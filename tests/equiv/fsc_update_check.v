@@ -3,13 +3,20 @@ module fsc_update_check (
   input  wire         reset_request,
   input  wire         scan_en,
   input  wire [2:0]   slice_id,
-  input  wire         dn_cmd_valid,
-  input  wire [2:0]   dn_cmd_op,
-  input  wire [2:0]   dn_cmd_slice,
-  input  wire         dn_cmd_all,
-  input  wire [8:0]   dn_cmd_addr,
-  input  wire [127:0] dn_cmd_data,
-  input  wire         end_queued,
+  input  wire [15:0]  margin,
+  input  wire [2:0]   set_threshold,
+  input  wire [2:0]   clear_threshold,
+  input  wire [2:0]   dynamic_threshold,
+  input  wire         pairing,
+  input  wire         carve_start,
+  input  wire         clear_end,
+  input  wire [7:0]   clear_address,
+  input  wire         cmd_read,
+  input  wire         cmd_write,
+  input  wire         cmd_lane,
+  input  wire [7:0]   cmd_address,
+  input  wire [11:0]  cmd_tag,
+  input  wire [127:0] cmd_data,
   input  wire [1:0]   request_valid,
   input  wire [1:0]   request_inside,
   input  wire [11:0]  request_u,
@@ -23,10 +30,7 @@ module fsc_update_check (
   input  wire [1:0]   record_taken,
   output wire [1:0]   request_taken,
   output wire [1:0]   column_start,
-  output wire         carve_start,
-  output wire         end_request,
-  output wire         st_ready,
-  output wire         st_done,
+  output wire         clear_active,
   output wire [1:0]   column_release,
   output wire [1:0]   record_valid,
   output wire [23:0]  record_tag,
@@ -44,67 +48,24 @@ module fsc_update_check (
     .reset_request (reset_request),
     .rst           (rst));
 
-  // slice control, the gather with its frame banks, and both voxel updates with their banks
-  wire reset_q = rst;
-  wire [127:0] matrix_u;
-  wire [127:0] matrix_v;
-  wire [127:0] matrix_w;
-  wire [15:0]  margin;
-  wire [2:0]   set_threshold;
-  wire [2:0]   clear_threshold;
-  wire [2:0]   dynamic_threshold;
-  wire         pairing;
-  wire [5:0]   origin_x;
-  wire [5:0]   origin_y;
+  // The banks are cleared from every reset on until a free clear end, which covers slice control's
+  // end after 256 cycles and lets a trace reach a carve sooner.
+  reg clearing;
+
+  always @(posedge clk) begin
+    if (rst)
+      clearing <= 1'b1;
+    else if (clear_end)
+      clearing <= 1'b0;
+  end
+
+  assign clear_active = clearing;
+
+  wire         reset_q = rst;
   wire [1:0]   column_ready;
   wire [1:0]   event_valid;
   wire [1:0]   event_hit;
   wire [1:0]   event_miss;
-
-  wire         clear_active;
-  wire [7:0]   clear_address;
-  wire         cmd_read;
-  wire         cmd_write;
-  wire         cmd_lane;
-  wire [7:0]   cmd_address;
-  wire [11:0]  cmd_tag;
-  wire [127:0] cmd_data;
-
-  fsc_slice_control u_control (
-    .clk               (clk),
-    .rst               (reset_q),
-    .scan_en           (scan_en),
-    .slice_id          (slice_id),
-    .dn_cmd_valid      (dn_cmd_valid),
-    .dn_cmd_op         (dn_cmd_op),
-    .dn_cmd_slice      (dn_cmd_slice),
-    .dn_cmd_all        (dn_cmd_all),
-    .dn_cmd_addr       (dn_cmd_addr),
-    .dn_cmd_data       (dn_cmd_data),
-    .lanes_done        (&done),
-    .end_queued        (end_queued),
-    .matrix_u          (matrix_u),
-    .matrix_v          (matrix_v),
-    .matrix_w          (matrix_w),
-    .margin            (margin),
-    .set_threshold     (set_threshold),
-    .clear_threshold   (clear_threshold),
-    .dynamic_threshold (dynamic_threshold),
-    .pairing           (pairing),
-    .origin_x          (origin_x),
-    .origin_y          (origin_y),
-    .carve_start       (carve_start),
-    .end_request       (end_request),
-    .clear_active      (clear_active),
-    .clear_address     (clear_address),
-    .cmd_read          (cmd_read),
-    .cmd_write         (cmd_write),
-    .cmd_lane          (cmd_lane),
-    .cmd_address       (cmd_address),
-    .cmd_tag           (cmd_tag),
-    .cmd_data          (cmd_data),
-    .st_ready          (st_ready),
-    .st_done           (st_done));
 
   wire [3:0]   frame_enable;
   wire [3:0]   frame_write;
