@@ -237,7 +237,7 @@ def compare_macros(netlist, clearing=None):
     return pairs
 
 
-def miter_top(ports, reset_cycles, quiet, low):
+def miter_top(ports, reset_cycles, quiet, low, low_from):
     inputs = [(n, w) for n, d, w in ports if d == "input"]
     if "reset_request" not in [n for n, _ in inputs]:
         sys.exit("miter.py: the scope has no reset_request")
@@ -268,7 +268,7 @@ def miter_top(ports, reset_cycles, quiet, low):
     for n in low:
         if n not in names:
             sys.exit(f"miter.py: --must-stay-low {n} is no output of the scope")
-    raised = "".join(f" | gold_{n} | gate_{n}" for n in low)
+    raised = "".join(f" | (cycle >= 6'd{low_from}) & (gold_{n} | gate_{n})" for n in low)
     lines += ["", f"  assign bad = macro_fault | {always} | {condition} & ({compared}){raised};", "endmodule"]
     return "\n".join(lines) + "\n"
 
@@ -288,6 +288,8 @@ def main():
     parser.add_argument("--clear-while", help="an output of the scope in whose cycles the macros are cleared")
     parser.add_argument("--must-stay-low", action="append", default=[],
                         help="an output of the scope that must stay low in both copies")
+    parser.add_argument("--low-from", type=int, default=0,
+                        help="the first cycle in which the outputs named by --must-stay-low count")
     parser.add_argument("--out", type=pathlib.Path, required=True)
     args = parser.parse_args()
     out = args.out
@@ -307,7 +309,10 @@ def main():
         sys.exit("miter.py: the two copies have different ports")
     if args.clear_while and args.clear_while in args.quiet_while:
         sys.exit("miter.py: the clear output must be compared in every cycle")
-    (out / "miter.v").write_text(miter_top(ports, args.reset_cycles, args.quiet_while, args.must_stay_low))
+    if not 0 <= args.low_from <= args.reset_cycles:
+        sys.exit("miter.py: --low-from must lie within the held reset")
+    (out / "miter.v").write_text(miter_top(ports, args.reset_cycles, args.quiet_while, args.must_stay_low,
+                                           args.low_from))
 
     # one flat module with both copies and the comparison
     run_yosys("; ".join([
