@@ -18,9 +18,13 @@ CHAIN_UNITS   = common/fsc_clock_gate.v top/fsc_up_stage.v top/fsc_list_writer.v
 SLICE_UNITS   = $(filter-out common/fsc_sync2.v,$(patsubst rtl/%,%,$(SLICE_RTL)))
 
 # mutant, scope, units and miter options of each proof
-PROOF_clear_address = clear_address fsc_clear_check  CLEAR   --clear-while clear_active --must-stay-low clear_stray
-# every clear that runs to its end presents each address once, on the RTL and on the clear_address copy
-PROOF_clear_cover   = clear_address fsc_clear_cover_check CONTROL --must-stay-low clear_missed
+# slice control of the clear_address copy equals the RTL's but for the clear address, and a clear that
+# runs to its end presents every address, in both
+PROOF_clear_address = clear_address fsc_clear_cover_check CONTROL --must-stay-low clear_missed
+# the voxel updates clear in any order given, write zeros at the clear address and read nothing then,
+# and otherwise behave alike
+PROOF_clear_order   = none          fsc_clear_check   CLEAR   --gate-define FSC_FREE_CLEAR --clear-while clear_active \
+  --must-stay-low clear_stray
 PROOF_project_valid = project_valid fsc_lane_check    LANE    --gate-define FSC_MUTATE_PORT --quiet-while rst
 # the gather's outputs do not depend on the requests that it is offered in reset
 PROOF_gather_reset  = none          fsc_gather_check  GATHER  --gate-define FSC_RESET_REQUESTS
@@ -43,8 +47,8 @@ PROOF_fault_lane    = u_sum_sign    fsc_lane_check    LANE    --quiet-while rst
 PROOF_fault_command = config_load   fsc_command_check COMMAND
 PROOF_fault_step    = u_sum_sign    fsc_step_check    STEP    $(STEP_TAPS) --define FSC_LANE=1
 PROOF_fault_update  = column_release fsc_update_check UPDATE
-PROOF_fault_cover   = clear_twice   fsc_clear_cover_check CONTROL --must-stay-low clear_missed
-PROOF_fault_clear   = clear_data    fsc_clear_check   CLEAR   --clear-while clear_active --must-stay-low clear_stray
+PROOF_fault_clear_address = clear_twice fsc_clear_cover_check CONTROL --must-stay-low clear_missed
+PROOF_fault_clear_order = clear_data fsc_clear_check   CLEAR   --clear-while clear_active --must-stay-low clear_stray
 PROOF_fault_up      = up_stage_drop fsc_up_chain_check CHAIN  --gate-define FSC_MUTATE_PORT
 PROOF_fault_gather  = event_miss    fsc_gather_check  GATHER  --gate-define FSC_SLICE_ID=3
 
