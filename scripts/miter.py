@@ -29,7 +29,7 @@ def read_copy(files, top, name, defines, taps):
     reads = [f"read_verilog {' '.join('-D' + d for d in defines)} {f}" for f in files]
     boxes = " ".join(sorted(MACROS | {CLOCK_GATE}))
     # a tap drives an undriven wire of the scope from a net deep inside it
-    connects = [f"connect -nounset -set {wire} \\{path} " for wire, path in (t.split("=", 1) for t in taps)]
+    connects = [f"connect -nounset -set \\{wire} \\{path} " for wire, path in (t.split("=", 1) for t in taps)]
     return "; ".join(reads + [
         f"blackbox {boxes}",
         f"hierarchy -top {top}",
@@ -337,13 +337,16 @@ def main():
     run_yosys("; ".join([
         f"read_json {out}/miter.json",
         "hierarchy -top miter", "opt_clean",
-        # undriven nets and x bits become free in each copy on its own, before any optimization can pick a value
+        # x bits become free in each copy on its own, before any optimization can pick a value
         "check", "setundef -undriven -anyseq", "setundef -anyseq", "techmap", "setundef -anyseq",
         "opt -fast -nodffe -nosdff", "dffunmap", "abc -g AND", "opt_clean", "stat",
         f"write_aiger -zinit -map {out}/miter.aim {out}/miter.aig"]), out / "aiger.log")
     undriven = [line.strip() for line in (out / "aiger.log.full").read_text().splitlines() if "has no driver" in line]
     for line in undriven:
-        print(f"miter: free because undriven: {line}")
+        print(f"miter: undriven: {line}")
+    # an undriven net would be free, which is sound but most often a tap that missed its net
+    if undriven:
+        sys.exit("miter.py: the copies have undriven nets")
 
 
 if __name__ == "__main__":

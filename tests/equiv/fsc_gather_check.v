@@ -24,7 +24,13 @@ module fsc_gather_check (
   output wire [1:0]   column_start,
   output wire [1:0]   event_valid,
   output wire [1:0]   event_hit,
-  output wire [1:0]   event_miss);
+  output wire [1:0]   event_miss
+`ifdef FSC_LIVE_VIEWS
+  ,
+  output wire [1119:0] entry_live,
+  output wire [119:0]  read_live
+`endif
+  );
 
   // every reset lasts at least 24 cycles
   wire rst;
@@ -88,5 +94,41 @@ module fsc_gather_check (
         .read_data  (frame_read_data[64*k +: 64]));
     end
   endgenerate
+
+`ifdef FSC_LIVE_VIEWS
+  // Queue entries and the read stages' registers, shown only while they hold a live request, so
+  // that the proof holds them equal then. A request written in reset lands in an entry that is
+  // written again before it is read.
+  genvar b, e;
+  generate
+    for (b = 0; b < 2; b = b + 1) begin : g_live
+      wire [3:0]  tap_read_pointer;
+      wire [4:0]  tap_count;
+      wire        tap_s1_valid;
+      wire        tap_s1_read;
+      wire [1:0]  tap_s1_bank;
+      wire [1:0]  tap_s1_slot;
+      wire [13:0] tap_s1_wq;
+      wire        tap_s1_wz;
+      wire        tap_s2_valid;
+      wire        tap_s2_read;
+      wire [1:0]  tap_s2_bank;
+      wire [1:0]  tap_s2_slot;
+      wire [16:0] tap_s2_miss_bound;
+      wire [17:0] tap_s2_hit_bound;
+
+      for (e = 0; e < 16; e = e + 1) begin : g_entry
+        wire [34:0] tap;
+        wire [3:0]  depth = e[3:0] - tap_read_pointer;
+
+        assign entry_live[560*b + 35*e +: 35] = tap & {35{{1'b0, depth} < tap_count}};
+      end
+
+      assign read_live[60*b +: 60] = {
+        {tap_s1_read, tap_s1_bank, tap_s1_slot, tap_s1_wq, tap_s1_wz} & {20{tap_s1_valid}},
+        {tap_s2_read, tap_s2_bank, tap_s2_slot, tap_s2_miss_bound, tap_s2_hit_bound} & {40{tap_s2_valid}}};
+    end
+  endgenerate
+`endif
 
 endmodule
