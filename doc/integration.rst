@@ -312,14 +312,16 @@ Known weaknesses and open items
   through ``up_valid`` and the up-chain stage and back, and its flat slack is
   40.1 ps, the least of any boundary path. No second rebudget was made (port
   budget document, section *After the rebudget*).
-- Mutants 0, 100 and 108 of the slice's sign-off draw and 92 and 96 of the
-  top's survive, as do 94, 91, 101 and 110 of the draws with seed 7. Each is
-  argued in the verification document (section *Surviving mutants*) to change
-  nothing that the interface document defines, and none is proved, because
-  every equivalence check tried on them ended undecided. Mutant 31 (the
-  gather's depth select) changes the ports only in a four-state simulator,
-  and the sign-off check runs the bench in Verilator, which reads the mutant
-  as the design.
+- Of the survivors of the sign-off mutant check, mutants 0, 92 and 96 of the
+  default draws and 110 of the top's seed-7 draw are proved equal to the RTL at
+  a scope of the design, and 94 is caught by the slice testbench
+  (verification document, section *Not caught*). Mutants 100 and 108 are
+  proved at their lane under an assumption on the rest of the slice whose own
+  proof ended undecided. Mutants 91 and 101 change the order of the gather's
+  reads, which the interface document leaves free, and no weaker property was
+  proved for them. Mutant 31 (the gather's depth select) changes the ports
+  only in a four-state simulator, and the sign-off check runs the bench in
+  Verilator, which like every two-state run reads the mutant as the design.
 - The reference model leaves one case of the voxel rule open, a miss that
   clears an occupied voxel whose dynamic flag is already set and whose hit
   count is at least ``Td``. No run depends on it.

@@ -440,123 +440,293 @@ Caught by the bench
 Not caught
 ~~~~~~~~~~
 
-None of the mutants below changes the ports of ``fsc_top`` under stimulus that
-the interface document allows, by the reasoning given for each, except the
-gather's depth select, which changes them only in four-state simulation.
-None of this reasoning is proved, which is a weakness of the mutant record. An
-equivalence check from reset of the whole slice with mutant 108, behind a
-harness that held every slice reset for 24 cycles, ended undecided when its
-900 s budget ran out, and so did the same check on a copy that ignores every
-miss, which differs at the ports and should have been refused. If one of these
-arguments is wrong, the bench misses a fault of that kind, and only review
-stands against it. Every copy named below passes all twelve runs of its
-``make mutant-bench-NAME``, as its mutant does in the sign-off check. Mutants
-91, 101 and 110 of the top's seed-7 draw have no copy.
+Every copy named below passes all twelve runs of its ``make mutant-bench-NAME``,
+as its mutant does in the sign-off check. A mutant counts as settled when a
+proof shows its copy equal to the RTL at some scope of the design, with a
+control found at the same scope (section *Mutant proofs*), or when a test now
+fails on it. The others remain weaknesses of the mutant record, and the table
+gives what was tried on each. Mutants 91 and 101 reorder the gather's reads and
+so cannot be equal at the ports, and mutant 31 changes the ports only in four
+states.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Mutant
-     - Why no run can fail on it
+     - Status
    * - S8 0: ``rtl/slice/fsc_slice_control.v:140: u_control.clear_address[6]
        inverted (Yosys's $dff, pin Q, bit 6 of 8)``, copy ``clear_address``
-     - The counter then presents count n with bit 6 inverted when n is even.
-       That is still every address of the voxel banks once in 256 cycles,
-       and address 255 still comes last, at count 255. The banks are zeroed
-       in another order, and ``st_ready`` rises in the same cycle. Nothing
-       reads the banks during the clear, and the clear address is used
-       nowhere else.
+     - Proved in two parts. The counter then presents count n with bit 6
+       inverted when n is even, so the banks are zeroed in another order and
+       the pins of the voxel banks differ during the clear.
+       ``make proof-clear_address`` shows that slice control of the copy
+       equals the RTL's at every output except the clear address, and that in
+       both every clear which runs to its end presents each of the 256
+       addresses. ``make proof-clear_order`` shows that the voxel updates,
+       given any clear address, write zeros at it in every clear cycle, read
+       nothing while the clear lasts and otherwise behave as with the RTL's
+       address. Both banks therefore hold only zeros when a clear ends, and
+       agree from then on.
    * - S8 100: ``rtl/slice/fsc_project.v:26: reset_q stuck at 0 as the
        condition of 'valid <= {LATENCY{1'b0}};', in the logic of
        g_lane[1].u_project.valid``, copy ``project_valid``
-     - The lane's ``voxel_valid`` is reset, so the six-stage valid pipeline
-       shifts in zeros from the first cycle of reset and is empty seven
-       cycles later. The slice's reset lasts as long as ``rst_n``, which is
-       at least 24 cycles. A valid that leaves the pipeline before that meets
-       the gather's request queue, whose pointers are held in reset.
+     - Proved at the lane with the lane's outputs compared out of reset only
+       (``make proof-project_valid``). The six-stage valid pipeline then
+       shifts in zeros from the first cycle of reset, because ``voxel_valid``
+       is reset. The assumption that the gather ignores the requests it is
+       offered in reset (``make proof-gather_reset``) is not discharged. A
+       request pushed in reset is written into the queue's entry at the write
+       pointer, which stays unread until a push after reset overwrites it.
+       The proof ended undecided after 900 s and after 600 s of PDR behind
+       signal correspondence. With the queue entries and the read stages
+       compared only while they hold a live request, it ended undecided after
+       900 s and after 1,500 s of PDR alone. The mutant stays a weakness until
+       this proof closes.
    * - S8 108: ``rtl/slice/fsc_lane_step.v:131: u_control.carve_start stuck
        at 0 as the condition of 'end else if (carve_start) begin', in the
        logic of g_lane[0].u_step.base_ready``, copy ``base_ready``
-     - ``base_ready`` is already low whenever ``carve_start`` is high. It is
-       set only while ``next_column`` is below 256 and cleared when that
-       column is loaded, so it is low after column 255 is loaded, and reset
-       leaves it low. Slice control raises ``carve_start`` only when it is
-       not carving, and a carve ends only after both voxel updates have
-       finished their 256 columns, which follows that last load.
+     - Proved at lane 0's step under the assumption that, out of the lane's
+       reset, a carve starts only while the lane is idle, with
+       ``next_column`` at 256 and ``base_ready`` low
+       (``make proof-base_ready``). The assumption is not discharged. It rests
+       on a count, because slice control starts a carve only after the last
+       one ended, which needs both voxel updates to have taken all 4,096
+       events of their lane, and so lane 0 to have issued all 4,096 voxels.
+       ``make proof-carve_idle`` checks it on the whole slice together with
+       that count as a lemma (voxels issued equal events taken plus those in
+       the projection, the queue and the read stages, and nothing in flight
+       out of a carve). It ended undecided after 1,500 s, as did the check
+       without the lemma after 1,200 s. The mutant stays a weakness until this
+       proof closes.
    * - T11 31: ``rtl/slice/fsc_gather.v:137: bit 6 of a constant inverted in
        'word[16*s2_slot +: 16]', in the logic of
        u_slice7.u_gather.g_lane[0].depth (Yosys's $shiftx, pin B, bit 6 of
        7)``, copy ``depth_select``
-     - Yosys reads the select as a shift by the signed 7-bit offset
-       {0, ``s2_slot``, 0000}. With bit 6 set, the offset becomes 16 times
-       ``s2_slot`` minus 64, so every bit of ``depth`` falls outside the
-       64-bit word and reads X. The mutant therefore changes behaviour that
-       the specification defines: the depth of each voxel is its pixel's, and
-       a netlist of the mutant may give any value there. Verilator keeps only
-       the six index bits that a 64-bit vector needs, so its model of the
-       mutant reads the same slot as the design in every cycle, and no run in
-       Verilator can fail on it. A small test of the same select printed the
-       slot's word in Verilator and ``xxxx`` in Icarus Verilog.
-       ``make mutant-four-state-depth_select`` runs the copy in the
+     - Changes behaviour that the specification defines, and is caught in
+       four states only. Yosys reads the select as a shift by the signed 7-bit
+       offset {0, ``s2_slot``, 0000}. With bit 6 set, the offset becomes 16
+       times ``s2_slot`` minus 64, so every bit of ``depth`` falls outside the
+       64-bit word and reads X, and a netlist of the mutant may give any value
+       there. ``make mutant-four-state-depth_select`` runs the copy in the
        four-state simulator, where ``axi_stall`` fails with ``LIST_COUNT`` at
-       496 against 960 and ``readout`` with 8 against 11 in frame 1. The
-       sign-off check runs only Verilator, so this mutant stays a survivor
-       there whatever the bench does.
+       496 against 960 and ``readout`` with 8 against 11 in frame 1. No
+       two-state run can see it. Verilator and the simulator's two-state mode
+       both keep only the six index bits that a 64-bit vector needs, and
+       those bits of the mutated offset select the design's slot, whatever
+       value the two-state mode is told to draw for X (section *Two-state
+       runs of the depth-select mutant* of the tool notes). The sign-off
+       check runs only Verilator, so this mutant stays a survivor there.
    * - T11 92: ``rtl/top/fsc_up_stage.v:44: u_axi_master.rst stuck at 0 as
        the condition of 'valid <= 1'b0;', in the logic of
        u_up_stage0.valid``, copy ``up_stage_valid``
-     - Only the first cycles of a reset differ. Stage 0 then keeps its word
-       at the first reset edge if its ``hold`` is high, and afterwards loads
-       the valids of stage 1 and slice 0. The first reset edge clears
-       ``hold`` and the valid of stage 1, and slice 0 drops its up valid at
-       the third, so ``valid`` is low from the fourth edge on. A reset lasts
-       at least 24 cycles. The list writer, the scroll engine and the memory
-       master are in reset while the stray word is offered, and the registers
-       without reset that it loads (a record entry, the eviction address and
-       data) are written again before they are next read.
+     - Proved at the up chain with the list writer, the scroll engine and the
+       memory master (``make proof-up_stage_valid``). Stage 0 then offers a
+       stray word in the first cycles of a reset, which can load two
+       registers without reset, the first record entry of the list writer and
+       the scroll engine's eviction address and data. The proof compares
+       these only while they can be read, and finds them written again
+       before that. Without this the proof ended undecided after 900 s, at
+       this scope and at a wider one with slice 0's up port, and after 600 s
+       of PDR behind signal correspondence.
    * - T11 96: ``rtl/slice/fsc_voxel_update.v:116:
        u_slice1.g_lane[0].u_voxel_update.event_valid stuck at 1 in
        'event_valid & (first | z == i)', in the logic of
        u_slice1.g_lane[0].u_voxel_update.g_byte[12].u_gate.enable``, copy
        ``byte_enable``
-     - Byte 12 of the lane's column word then also loads in cycles without
-       an event. At z 12 it loads the voxel rule's result for neither a hit
-       nor a miss, which is its own value, because the gather raises
-       ``event_hit`` and ``event_miss`` only with ``event_valid``. At z 0 it
-       loads the voxel bank's output, and the first event of the next column
-       loads the byte from the fetched word in any case. Before that event
-       the word is read only by the write-back of the finished column, which
-       takes place in the first cycle at z 0 and so sees the byte before the
-       extra load. The write-back waits longer only while the banks are
-       cleared after reset, and no carve runs then.
+     - Proved at both voxel updates with the gather and all six banks, with
+       slice control's settings and commands free and a clear of free length
+       after each reset (``make proof-byte_enable``). Byte 12 of the column
+       word then also loads in cycles without an event, but only with a value
+       that is either its own or overwritten before the word is next read.
    * - Slice, seed 7, 94: ``rtl/slice/fsc_slice_control.v:81: 'cmd_addr[1:0]
        == i' stuck at 1 in 'taken & cmd_op == OP_CFG & cmd_addr[1:0] == i', in
        the logic of u_control.config_load``, copy ``config_load``
-     - The mutant lies in word 3, so every CFG command also loads the
-       settings word. The frame setup sends words 0 to 3 in order each time,
-       and a reset that cuts the sequence short restarts it from word 0, so
-       the settings word holds word 3's data before every carve. The slice's
-       own command table allows the words in any order, so a bench at the
-       slice's ports that sent word 3 before another word would catch it.
+     - Caught by the slice testbench at the slice's own ports, which sends CFG
+       word 3 before the matrix rows as the slice's command table allows
+       (``make mutant-slice-bench-config_load``). Every CFG command then also
+       loads the settings word. The top's frame setup sends words 0 to 3 in
+       order, so the top bench cannot see it.
    * - Top, seed 7, 91: ``rtl/slice/fsc_gather.v:37: bit 4 of 'stamp + 7'd1'
        stuck at 1, in the logic of u_slice2.u_gather.stamp (Yosys's $add, pin
-       Y, bit 4 of 7)``, and 101: ``rtl/slice/fsc_gather.v:33:
+       Y, bit 4 of 7)``, copy ``stamp_next``, and 101: ``rtl/slice/fsc_gather.v:33:
        u_slice1.u_gather.stamp[4] stuck at 0 (Yosys's $dff, pin Q, bit 4 of
-       7)``
-     - The stamp only decides which lane reads first when both want
-       different words of one frame bank. A wrong stamp lets the younger
-       request go first, which changes the cycle in which a depth is read but
-       not the depth, because no beat is written during a carve and a read
-       that meets the write of a late beat waits for it in either order. The
-       records then reach the list in another order and at other times, and
-       the interface document leaves the order of the list free. Carve and
-       frame-done stay within their budgets in every run.
+       7)``, copy ``stamp_bit``
+     - Not equal at the gather, and not settled. The stamp decides which lane
+       reads first when both want different words of one frame bank. With
+       bit 4 stuck at 0 the stamp counts modulo 16, and with bit 4 of the next
+       value stuck at 1 it skips every value whose bit 4 is clear, so the
+       younger of two heads wins whenever they were pushed far enough apart.
+       At the gather, ``make proof-stamp_bit`` finds a difference 64 cycles
+       after power-up, 40 after the held reset. ``make proof-stamp_next``
+       ended undecided after 900 s, and BMC found no difference within 56
+       cycles, because its stamp misjudges only heads pushed about 32 cycles
+       apart. The records then reach the list in another order and at other
+       times, which the interface document allows, so no test from the
+       specification can fail on them. Equal voxel banks, the property that
+       matters, needs each lane's events compared in order but not in time,
+       over the slice's own feedback of column and queue credits, and was
+       not tried.
    * - Top, seed 7, 110: ``rtl/top/fsc_command_launch.v:54:
        u_command_launch.carve_valid inverted as the condition of 'end else
        if (carve_valid) begin', in the logic of u_command_launch.dn_cmd_data``
-     - ``dn_cmd_data`` then clears in idle cycles and keeps the previous
-       command's data with a CARVE command, in place of the reverse. A slice
-       loads its command data only with ``dn_cmd_valid``, and reads it only
-       for a CFG or WRITE command, which brings its own data. CARVE uses no
-       data.
+     - Proved at the command path, from command launch through slice control
+       to both voxel updates and their banks (``make proof-command_data``).
+       ``dn_cmd_data`` then clears in idle cycles and keeps the previous
+       command's data with a CARVE command, which uses no data.
+
+Mutant proofs
+~~~~~~~~~~~~~
+
+``make proof-NAME`` writes the sequential miter of a check scope
+(``tests/equiv/SCOPE.v``) on the RTL and on the copy of the mutant, or on the
+RTL twice with a change in the scope, and proves it with ABC's ``dprove``
+(signal correspondence, induction, interpolation and PDR). The miter is built
+by ``scripts/miter.py``:
+
+- Both copies share their inputs, with ``scan_en`` at 0, and power up in one
+  shared arbitrary state in the first cycle of the scope's reset. What a copy
+  does before reset reaches the scope is not covered. A register without a twin
+  in the other copy starts from its own free value.
+- ``reset_request`` is held for the first 24 cycles, and ``fsc_reset_hold``
+  stretches every later request to a reset of at least 24 cycles, as the
+  interface document requires.
+- Every output of the scope must agree in every cycle, reset included. A scope
+  may name an output (``--quiet-while``) in whose cycles the other outputs are
+  not compared. The named output itself is always compared, and the mask is an
+  assumption that the table states.
+- The SRAM macros leave the miter. Both copies read one free word a cycle, and
+  the enable, write, address and write data of each macro must agree in every
+  cycle from the first. In a clear window (``--clear-while``) the address may
+  differ, but each copy must write zeros and read nothing.
+- X bits become free values, separately in each copy, before any
+  optimization. An undriven net stops the build, because it is most often a
+  tap that missed its register.
+- Taps (``--tap``) let a scope read a register deep inside it. A scope can use
+  them in an assumption on its inputs, in an output that must stay low in both
+  copies (``--must-stay-low``), or in an output that shows a register only
+  while it can be read. Such outputs only add to what is proved, and they
+  give the engines the invariant that a register without reset is rewritten
+  before it is read.
+
+``tests/equiv/prove.sh`` exits 0 only when ABC prints ``Networks are
+equivalent``, 1 when it finds a difference and 2 when no answer came within
+the budget (``PROOF_SECONDS``, 1,200 s by default) or the miter could not be
+built. A target fails on 2 as on 1. ``make proof-fault-NAME`` runs a control,
+a copy that the bench catches, and passes only when its miter reports a
+difference. A control first takes a bounded search of 60 cycles for up to
+120 s, which reaches past the held reset sooner than the full engine.
+``make proofs`` runs every proof below that passed and every control, and
+fails if any of them fails or is undecided. With ``make -j 2`` it took 8 min
+59 s of wall time, and the times below come from that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 15 15
+
+   * - Target
+     - Scope and assumptions
+     - Verdict
+     - Time
+   * - ``proof-command_data``
+     - ``fsc_command_check``: command launch, slice control, both voxel
+       updates and their banks
+     - equivalent
+     - 20 s
+   * - ``proof-byte_enable``
+     - ``fsc_update_check``: both voxel updates, the gather and all six banks.
+       Slice control's settings, commands and carve start are free, and the
+       banks are cleared from each reset until a free end.
+     - equivalent
+     - 189 s
+   * - ``proof-clear_address``
+     - ``fsc_clear_cover_check``: slice control, with every output but the
+       clear address compared. A probed address, free and taken in reset,
+       must be presented in every clear that runs to its end, in both copies.
+     - equivalent
+     - 151 s
+   * - ``proof-clear_order``
+     - ``fsc_clear_check`` on the RTL twice, the second copy's voxel updates
+       given a free clear address: slice control, both voxel updates and
+       their banks. In the clear both banks must be written at the clear
+       address.
+     - equivalent
+     - 7 s
+   * - ``proof-project_valid``
+     - ``fsc_lane_check``: lane 1's step and projection, with the outputs
+       compared out of reset only
+     - equivalent
+     - 6 s
+   * - ``proof-gather_reset``
+     - ``fsc_gather_check`` on the RTL twice, the second copy offered other
+       requests in reset: the gather and its frame banks, with the queue
+       entries and read stages compared while they hold a live request
+     - undecided after 900 s, and after 1,500 s of PDR alone
+     - 
+   * - ``proof-base_ready``
+     - ``fsc_step_check``: lane 0's step. Out of reset, a carve starts only
+       while the lane is idle.
+     - equivalent
+     - 1 s
+   * - ``proof-carve_idle``
+     - ``fsc_carve_check`` on the RTL twice: the whole slice. From the second
+       cycle and out of the slice's reset, a carve starts only while lane 0
+       is idle, with lemmas on the count of voxels issued and consumed.
+     - undecided after 1,500 s
+     - 
+   * - ``proof-up_stage_valid``
+     - ``fsc_up_chain_check``: the eight up stages, the list writer, the
+       scroll engine and the memory master. Each slice's up valid is a
+       register that the slice's reset clears, and is free otherwise. The
+       first record entry and the eviction word are compared while they can
+       be read.
+     - equivalent
+     - 110 s
+   * - ``proof-stamp_bit``
+     - ``fsc_gather_check``: the gather and its frame banks
+     - NOT EQUIVALENT, frame 64
+     - 594 s
+   * - ``proof-stamp_next``
+     - ``fsc_gather_check``: the gather and its frame banks
+     - undecided after 900 s, no difference in 56 frames of BMC (850 s)
+     - 
+   * - ``proof-fault-lane``
+     - ``u_sum_sign`` at ``fsc_lane_check``
+     - found, frame 47
+     - 9 s
+   * - ``proof-fault-command``
+     - ``config_load`` at ``fsc_command_check``
+     - found, frame 1
+     - 1 s
+   * - ``proof-fault-step``
+     - ``u_sum_sign`` at ``fsc_step_check`` with lane 1
+     - found, frame 1
+     - 0 s
+   * - ``proof-fault-update``
+     - ``column_release`` at ``fsc_update_check``
+     - found, frame 53
+     - 220 s
+   * - ``proof-fault-clear_address``
+     - ``clear_twice`` at ``fsc_clear_cover_check``
+     - found, frame 303
+     - 55 s
+   * - ``proof-fault-clear_order``
+     - ``clear_data`` at ``fsc_clear_check``
+     - found, frame 0
+     - 0 s
+   * - ``proof-fault-up``
+     - ``up_stage_drop`` at ``fsc_up_chain_check``
+     - found, frame 51
+     - 18 s
+   * - ``proof-fault-gather``
+     - ``event_miss`` at ``fsc_gather_check``
+     - found, frame 51
+     - 37 s
+
+The controls were written for the scopes that no caught mutant reaches.
+``up_stage_drop`` drops the words that stage 0 takes from slice 0,
+``event_miss`` drops the misses of lane 1 of slice 3, ``clear_twice`` clears
+the even addresses twice and the odd ones never in the same 256 cycles, and
+``clear_data`` clears lane 0's bank with its column word. Each fails every run
+of ``make mutant-bench-NAME`` but ``event_miss``, which fails seven of the
+twelve.

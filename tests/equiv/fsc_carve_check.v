@@ -22,7 +22,10 @@ module fsc_carve_check (
   input  wire         scan_en,
   input  wire [3:0]   scan_in,
   output wire [3:0]   scan_out,
-  output wire         carve_busy);
+  output wire         carve_busy,
+  output wire         count_wrong,
+  output wire         column_wrong,
+  output wire         idle_wrong);
 
   // every reset lasts at least 24 cycles
   wire rst;
@@ -60,9 +63,36 @@ module fsc_carve_check (
   // out of the slice's reset, lane 0 must be idle, with all 256 columns loaded and no base ready, whenever a carve starts
   wire       tap_reset;
   wire       tap_carve_start;
+  wire       tap_carving;
   wire [8:0] tap_next_column;
   wire       tap_base_ready;
 
   assign carve_busy = tap_carve_start & ~tap_reset & ~(tap_next_column[8] & ~tap_base_ready);
+
+  // Lemmas that make the check inductive. Lane 0's step has issued as many voxels since the carve
+  // started as its voxel update has taken events, plus those still in the projection, the queue
+  // and the gather's read stages. Out of a carve both have done all 4,096 and nothing is in flight.
+  wire [3:0]  tap_step_z;
+  wire        tap_voxel_valid;
+  wire [5:0]  tap_project_valid;
+  wire [4:0]  tap_queue_count;
+  wire        tap_s1_valid;
+  wire        tap_s2_valid;
+  wire [1:0]  tap_event_valid;
+  wire [8:0]  tap_column;
+  wire [3:0]  tap_update_z;
+
+  wire [12:0] issued   = {tap_next_column, 4'd0} - (tap_voxel_valid ? 13'd16 - {9'd0, tap_step_z} : 13'd0);
+  wire [12:0] consumed = {tap_column, tap_update_z};
+  wire [12:0] in_flight = tap_project_valid[0] + tap_project_valid[1] + tap_project_valid[2] +
+                          tap_project_valid[3] + tap_project_valid[4] + tap_project_valid[5] +
+                          tap_queue_count + tap_s1_valid + tap_s2_valid + tap_event_valid[0];
+
+  assign count_wrong  = ~tap_reset & issued != consumed + in_flight;
+  assign column_wrong = ~tap_reset & (tap_next_column[8] & (tap_next_column[7:0] != 8'd0 | tap_base_ready) |
+                                      tap_column[8] & (tap_column[7:0] != 8'd0 | tap_update_z != 4'd0));
+  assign idle_wrong   = ~tap_reset & (~tap_carving &
+                        (in_flight != 13'd0 | ~tap_next_column[8] | ~tap_column[8] | tap_voxel_valid) |
+                        tap_carving & tap_carve_start);
 
 endmodule

@@ -48,8 +48,14 @@ PROOF_base_ready    = base_ready    fsc_step_check    STEP    $(STEP_TAPS)
 # in the slice, a carve starts only while lane 0 is idle, counted from the second cycle, when the
 # scope's reset has reached the lane as it has at the start of the base_ready proof
 CARVE_TAPS = --tap tap_reset=u_slice.reset_q --tap tap_carve_start=u_slice.u_control.carve_start \
-  --tap tap_next_column=u_slice.g_lane[0].u_step.next_column --tap tap_base_ready=u_slice.g_lane[0].u_step.base_ready
-PROOF_carve_idle    = none          fsc_carve_check   SLICE   $(CARVE_TAPS) --must-stay-low carve_busy --low-from 1
+  --tap tap_carving=u_slice.u_control.carving \
+  $(foreach r,next_column base_ready z voxel_valid,--tap tap_$(subst z,step_z,$(r))=u_slice.g_lane[0].u_step.$(r)) \
+  --tap tap_project_valid=u_slice.g_lane[0].u_project.valid --tap tap_queue_count=u_slice.u_gather.g_lane[0].u_fifo.count \
+  --tap tap_s1_valid=u_slice.u_gather.g_lane[0].s1_valid --tap tap_s2_valid=u_slice.u_gather.g_lane[0].s2_valid \
+  --tap tap_event_valid=u_slice.u_gather.event_valid --tap tap_column=u_slice.g_lane[0].u_voxel_update.column \
+  --tap tap_update_z=u_slice.g_lane[0].u_voxel_update.z
+PROOF_carve_idle    = none          fsc_carve_check   SLICE   $(CARVE_TAPS) --must-stay-low carve_busy \
+  --must-stay-low count_wrong --must-stay-low column_wrong --must-stay-low idle_wrong --low-from 1
 
 # the registers that a stray word in reset loads are compared while they can be read
 CHAIN_TAPS = --tap tap_record=u_list_writer.g_entry[0].record --tap tap_record_pointer=u_list_writer.write_pointer \
@@ -80,7 +86,7 @@ CONTROLS = lane command step update clear_address clear_order up gather
 proofs: $(addprefix proof-,$(PROVED)) $(addprefix proof-fault-,$(CONTROLS))
 
 proof-fault-%:
-	tests/equiv/prove.sh $(call proof_args,fault_$*); status=$$?; \
+	PROOF_BMC_FRAMES=60 tests/equiv/prove.sh $(call proof_args,fault_$*); status=$$?; \
 	if [ $$status = 1 ]; then echo "control $* found"; else echo "control $* not found"; exit 1; fi
 
 proof-%:

@@ -49,11 +49,13 @@ verification document:
 - `up_taken` reaches slice 7 at 552.7 ps in the flat run, 62.7 ps over the
   slice's budget of 490 ps, with a flat slack of 40.1 ps. No second rebudget
   was made.
-- Five mutants of the default draws (0, 100 and 108 in the slice's run, 92
-  and 96 in the top's) and four of the seed-7 draws (94, 91, 101, 110) are
-  argued to be equivalent, not proved: every equivalence check tried on them
-  ended undecided. Mutant 31 changes the ports only in a four-state simulator;
-  sign-off runs the bench in Verilator, which reads the mutant as the design.
+- Of the mutant check's survivors, 0, 92, 96 and 110 are proved equal to the
+  RTL at a scope of the design (`make proofs`) and 94 is caught by the slice
+  testbench. Mutants 100 and 108 are proved under an assumption whose own proof
+  ended undecided, and 91 and 101 reorder the gather's reads, which the
+  interface allows, with nothing weaker proved. Mutant 31 changes the ports
+  only in a four-state simulator, and sign-off runs the bench in Verilator,
+  which reads the mutant as the design.
 - DRC was checked on a sample of windows: nine draws covered 136 of the
   slice's 231 windows and five draws 979 of the top's 2,058, all
   clean. The other windows were not checked.
