@@ -481,9 +481,9 @@ states.
        The proof ended undecided after 900 s and after 600 s of PDR behind
        signal correspondence. With the queue entries and the read stages
        compared only while they hold a live request, it ended undecided after
-       900 s and after 1,500 s of PDR alone. The request queue by itself, with
-       its live entries and its pointers as lemmas, ended undecided after
-       400 s as well. The mutant stays a weakness until this proof closes.
+       900 s and after 1,500 s of PDR alone. The request queue by itself
+       ended undecided after 600 s, with its live entries compared and
+       without. The mutant stays a weakness until this proof closes.
    * - S8 108: ``rtl/slice/fsc_lane_step.v:131: u_control.carve_start stuck
        at 0 as the condition of 'end else if (carve_start) begin', in the
        logic of g_lane[0].u_step.base_ready``, copy ``base_ready``
