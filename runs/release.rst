@@ -42,6 +42,37 @@ then ran in the same clone (2 minutes). The manifest names commit 745e6e9, and
 the check printed ``GDS PASS`` and ``VIEWS PASS`` for both levels and exited
 0. The views' SDC copies hold the port reference change.
 
+Rebuild on a replaced machine
+-----------------------------
+
+The machine was replaced after Release 1.1, and ``build/`` started empty.
+``make signoff THREADS=8`` of commit 837ec1b, which holds the design of
+Release 1.1 and later documents only, ran there from 17:08 to 18:08 UTC on
+23 December 2026. It rebuilt both levels from the RTL, passed all 13 steps
+and gave the figures of Release 1.1 again:
+
+.. code-block:: text
+
+   SIGNOFF PASS fsc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fsc_top: 31 passed; not applicable: frozen, antenna, rebuilt
+   mode func corner SS: setup wns 7.7, worst pt_in_data[194] -> u_pt_west.out_data[194]$_DFF_P_/D
+   mode func corner FF: hold wns 9.5, worst ahb_hwdata[28] -> u_register_file.list_base[24]$_DFFE_PP_/D
+   mode shift corner FF: hold wns 9.5
+   13 passed, 0 failed
+
+The lock check ran here and passed, which is why each level counts one check
+more than in the release clone. The top's 18 figures in ``runs/signoff.csv``
+came out equal to their recorded digits, and the slice's equal those of run S9
+in the slice's sign-off record. The earlier layouts did not survive the replacement, so no
+checksum comparison was possible. The checksums of this build are kept for the
+next one:
+
+.. code-block:: text
+
+   bf0ad8495662a05d9503a16d73ef7f6fb94d315b34ccfcafe4f66bd30df1d758  build/slice/out/final.def
+   a78bbb757d5a189c06ccdfd0bdd44f322d193854dcc74ce70ac273b048a88aab  build/top/out/final.def
+   a144c662228986b5f1444852f6b49c93d5589b72108d33bce0134d8189d90da0  build/top/out/final.v
+
 Release 1.0
 -----------
 

@@ -22,8 +22,11 @@ ran `make signoff SIGNOFF_ARGS=--release` in 53 minutes. It built both levels
 from the RTL to GDS again, byte for byte the layouts of runs S9 (slice) and T15
 (top), gave SIGNOFF PASS under the release bars at both levels, and passed
 all 13 steps, the project's own checks included (`runs/release.rst`). The
-later commits change only documents and run records. The figures below come
-from those runs.
+later commits add the slice testbench, the mutant proofs (`make proofs`),
+documents and run records, and change no RTL, constraint, flow or sign-off
+setting. A clean `make signoff` of commit 837ec1b on a replaced machine gave
+the same sign-off results and figures again. The figures below come from
+those runs.
 
 The unit is closed: both levels are signed off by the sign-off command, every
 own check passes, and `signoff/pending` is empty. Release 1.0 (commit d752f37)
@@ -36,7 +39,7 @@ Release 1.1 corrects it (`runs/flat_timing.rst`).
 | --- | --- |
 | Specification, interface, design review | written; review findings each name their bench run or flow run |
 | RTL | complete at full size, `LANES` = 2 from measured cells; frozen at commit c89b9ac |
-| Testbench and reference model | 12 runs pass in Verilator and the four-state simulator |
+| Testbench and reference model | 12 runs pass in Verilator and the four-state simulator; the slice testbench's run passes at the slice's own ports |
 | Slice (`fsc_slice`) | run S9, routed at 54.1% inside the outline derived at RTL freeze; whole sign-off run: SIGNOFF PASS |
 | Top (`fsc_top`) | run T15, routed, ECO, merged with the slices' GDS; whole sign-off run: SIGNOFF PASS |
 | Own checks | scan shift at both levels, four-state check, latency probe, utilization, SLVT share, flat timing, port skew and clock latency at the port registers: all pass |
@@ -101,6 +104,8 @@ commit.
 | Command | What it does |
 | --- | --- |
 | `make ci` | The test command: function checks with mutants and the top's coverage, the latency probe, the unknown-output check, the slice flow through global placement, equivalence, the floorplan and scan check, the early constraint checks of both levels, and the SLVT check's refusal of a bad report |
+| `make proofs` | The mutant proofs: each surviving mutant's copy against the RTL at its scope, and the controls that the proofs must refuse (about 9 minutes with `-j 2`) |
+| `make slice-bench` | The slice testbench at the slice's own ports; `make mutant-slice-bench-NAME` runs it on a mutated copy |
 | `make signoff` | Both levels from the RTL to GDS, the top's ECO stage, their whole sign-off runs, and the project's own checks; `SIGNOFF_ARGS=--release` applies the release bars |
 | `make views VIEWS_RUN=NAME` | Hand-off views of both levels in `build/views`: GDS, LEF, Liberty by corner, netlists, SPEF and the sign-off SDC, with a manifest that names the run |
 | `make views-check` | Reads the hand-off views back: the GDS in KLayout, and each level's netlist with its SPEF, SDC, LEF and Liberty in OpenROAD; `make views-check-fault` shows it refusing a cut Liberty file |
