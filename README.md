@@ -44,7 +44,7 @@ Release 1.1 corrects it (`runs/flat_timing.rst`).
 | Top (`fsc_top`) | run T15, routed, ECO, merged with the slices' GDS; whole sign-off run: SIGNOFF PASS |
 | Own checks | scan shift at both levels, four-state check, latency probe, utilization, SLVT share, flat timing, port skew and clock latency at the port registers: all pass |
 | Open items | none in `signoff/pending` |
-| CI | `make ci` (12 steps, the top's coverage among them) passed in a clean clone with an empty HOME in 16 min 3 s, at commit 5d6af6f |
+| CI | `make ci` (12 steps, the top's coverage among them) passed in a clean clone with an empty HOME in 19 min 0 s, at commit 57835ab, while DRC runs shared the machine |
 
 Known weaknesses, each written out in the integration notes and the
 verification document:
@@ -104,7 +104,7 @@ commit.
 | Command | What it does |
 | --- | --- |
 | `make ci` | The test command: function checks with mutants and the top's coverage, the latency probe, the unknown-output check, the slice flow through global placement, equivalence, the floorplan and scan check, the early constraint checks of both levels, and the SLVT check's refusal of a bad report |
-| `make proofs` | The mutant proofs: each surviving mutant's copy against the RTL at its scope, and the controls that the proofs must refuse (about 9 minutes with `-j 2`) |
+| `make proofs` | The mutant proofs: each surviving mutant's copy against the RTL at its scope, and the controls that the proofs must refuse (about 9 minutes with `-j 2`, so not part of `make ci`) |
 | `make slice-bench` | The slice testbench at the slice's own ports; `make mutant-slice-bench-NAME` runs it on a mutated copy |
 | `make signoff` | Both levels from the RTL to GDS, the top's ECO stage, their whole sign-off runs, and the project's own checks; `SIGNOFF_ARGS=--release` applies the release bars |
 | `make views VIEWS_RUN=NAME` | Hand-off views of both levels in `build/views`: GDS, LEF, Liberty by corner, netlists, SPEF and the sign-off SDC, with a manifest that names the run |
