@@ -181,3 +181,32 @@ which the check does not judge. The nine draws covered 136 of the 231
 windows. Each new draw added fewer windows, so the draws are not uniform over
 the die. The other 95 windows were not checked, and why the draws return to
 the same windows was not found out.
+
+After the machine was replaced, the slice was rebuilt from commit 837ec1b and
+the draws were run again on that build with six more seeds (19 to 24), all
+fourteen on two cores each. ``scripts/drc_windows.py --save runs/drc_windows/slice`` kept
+each draw's window list in ``runs/drc_windows/slice``:
+
+.. code-block:: text
+
+   build/signoff/fsc_slice: PASS 3 of 3 items passed, 396 s, 21155 stock markers in 8 rules; 47 windows, 47 not in an earlier draw
+   build/signoff/drc_fsc_slice_seed11: PASS 3 of 3 items passed, 914 s, 20566 stock markers in 9 rules; 47 windows, 29 not in an earlier draw
+   build/signoff/drc_fsc_slice_seed12: PASS 3 of 3 items passed, 809 s, 21029 stock markers in 8 rules; 47 windows, 19 not in an earlier draw
+   build/signoff/drc_fsc_slice_seed13: PASS 3 of 3 items passed, 735 s, 20841 stock markers in 9 rules; 47 windows, 12 not in an earlier draw
+   build/signoff/drc_fsc_slice_seed14: PASS 3 of 3 items passed, 743 s, 20857 stock markers in 8 rules; 47 windows, 7 not in an earlier draw
+   build/signoff/drc_fsc_slice_seed15: PASS 3 of 3 items passed, 847 s, 20668 stock markers in 8 rules; 47 windows, 3 not in an earlier draw
+   build/signoff/drc_fsc_slice_seed16: PASS 3 of 3 items passed, 834 s, 19976 stock markers in 8 rules; 47 windows, 8 not in an earlier draw
+   build/signoff/drc_fsc_slice_seed17: PASS 3 of 3 items passed, 780 s, 20792 stock markers in 8 rules; 47 windows, 5 not in an earlier draw
+   build/signoff/drc_fsc_slice_seed18: PASS 3 of 3 items passed, 757 s, 19548 stock markers in 8 rules; 47 windows, 6 not in an earlier draw
+   build/signoff/drc_fsc_slice_seed19: PASS 3 of 3 items passed, 868 s, 21778 stock markers in 8 rules; 47 windows, 4 not in an earlier draw
+   build/signoff/drc_fsc_slice_seed20: PASS 3 of 3 items passed, 906 s, 20532 stock markers in 8 rules; 47 windows, 4 not in an earlier draw
+   build/signoff/drc_fsc_slice_seed21: PASS 3 of 3 items passed, 799 s, 20415 stock markers in 8 rules; 47 windows, 3 not in an earlier draw
+   build/signoff/drc_fsc_slice_seed22: PASS 3 of 3 items passed, 801 s, 21021 stock markers in 8 rules; 47 windows, 0 not in an earlier draw
+   build/signoff/drc_fsc_slice_seed23: PASS 3 of 3 items passed, 789 s, 19968 stock markers in 8 rules; 47 windows, 2 not in an earlier draw
+   build/signoff/drc_fsc_slice_seed24: PASS 3 of 3 items passed, 907 s, 21015 stock markers in 8 rules; 47 windows, 3 not in an earlier draw
+   union: 152 of 231 windows (65.8%)
+
+Seeds 11 to 18 drew the same windows and found the same stock markers as
+before. The fifteen draws covered 152 of the 231 windows, all without a
+violation outside the stock rules, and the other 79 windows were not checked.
+The last six seeds added 16 windows between them.

@@ -180,3 +180,27 @@ checked. The further draws read a GDS that differs from the record run's only
 in its date fields: the top's layout was merged again later from the same
 ``final.def``, and a comparison of the two files record by record, dates left
 out, found them equal (15,776,408 records each).
+
+After the machine was replaced, the top was rebuilt from commit 837ec1b (release
+record, section *Rebuild on a replaced machine*) and the draws were run again
+on that build, seeds 11 to 16 on four cores each, two at a time.
+``scripts/drc_windows.py --save runs/drc_windows/top`` counted them and kept
+each draw's window list in ``runs/drc_windows/top``, so that later draws can
+be counted against these without their output folders:
+
+.. code-block:: text
+
+   build/signoff/fsc_top: PASS 3 of 3 items passed, 2052 s, 282245 stock markers in 14 rules; 412 windows, 412 not in an earlier draw
+   build/signoff/drc_fsc_top_seed11: PASS 3 of 3 items passed, 3711 s, 272825 stock markers in 14 rules; 412 windows, 207 not in an earlier draw
+   build/signoff/drc_fsc_top_seed12: PASS 3 of 3 items passed, 3823 s, 275392 stock markers in 14 rules; 412 windows, 145 not in an earlier draw
+   build/signoff/drc_fsc_top_seed13: PASS 3 of 3 items passed, 3647 s, 274793 stock markers in 14 rules; 412 windows, 113 not in an earlier draw
+   build/signoff/drc_fsc_top_seed14: PASS 3 of 3 items passed, 3749 s, 278524 stock markers in 14 rules; 412 windows, 102 not in an earlier draw
+   build/signoff/drc_fsc_top_seed15: PASS 3 of 3 items passed, 3824 s, 279678 stock markers in 14 rules; 412 windows, 96 not in an earlier draw
+   build/signoff/drc_fsc_top_seed16: PASS 3 of 3 items passed, 3818 s, 281169 stock markers in 14 rules; 412 windows, 98 not in an earlier draw
+   union: 1173 of 2058 windows (57.0%)
+
+Seeds 11 to 14 drew the same windows and found the same stock markers as
+before, which also shows that the rebuilt top's layout matches the one they
+first read. No draw found a violation outside the rules that stock blocks
+break too. The seven draws covered 1,173 of the 2,058 windows, and the other
+885 were not checked.

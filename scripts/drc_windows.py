@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Count the DRC windows that several sign-off draws covered, from the clipped GDS of each window.
 
-Each argument is a sign-off output folder. A clip keeps the die's boundary and whole cells and wires that
+Each argument is a sign-off output folder, or a window list that --save wrote from one. A clip keeps the die's boundary and whole cells and wires that
 cross its edge, so a window is known by the median of its layers' centres, the boundary aside, rounded to
 1 um; windows are about 10 um wide.
 """
@@ -58,16 +58,45 @@ def verdict(folder):
     return line.group(1), f"{line.group(2).strip()}, {found}", int(total.group(1)), int(total.group(2))
 
 
+def saved(path):
+    """A window list as --save writes it: the draw's line, then one centre a line."""
+    lines = [line for line in pathlib.Path(path).read_text().splitlines() if not line.startswith("#")]
+    head = re.fullmatch(r"(PASS|FAIL|OPEN) (.*); (\d+) of (\d+) windows", lines[0]) if lines else None
+    if not head:
+        sys.exit(f"drc_windows: {path} has no draw line")
+    centres = set()
+    for line in lines[1:]:
+        point = re.fullmatch(r"(-?\d+) (-?\d+)", line)
+        if not point:
+            sys.exit(f"drc_windows: {path}: unparsed line '{line}'")
+        centres.add((int(point.group(1)), int(point.group(2))))
+    if len(centres) != len(lines) - 1:
+        sys.exit(f"drc_windows: {path} repeats a window")
+    ran, total = int(head.group(3)), int(head.group(4))
+    return centres, len(centres), head.group(1), head.group(2), ran, total
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folders", nargs="+")
+    parser.add_argument("--save", type=pathlib.Path, help="folder for each draw's window list")
     args = parser.parse_args()
 
     union = set()
     die_windows = None
     for folder in args.folders:
-        centres, clips = windows(folder)
-        status, text, ran, total = verdict(folder)
+        if pathlib.Path(folder).is_file():
+            centres, clips, status, text, ran, total = saved(folder)
+        else:
+            centres, clips = windows(folder)
+            status, text, ran, total = verdict(folder)
+            if args.save:
+                args.save.mkdir(parents=True, exist_ok=True)
+                name = pathlib.Path(str(folder).rstrip("/")).name
+                rows = [f"# written by scripts/drc_windows.py --save from {folder}",
+                        f"{status} {text}; {ran} of {total} windows"]
+                rows += [f"{x} {y}" for x, y in sorted(centres)]
+                (args.save / f"{name}.txt").write_text("\n".join(rows) + "\n")
         if ran != clips:
             sys.exit(f"drc_windows: {folder} ran {ran} windows but holds {clips} clips")
         if die_windows not in (None, total):

@@ -59,8 +59,8 @@ verification document:
   interface allows, with nothing weaker proved. Mutant 31 changes the ports
   only in a four-state simulator, and sign-off runs the bench in Verilator,
   which reads the mutant as the design.
-- DRC was checked on a sample of windows: nine draws covered 136 of the
-  slice's 231 windows and five draws 979 of the top's 2,058, all
+- DRC was checked on a sample of windows: fifteen draws covered 152 of the
+  slice's 231 windows and seven draws 1,173 of the top's 2,058, all
   clean. The other windows were not checked.
 - Every figure that rests on the SRAMs' typical-only views is an estimate.
 
