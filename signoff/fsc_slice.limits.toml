@@ -24,8 +24,8 @@ top_layer = "M5"
 top_supply_layer = "M5"
 
 [power.macro_mw]
-fakeram_256x64 = 4.0
-fakeram_256x128 = 6.0
+fakeram_256x64 = 1.02
+fakeram_256x128 = 3.02
 
 [[goal]]
 figure = "die_area_um2"
