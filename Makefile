@@ -12,18 +12,27 @@ TOP_RTL    = $(COMMON_RTL) $(sort $(wildcard rtl/top/*.v))
 # the top reads the slice's ports alone, as a black box
 SLICE_PORTS_RTL = rtl/slice/fsc_slice.v
 
+# speed grade: standard (1.06 GHz) or fast (1.12 GHz). its period and slice budgets stand in
+# constraints/grades.tcl; it builds in its own folders and signs off under its own configurations
+GRADE ?= standard
+export FSC_GRADE = $(GRADE)
+GRADE_SUFFIX = $(if $(filter standard,$(GRADE)),,_$(GRADE))
+BUILD        = build$(if $(filter standard,$(GRADE)),,/$(GRADE))
+SLICE_CONFIG = signoff/fsc_slice$(GRADE_SUFFIX).toml
+TOP_CONFIG   = signoff/fsc_top$(GRADE_SUFFIX).toml
+
 SLICE_SDC ?= constraints/slice/func.sdc
 TOP_SDC   ?= constraints/top/func.sdc
 # the top's layout flow times the test ports too
 TOP_FLOW_SDC ?= constraints/top/flow.sdc
 
-SLICE_NETLIST ?= build/slice/synth/fsc_slice.v
-SLICE_FLOW    ?= build/slice/flow
-SLICE_OUT     ?= build/slice/out
+SLICE_NETLIST ?= $(BUILD)/slice/synth/fsc_slice.v
+SLICE_FLOW    ?= $(BUILD)/slice/flow
+SLICE_OUT     ?= $(BUILD)/slice/out
 SLICE_LEF      = $(SLICE_OUT)/fsc_slice.lef
 SLICE_SS_LIB   = $(SLICE_OUT)/fsc_slice_SS.lib
 
-TOP_NETLIST ?= build/top/synth/fsc_top.v
+TOP_NETLIST ?= $(BUILD)/top/synth/fsc_top.v
 
 .PHONY: all synth-slice synth-top place-slice ci-flow
 all: place-slice
@@ -151,11 +160,11 @@ scan-slice: gds-slice
 	$(MAKE) slice-scan
 
 scan-slice-fault: gds-slice
-	mkdir -p build/slice/scan
-	bash tests/faults/cut_scan_link.sh $(SLICE_OUT)/final.v build/slice/scan/cut_link.v
-	if $(MAKE) slice-scan SLICE_SCAN_NETLIST=build/slice/scan/cut_link.v; then \
+	mkdir -p $(BUILD)/slice/scan
+	bash tests/faults/cut_scan_link.sh $(SLICE_OUT)/final.v $(BUILD)/slice/scan/cut_link.v
+	if $(MAKE) slice-scan SLICE_SCAN_NETLIST=$(BUILD)/slice/scan/cut_link.v; then \
 	  echo "scan-slice-fault: the cut chain shifted clean"; exit 1; fi
-	grep -q '^SCAN FAIL' build/slice/scan/run.log
+	grep -q '^SCAN FAIL' $(BUILD)/slice/scan/run.log
 	echo "scan-slice-fault: the cut chain was caught"
 
 # scan shift through all 36 chains of the routed top with the routed slices, and the same on a top netlist
@@ -165,17 +174,17 @@ scan-top:
 	$(MAKE) top-scan
 
 scan-top-fault:
-	mkdir -p build/top/scan/cut
-	bash tests/faults/cut_scan_link.sh $(TOP_OUT)/final.v build/top/scan/cut/cut_link.v
-	if $(MAKE) top-scan TOP_SCAN_NETLIST=build/top/scan/cut/cut_link.v TOP_SCAN_DIR=build/top/scan/cut; then \
+	mkdir -p $(BUILD)/top/scan/cut
+	bash tests/faults/cut_scan_link.sh $(TOP_OUT)/final.v $(BUILD)/top/scan/cut/cut_link.v
+	if $(MAKE) top-scan TOP_SCAN_NETLIST=$(BUILD)/top/scan/cut/cut_link.v TOP_SCAN_DIR=$(BUILD)/top/scan/cut; then \
 	  echo "scan-top-fault: the cut chain shifted clean"; exit 1; fi
-	grep -q '^SCAN FAIL' build/top/scan/cut/run.log
+	grep -q '^SCAN FAIL' $(BUILD)/top/scan/cut/run.log
 	echo "scan-top-fault: the cut chain was caught"
 
 # the slice's whole sign-off. one run at a time fits the machine, so this waits for any other to end
 # SIGNOFF_ARGS adds options to both levels' runs, such as --release --record for a release
 SIGNOFF_ARGS ?=
-SIGNOFF_SLICE_OUT = build/signoff/fsc_slice
+SIGNOFF_SLICE_OUT = build/signoff/fsc_slice$(GRADE_SUFFIX)
 .PHONY: signoff-slice
 signoff-slice:
 	@for minute in $$(seq 90); do \
@@ -185,7 +194,7 @@ signoff-slice:
 	done; \
 	if pgrep -f 'from [s]ignoff.cli import' > /dev/null; then echo "signoff-slice: another run still going"; exit 1; fi
 	mkdir -p $(dir $(SIGNOFF_SLICE_OUT))
-	signoff run signoff/fsc_slice.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_SLICE_OUT) > $(SIGNOFF_SLICE_OUT).log 2>&1 \
+	signoff run $(SLICE_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_SLICE_OUT) > $(SIGNOFF_SLICE_OUT).log 2>&1 \
 	  || { tail -40 $(SIGNOFF_SLICE_OUT).log; exit 1; }
 	tail -20 $(SIGNOFF_SLICE_OUT).log
 
@@ -194,7 +203,7 @@ include tools/flat.mk
 
 # layout pictures of the routed top and slice for the README and the specification, drawn by OpenROAD
 # and scaled down by ImageMagick
-PICTURE_DIR ?= build/pictures
+PICTURE_DIR ?= $(BUILD)/pictures
 
 .PHONY: pictures
 pictures:
@@ -220,8 +229,16 @@ pictures:
 SIGNOFF_STEPS = views-slice eco-top signoff-slice signoff-top \
   latency-probe xcheck scan-slice scan-top utilization-slice check-floorplan-slice slvt-share flat-timing port-skew
 
-.PHONY: signoff
+.PHONY: signoff signoff-grade
 signoff:
+	@status=0; \
+	for grade in standard fast; do \
+	  echo "== grade $$grade"; \
+	  $(MAKE) --no-print-directory signoff-grade GRADE=$$grade || status=1; \
+	done; \
+	exit $$status
+
+signoff-grade:
 	@passed=0; failed=0; failures=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
@@ -234,13 +251,13 @@ signoff:
 
 # hand-off views of both levels, read from the routed slice and the top's ECO variant where the flow left
 # them, never rebuilt here. VIEWS_RUN names the run for the manifest, or VIEWS_SLICE_RUN and VIEWS_TOP_RUN
-VIEWS_DIR       ?= build/views
+VIEWS_DIR       ?= $(BUILD)/views
 VIEWS_WORK       = $(VIEWS_DIR)/work
 VIEWS_THREADS   ?= 4
 VIEWS_RUN       ?=
 VIEWS_SLICE_RUN ?= $(VIEWS_RUN)
 VIEWS_TOP_RUN   ?= $(VIEWS_RUN)
-VIEWS_CONFIGS    = --config signoff/fsc_slice.toml --config signoff/fsc_top.toml
+VIEWS_CONFIGS    = --config $(SLICE_CONFIG) --config $(TOP_CONFIG)
 
 include tools/views.mk
 
@@ -350,7 +367,7 @@ views-check-fault:
 # tables of the bus plan and the integration notes, from the flat run, the top's port skew run and the sign-off
 # runs of the layouts in build/. RUN and SLICE_RUN name the top's and the slice's run in the documents.
 # handoff-tables runs the flat timing and the port skew first, which take a few minutes
-TABLES_DIR = doc/generated
+TABLES_DIR = doc/generated$(if $(GRADE_SUFFIX),/$(GRADE))
 BUS_BEFORE ?= $(if $(wildcard $(FLAT_DIR)/archive/grt_0108/func_SS/summary.txt),T2=$(FLAT_DIR)/archive/grt_0108)
 .PHONY: run-names bus-tables integration-tables handoff-tables handoff-tables-fault
 run-names:
@@ -362,7 +379,7 @@ bus-tables: run-names
 
 integration-tables: run-names
 	python3 scripts/integration_tables.py --flat $(FLAT_DIR) --def $(TOP_OUT)/final.def --signoff build/signoff \
-	  --config signoff/fsc_top.toml --run $(RUN) --slice-run $(SLICE_RUN) --out $(TABLES_DIR)
+	  --config $(TOP_CONFIG) --run $(RUN) --slice-run $(SLICE_RUN) --out $(TABLES_DIR)
 
 handoff-tables: run-names
 	$(MAKE) --no-print-directory flat-timing

@@ -1,4 +1,4 @@
-include = "signoff/fsc_slice.limits.toml"
+include = ["signoff/fsc_slice.limits.toml", "signoff/fsc_slice_common.toml"]
 design = "designs/fsc_slice.json"
 
 [files]
@@ -14,7 +14,7 @@ sdc = ["constraints/slice/func.sdc"]
 name = "shift"
 sdc = ["constraints/slice/shift.sdc"]
 
-# port budgets of the slice
+# port budgets of the slice, as constraints/grades.tcl gives them
 [[timing.port]]
 name = ["rst", "dn_*", "up_hold", "scan_en", "scan_in"]
 modes = ["func"]
@@ -44,28 +44,3 @@ output_ns = [0.0, 0.685]
 name = ["slice_id"]
 modes = ["func"]
 input_ns = [0.0, 0.040]
-
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = ["*"]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 20.0
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["sim/models/fakeram_256x64.v"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["sim/models/fakeram_256x128.v"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "flops become scan flops and the four chains are stitched after the floorplan, so the RTL ties scan_out low and leaves scan_in unread"

@@ -1,7 +1,8 @@
 set root [expr {[info exists ::env(FSC_ROOT)] ? $::env(FSC_ROOT) : "."}]
+source $root/constraints/grades.tcl
 
 # clock
-create_clock -name clk -period 943 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -25,27 +26,27 @@ set outside [at_mean_arrival clk]
 
 # broadcast, commands, reset and hold
 set broadcast [get_ports {rst dn_* up_hold}]
-set_input_delay {*}$outside -max 670 $broadcast
+set_input_delay {*}$outside -max $slice_broadcast_budget $broadcast
 set_input_delay {*}$outside -min 0 $broadcast
 
 # up chain; up_taken from the routed flat run (Port budgets, Routed flat run)
 set up_word [get_ports {up_valid up_kind* up_tag* up_data*}]
-set_output_delay {*}$outside -max 663 $up_word
+set_output_delay {*}$outside -max $slice_up_word_budget $up_word
 set_output_delay {*}$outside -min 0 $up_word
-set_input_delay {*}$outside -max 490 [get_ports up_taken]
+set_input_delay {*}$outside -max $slice_up_taken_budget [get_ports up_taken]
 set_input_delay {*}$outside -min 0 [get_ports up_taken]
 
 # status
 set status [get_ports {st_ready st_done}]
-set_output_delay {*}$outside -max 603 $status
+set_output_delay {*}$outside -max $slice_status_budget $status
 set_output_delay {*}$outside -min 0 $status
 
 # identity, tied at the top beside the pins
-set_input_delay {*}$outside -max 40 [get_ports slice_id*]
+set_input_delay {*}$outside -max $slice_id_budget [get_ports slice_id*]
 set_input_delay {*}$outside -min 0 [get_ports slice_id*]
 
 # scan, routed like the broadcast and the status; scan_out from the routed flat run (Port budgets, Routed flat run)
-set_input_delay {*}$outside -max 670 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max $slice_scan_in_budget [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max 685 [get_ports scan_out*]
+set_output_delay {*}$outside -max $slice_scan_out_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

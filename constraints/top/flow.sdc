@@ -4,7 +4,7 @@ source $root/constraints/top/func.sdc
 
 # the resets as shift mode times them, from the port registers' mean clock arrival. the functional input
 # delay counts from the clock's edge, where a hold check that no mode makes took 23 buffers. the layout
-# thus keeps each reset within 943 ps of that mean arrival, which is stricter than the functional bound
+# thus keeps each reset within one clk period of that mean arrival, which is stricter than the functional bound
 unset_input_delay -clock clk [get_ports rst_n]
 unset_input_delay -clock hclk [get_ports hresetn]
 set_input_delay {*}$clk_outside 0 [get_ports rst_n]

@@ -1,8 +1,9 @@
 set root [expr {[info exists ::env(FSC_ROOT)] ? $::env(FSC_ROOT) : "."}]
+source $root/constraints/grades.tcl
 source $root/constraints/top/ports.sdc
 
 # clocks
-create_clock -name clk -period 943 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 set_clock_uncertainty -setup 30 [get_clocks {clk hclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
@@ -76,7 +77,7 @@ set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock hclk 0 [get_ports hresetn]
 # rst_n and hresetn are asynchronous and enter only through two-flop synchronizers,
 # so each is bounded to one clk period from its port and has no hold check
-set_max_delay -ignore_clock_latency 943 -from [get_ports {rst_n hresetn}]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n hresetn}]
 # the layout flow keeps the hold check, because shift mode times both resets as ordinary inputs
 if {![info exists fsc_layout_flow]} {
     # no hold check from either reset port
@@ -86,9 +87,9 @@ if {![info exists fsc_layout_flow]} {
 # clk and hclk
 # the clocks are asynchronous and meet only at the two toggle handshakes and the words that they qualify,
 # so each direction is bounded to one clk period, which settles a held word before its toggle is sampled
-set_max_delay -ignore_clock_latency 943 -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks hclk]
 # the same bound from hclk to clk
-set_max_delay -ignore_clock_latency 943 -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks hclk] -to [get_clocks clk]
 # no hold check from clk to hclk
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # nor from hclk to clk

@@ -1,4 +1,5 @@
 set root [expr {[info exists ::env(FSC_ROOT)] ? $::env(FSC_ROOT) : "."}]
+source $root/constraints/grades.tcl
 source $root/constraints/top/ports.sdc
 
 # clocks
@@ -51,9 +52,9 @@ set_output_delay {*}$hclk_outside -min 0 $hclk_outputs
 # clk and hclk
 # the functional crossings stay asynchronous in shift mode, since no chain mixes the clocks,
 # so each direction keeps its bound of one clk period and has no hold check
-set_max_delay -ignore_clock_latency 943 -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks hclk]
 # the same bound from hclk to clk
-set_max_delay -ignore_clock_latency 943 -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks hclk] -to [get_clocks clk]
 # no hold check from clk to hclk
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # nor from hclk to clk

@@ -1,6 +1,6 @@
 # detailed routing starts only from a global route that closed. global_route itself stops on
 # overflow (no -allow_congestion), so setup is what remains to be judged here.
-set limit $::env(FSC_ROUTE_WNS_LIMIT)
+set limit [expr {$::env(FSC_ROUTE_WNS_SHARE) * [get_property [get_clocks clk] period]}]
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing

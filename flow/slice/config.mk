@@ -58,8 +58,8 @@ export POST_CTS_TCL           = $(FSC_FLOW_DIR)/common/post_cts.tcl
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M5
 export PRE_DETAIL_ROUTE_TCL = $(FSC_FLOW_DIR)/common/route_gate.tcl
-# 5% of the 943 ps period
-export FSC_ROUTE_WNS_LIMIT  = 47
+# 5% of the clock period
+export FSC_ROUTE_WNS_SHARE  = 0.05
 
 # finishing
 # the fakerams have no layout, and stand as black boxes in the GDS

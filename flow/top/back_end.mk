@@ -20,8 +20,8 @@ export POST_CTS_TCL           = $(FSC_FLOW_DIR)/top/post_cts.tcl
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FSC_FLOW_DIR)/top/route_strips.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FSC_FLOW_DIR)/common/route_gate.tcl
-# 5% of the 943 ps period
-export FSC_ROUTE_WNS_LIMIT  = 47
+# 5% of the clock period
+export FSC_ROUTE_WNS_SHARE  = 0.05
 
 # finishing
 # the slices' layout is merged into the GDS, and their fakerams stand in it as black boxes

@@ -36,7 +36,7 @@ report_tns -digits 1
 report_design_area
 
 # routing starts only from a tree that keeps setup within the limit of the route gate
-set limit $::env(FSC_ROUTE_WNS_LIMIT)
+set limit [expr {$::env(FSC_ROUTE_WNS_SHARE) * [get_property [get_clocks clk] period]}]
 set setup [worst_slack -max]
 utl::info FLW 992 [format "after the tree: setup %.1f, hold %.1f, limit %.1f" $setup [worst_slack -min] -$limit]
 if {$setup < -$limit} {

@@ -1,0 +1,34 @@
+# speed grades, chosen by FSC_GRADE
+set grade [expr {[info exists ::env(FSC_GRADE)] ? $::env(FSC_GRADE) : "standard"}]
+
+switch -- $grade {
+    standard {
+        # 1.06 GHz
+        set clk_period 943
+
+        # slice port budgets from the routed flat run of S9 and T15 (Port budgets, Routed flat run)
+        set slice_broadcast_budget 670
+        set slice_scan_in_budget 670
+        set slice_up_taken_budget 490
+        set slice_up_word_budget 663
+        set slice_status_budget 603
+        set slice_id_budget 40
+        set slice_scan_out_budget 685
+    }
+    fast {
+        # 1.12 GHz
+        set clk_period 893
+
+        # slice port budgets (Port budgets, Fast grade)
+        set slice_broadcast_budget 670
+        set slice_scan_in_budget 670
+        set slice_up_taken_budget 560
+        set slice_up_word_budget 480
+        set slice_status_budget 603
+        set slice_id_budget 40
+        set slice_scan_out_budget 685
+    }
+    default {
+        error "grades.tcl: no grade named $grade"
+    }
+}
