@@ -1,14 +1,14 @@
 # flat timing and skew at the port registers on laypnr, where a flat session of one corner takes about
 # ten seconds with the eight copies of the slice's SPEF
-FLAT_DIR      = build/flat
+FLAT_DIR      = $(BUILD)/flat
 FLAT_THREADS ?= 4
 FLAT_MODES   ?= func shift
 FLAT_CORNERS  = SS:WC_NLDM_LIB_FILES FF:BC_NLDM_LIB_FILES
 FLAT_RAMS     = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 
-SLICE_SIGNOFF_SPEF = build/signoff/fsc_slice/parasitics
-TOP_SIGNOFF_SPEF   = build/signoff/fsc_top/parasitics
+SLICE_SIGNOFF_SPEF = build/signoff/fsc_slice$(GRADE_SUFFIX)/parasitics
+TOP_SIGNOFF_SPEF   = build/signoff/fsc_top$(GRADE_SUFFIX)/parasitics
 
 # the top's routed layout once it exists, else its placement. its SPEF comes from its sign-off run when that
 # run read that layout, by its checksum, else the wires are estimated. FLAT_TOP_DB names a flow database after global
@@ -90,11 +90,11 @@ flat-timing: flat-layout
 define port_skew_run
 	@for pair in $(FLAT_CORNERS); do \
 	  corner=$${pair%%:*}; \
-	  [ -f build/signoff/fsc_$(1)/parasitics/$$corner.spef ] && python3 scripts/signoff_current.py build/signoff/fsc_$(1)/report.json $(4) \
+	  [ -f build/signoff/fsc_$(1)$(GRADE_SUFFIX)/parasitics/$$corner.spef ] && python3 scripts/signoff_current.py build/signoff/fsc_$(1)$(GRADE_SUFFIX)/report.json $(4) \
 	    || { echo "port-skew: no sign-off parasitics of the $(1)'s routed layout $(4) at $$corner"; exit 1; }; \
 	  libs="$$($(TOP_ORFS) print-$${pair#*:} | sed 's/^[A-Z_]*: //') $(3)"; \
 	  FSC_ROOT=$(CURDIR) FSC_LEVEL=$(1) FSC_CORNER=$$corner FSC_LIBS="$$libs" FSC_NETLIST=$(2) \
-	    FSC_SPEF=build/signoff/fsc_$(1)/parasitics/$$corner.spef FSC_REPORT=$(FLAT_DIR)/port_skew_$(1)_$$corner.txt \
+	    FSC_SPEF=build/signoff/fsc_$(1)$(GRADE_SUFFIX)/parasitics/$$corner.spef FSC_REPORT=$(FLAT_DIR)/port_skew_$(1)_$$corner.txt \
 	    FSC_PENDING=signoff/pending FSC_INTERFACES=$(if $(filter top,$(1)),$(FLAT_DIR)/port_latency_top_$$corner.txt) \
 	    $(LAYPNR) -exit -no_init -threads $(FLAT_THREADS) scripts/port_skew.tcl > $(FLAT_DIR)/port_skew_$(1)_$$corner.log 2>&1 \
 	    || { grep -E '^$(1) |FAIL|Error' $(FLAT_DIR)/port_skew_$(1)_$$corner.log; exit 1; }; \

@@ -61,7 +61,7 @@ slice-utilization:
 
 # scan shift through every chain of the routed netlist, on poppy with the platform's RVT cell models.
 # the chains' lengths and inversions come from the routed netlist, whichever netlist is shifted
-SLICE_SCAN_DIR     = build/slice/scan
+SLICE_SCAN_DIR     = $(BUILD)/slice/scan
 SLICE_SCAN_NETLIST ?= $(SLICE_OUT)/final.v
 SLICE_CELL_MODELS  = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 

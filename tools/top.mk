@@ -1,6 +1,6 @@
 # the top's stock flow on laypnr
-TOP_FLOW      ?= build/top/flow
-TOP_OUT       ?= build/top/out
+TOP_FLOW      ?= $(BUILD)/top/flow
+TOP_OUT       ?= $(BUILD)/top/out
 TOP_VIEWS     ?= $(SLICE_OUT)
 TOP_WORK       = $(abspath $(TOP_FLOW))
 TOP_RESULTS    = $(TOP_WORK)/results/asap7/fsc_top/base
@@ -82,7 +82,7 @@ top-place: top-stale
 
 # the top's cells by unit: the same synthesis with its units kept as modules, held cell by cell against
 # the run's netlist
-TOP_UNITS_DIR ?= build/top/units
+TOP_UNITS_DIR ?= $(BUILD)/top/units
 
 .PHONY: top-units
 top-units:
@@ -126,7 +126,7 @@ top-gds: top-stale
 	  || { tail -20 $(TOP_WORK)/picture.log; exit 1; }
 
 # the top's whole sign-off, one run on the machine at a time
-SIGNOFF_TOP_OUT = build/signoff/fsc_top
+SIGNOFF_TOP_OUT = build/signoff/fsc_top$(GRADE_SUFFIX)
 .PHONY: signoff-top
 signoff-top:
 	@for minute in $$(seq 90); do \
@@ -136,7 +136,7 @@ signoff-top:
 	done; \
 	if pgrep -f 'from [s]ignoff.cli import' > /dev/null; then echo "signoff-top: another run still going"; exit 1; fi
 	mkdir -p $(dir $(SIGNOFF_TOP_OUT))
-	signoff run signoff/fsc_top.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_TOP_OUT) > $(SIGNOFF_TOP_OUT).log 2>&1 \
+	signoff run $(TOP_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_TOP_OUT) > $(SIGNOFF_TOP_OUT).log 2>&1 \
 	  || { tail -60 $(SIGNOFF_TOP_OUT).log; exit 1; }
 	tail -20 $(SIGNOFF_TOP_OUT).log
 
@@ -179,7 +179,7 @@ top-eco:
 # scan shift through all 36 chains of the routed top, each slice instance from the routed slice netlist,
 # on poppy with the platform's RVT cell models. lengths and inversions come from the clean netlists,
 # whichever top netlist is shifted
-TOP_SCAN_DIR     = build/top/scan
+TOP_SCAN_DIR     = $(BUILD)/top/scan
 TOP_SCAN_NETLIST ?= $(TOP_OUT)/final.v
 TOP_SCAN_THREADS ?= 4
 
