@@ -75,9 +75,11 @@ module fsc_up_port (
       wire            entry_clk;
       reg [WORD-1:0]  data;
 
+      // the slot at the write pointer also takes a word that goes straight to the head. it is free then,
+      // because the buffer is empty, and up_taken stays off the gate enables
       fsc_clock_gate u_gate (
         .clk       (clk),
-        .enable    (buffer_push & write_pointer == i),
+        .enable    (push & write_pointer == i),
         .scan_en   (scan_en),
         .gated_clk (entry_clk));
 
