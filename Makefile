@@ -21,6 +21,8 @@ BUILD        = build$(if $(filter standard,$(GRADE)),,/$(GRADE))
 SLICE_CONFIG = signoff/fsc_slice$(GRADE_SUFFIX).toml
 TOP_CONFIG   = signoff/fsc_top$(GRADE_SUFFIX).toml
 
+include flow/grades.mk
+
 SLICE_SDC ?= constraints/slice/func.sdc
 TOP_SDC   ?= constraints/top/func.sdc
 # the top's layout flow times the test ports too

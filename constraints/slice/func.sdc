@@ -5,6 +5,10 @@ source $root/constraints/grades.tcl
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
+# synthesis alone aims below the period by the grade's margin, which layout takes back
+if {[info exists ::env(FSC_SYNTH_MARGIN)]} {
+    set_clock_uncertainty -setup [expr {30 + $::env(FSC_SYNTH_MARGIN)}] [get_clocks clk]
+}
 
 # variation
 source $root/constraints/derate.sdc

@@ -7,6 +7,10 @@ create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 set_clock_uncertainty -setup 30 [get_clocks {clk hclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
+# synthesis alone aims below the period by the grade's margin, which layout takes back
+if {[info exists ::env(FSC_SYNTH_MARGIN)]} {
+    set_clock_uncertainty -setup [expr {30 + $::env(FSC_SYNTH_MARGIN)}] [get_clocks clk]
+}
 
 # variation
 source $root/constraints/derate.sdc

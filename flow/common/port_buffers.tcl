@@ -2,6 +2,7 @@
 # replaced the input buffer of a tight port by an inverter, and repair removed another, so each
 # port gets its buffer back here and keeps it
 set port_buffer BUFx2_ASAP7_75t_R
+set output_buffer $::env(FSC_OUTPUT_BUFFER)
 
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster $port_buffer]
@@ -13,6 +14,7 @@ proc fsc_is_buffer {inst} {
 
 set added 0
 set held 0
+set resized 0
 foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
   set bterm [$block findBTerm [get_full_name $port]]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
@@ -55,13 +57,19 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
     incr added
   }
 
+  # an output buffer drives the wire to the neighbour, which BUFx2 took 117 ps to charge at SS
   $net setDoNotTouch 1
   foreach iterm [$net getITerms] {
-    if {[fsc_is_buffer [$iterm getInst]]} {
-      [$iterm getInst] setDoNotTouch 1
+    set inst [$iterm getInst]
+    if {[fsc_is_buffer $inst]} {
+      if {!$input && [[$inst getMaster] getName] ne $output_buffer} {
+        $inst swapMaster [[ord::get_db] findMaster $output_buffer]
+        incr resized
+      }
+      $inst setDoNotTouch 1
       incr held
     }
   }
 }
 global_connect
-utl::info FLW 945 "port buffers: $added added, $held held"
+utl::info FLW 945 "port buffers: $added added, $held held, $resized outputs resized to $output_buffer"

@@ -53,6 +53,7 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
 export HOLD_SLACK_MARGIN      = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FSC_FLOW_DIR)/common/post_cts.tcl
+export FSC_OUTPUT_BUFFER      = BUFx4f_ASAP7_75t_R
 
 # routing
 export MIN_ROUTING_LAYER    = M2
