@@ -1,4 +1,4 @@
-array set arg {threads 8 sdc_dirs {} macro_libs {} macro_lefs {} blackbox {} stages {} dont_use {} units 0}
+array set arg {threads 8 sdc_dirs {} macro_libs {} macro_lefs {} blackbox {} stages {} dont_use {} units 0 effort medium}
 array set arg $argv
 foreach key {top rtl sdc netlist reports} {
   if {![info exists arg($key)]} {
@@ -67,7 +67,7 @@ if {[llength $gates]} {
 }
 puts "clock gates held: [llength $gates]"
 
-set synth_options {}
+set synth_options [list -effort $arg(effort)]
 if {$arg(stages) ne ""} {
   file mkdir $arg(stages)
   lappend synth_options -stages $arg(stages)

@@ -8,8 +8,8 @@ FLOW_HOME ?= /opt/orfs/flow
 # synthesis, one rule per level
 define gatesyn_run
 	mkdir -p $(dir $(1))
-	$(GATESYN) tools/synth.tcl top $(2) rtl "$(3)" sdc $(4) sdc_dirs "$(SDC_DIRS)" \
-	  dont_use "$(DONT_USE)" threads $(THREADS) netlist $(1) reports $(dir $(1))reports \
+	FSC_SYNTH_MARGIN=$(SYNTH_MARGIN) $(GATESYN) tools/synth.tcl top $(2) rtl "$(3)" sdc $(4) sdc_dirs "$(SDC_DIRS)" \
+	  dont_use "$(DONT_USE)" effort $(SYNTH_EFFORT) threads $(THREADS) netlist $(1) reports $(dir $(1))reports \
 	  stages $(dir $(1))stages $(5) > $(dir $(1))synth.log 2>&1 \
 	  || { tail -20 $(dir $(1))synth.log; exit 1; }
 	cat $(dir $(1))reports/flavours.txt
@@ -29,7 +29,7 @@ FORCE:
 SHARED_SDC = $(wildcard constraints/*.sdc)
 
 $(dir $(SLICE_NETLIST))inputs.txt: FORCE
-	$(call inputs_record,$@,$(SLICE_RTL) $(SLICE_SDC) $(DONT_USE))
+	$(call inputs_record,$@,$(SLICE_RTL) $(SLICE_SDC) $(DONT_USE) $(SYNTH_EFFORT) $(SYNTH_MARGIN))
 
 $(SLICE_NETLIST): $(SLICE_RTL) $(SLICE_SDC) $(SHARED_SDC) tools/synth.tcl $(dir $(SLICE_NETLIST))inputs.txt
 	$(call gatesyn_run,$@,fsc_slice,$(SLICE_RTL),$(SLICE_SDC),)
@@ -38,7 +38,7 @@ $(SLICE_NETLIST): $(SLICE_RTL) $(SLICE_SDC) $(SHARED_SDC) tools/synth.tcl $(dir 
 TOP_SLICE_VIEWS = $(if $(wildcard $(SLICE_SS_LIB)),macro_libs $(SLICE_SS_LIB) macro_lefs $(SLICE_LEF),blackbox fsc_slice)
 
 $(dir $(TOP_NETLIST))inputs.txt: FORCE
-	$(call inputs_record,$@,$(TOP_RTL) $(TOP_SDC) $(DONT_USE) $(TOP_SLICE_VIEWS))
+	$(call inputs_record,$@,$(TOP_RTL) $(TOP_SDC) $(DONT_USE) $(SYNTH_EFFORT) $(SYNTH_MARGIN) $(TOP_SLICE_VIEWS))
 
 $(TOP_NETLIST): $(TOP_RTL) $(SLICE_PORTS_RTL) $(TOP_SDC) $(SHARED_SDC) tools/synth.tcl $(wildcard $(SLICE_SS_LIB)) \
     $(dir $(TOP_NETLIST))inputs.txt
