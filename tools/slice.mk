@@ -15,7 +15,7 @@ slice-route: slice-stale
 	grep -h -E 'CTS-0901|FLW-0942|^worst slack|^tns' $(SLICE_LOGS)/4_1_cts.log
 	grep -h -E 'GRT-9038|GRT-9011' $(SLICE_LOGS)/5_1_grt.log | tail -2
 	grep -h -E 'FLW-0950|DRT-0199' $(SLICE_LOGS)/5_2_route.log | tail -2
-	grep -h 'DRT-0199' $(SLICE_LOGS)/5_2_route.log | tail -1 | grep -q 'violations = 0\.$$' \
+	grep -h 'DRT-0199' $(SLICE_LOGS)/5_2_route.log | tail -1 | grep 'violations = 0\.$$' > /dev/null \
 	  || { grep -h -A2 'Violations left' $(SLICE_LOGS)/5_2_route.log; echo "slice-route: the router left violations"; exit 1; }
 
 # the hand-off files are copied only when they change, since a sign-off run may be reading them
