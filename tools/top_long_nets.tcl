@@ -27,3 +27,8 @@ if {[llength $long_nets]} {
   set_net_routing -layers M6-M7 [get_nets $long_nets]
 }
 utl::info FLW 970 "[llength $long_nets] nets across the slices kept to M6 and M7"
+
+# the repairs' cures against crosstalk on nets into and over the hardened slices answer no limit of the
+# sign-off. on T15 they found 17,162 such nets at global routing and put 13,926 buffers on them, most of
+# them beside the repeaters of the long buses. the setting stays in the database for the later steps
+set_signoff_parts -noise_cures 0
