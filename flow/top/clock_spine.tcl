@@ -113,3 +113,81 @@ clock_tree_synthesis {*}$tree_args -clk_nets [concat $gated $other_roots]
 
 # then the taps
 clock_tree_synthesis {*}$tree_args -clk_nets [lmap item $taps {[lindex $item 1] getName}]
+
+# the entry stage of the pass-through is clocked ahead of the west region's other registers, by up to the
+# skew that the port registers may have. its input delay counts from a register whose clock path parts
+# from the entry's near the root, so 5% OCV fell on both paths whole and took nine hold buffers a bit
+set entry_gates {u_pt_west.u_data_gate.u_icg}
+set entry_lead 30.0
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc fsc_clock_arrival {pin} {
+  set time [get_property [get_pins $pin] arrival_max_rise]
+  expr {$time eq "" ? 0.0 : $time}
+}
+
+# the mean of the west region's registers on clk
+set times {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set inst [sta::sta_to_db_inst [get_property $pin instance]]
+  if {![regexp {^SDF} [[$inst getMaster] getName]]} continue
+  if {[fsc_region_of [[$inst getBBox] xMin] $bounds] != 0} continue
+  if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] clk] < 0} continue
+  lappend times [fsc_clock_arrival [get_full_name $pin]]
+}
+set west_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+
+proc fsc_mean_arrival {pins} {
+  set times [lmap pin $pins {fsc_clock_arrival $pin}]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+foreach gate_name $entry_gates {
+  set gate [$block findInst $gate_name]
+  if {$gate eq "NULL"} {
+    utl::error FLW 996 "no clock gate $gate_name"
+  }
+
+  # registers under the gate's own tree
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set behind {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set inst [sta::sta_to_db_inst [get_property $pin instance]]
+    if {![regexp {^SDF} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne $gated_net} {
+      set up ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+          set up [[[$iterm getInst] findITerm A] getNet]
+        }
+      }
+      if {$up eq ""} break
+      set net $up
+    }
+    if {$net eq $gated_net} {
+      lappend behind [get_full_name $pin]
+    }
+  }
+  set before [fsc_mean_arrival $behind]
+
+  # up the tap's tree, a net at a time, until the registers arrive by the lead ahead of the region
+  set clock_iterm [$gate findITerm CLK]
+  set net [$clock_iterm getNet]
+  while {[fsc_mean_arrival $behind] > $west_mean - $entry_lead} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+    $clock_iterm disconnect
+    $clock_iterm connect $net
+    estimate_parasitics -placement
+  }
+  utl::info FLW 997 [format "%s: %d registers from %.1f to %.1f ps, against %.1f in the west region, on %s" \
+    $gate_name [llength $behind] $before [fsc_mean_arrival $behind] $west_mean [$net getName]]
+}
