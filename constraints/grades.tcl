@@ -8,6 +8,9 @@ switch -- $grade {
 
         # slice port budgets from the routed flat run of S9 and T15 (Port budgets, Routed flat run)
         set slice_broadcast_budget 670
+        set slice_command_budget 670
+        set slice_reset_budget 670
+        set slice_up_hold_budget 670
         set slice_scan_in_budget 670
         set slice_up_taken_budget 490
         set slice_up_word_budget 663
@@ -19,14 +22,18 @@ switch -- $grade {
         # 1.12 GHz
         set clk_period 893
 
-        # slice port budgets (Port budgets, Fast grade)
-        set slice_broadcast_budget 670
-        set slice_scan_in_budget 670
+        # slice port budgets from the flat run of FS1 and FT1, 10 ps over each measured figure
+        # (Port budgets, Fast grade)
+        set slice_broadcast_budget 595
+        set slice_command_budget 605
+        set slice_reset_budget 545
+        set slice_up_hold_budget 545
+        set slice_scan_in_budget 580
         set slice_up_taken_budget 560
-        set slice_up_word_budget 480
-        set slice_status_budget 603
+        set slice_up_word_budget 325
+        set slice_status_budget 575
         set slice_id_budget 40
-        set slice_scan_out_budget 685
+        set slice_scan_out_budget 585
     }
     default {
         error "grades.tcl: no grade named $grade"

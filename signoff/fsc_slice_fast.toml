@@ -18,9 +18,24 @@ vars = { FSC_GRADE = "fast" }
 
 # port budgets of the slice, as constraints/grades.tcl gives them
 [[timing.port]]
-name = ["rst", "dn_*", "up_hold", "scan_en", "scan_in"]
+name = ["dn_beat_*"]
 modes = ["func"]
-input_ns = [0.0, 0.670]
+input_ns = [0.0, 0.595]
+
+[[timing.port]]
+name = ["dn_cmd_*"]
+modes = ["func"]
+input_ns = [0.0, 0.605]
+
+[[timing.port]]
+name = ["rst", "up_hold"]
+modes = ["func"]
+input_ns = [0.0, 0.545]
+
+[[timing.port]]
+name = ["scan_en", "scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.580]
 
 [[timing.port]]
 name = ["up_taken"]
@@ -30,17 +45,17 @@ input_ns = [0.0, 0.560]
 [[timing.port]]
 name = ["up_valid", "up_kind", "up_tag", "up_data"]
 modes = ["func"]
-output_ns = [0.0, 0.480]
+output_ns = [0.0, 0.325]
 
 [[timing.port]]
 name = ["st_ready", "st_done"]
 modes = ["func"]
-output_ns = [0.0, 0.603]
+output_ns = [0.0, 0.575]
 
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func"]
-output_ns = [0.0, 0.685]
+output_ns = [0.0, 0.585]
 
 [[timing.port]]
 name = ["slice_id"]

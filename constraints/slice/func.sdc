@@ -29,11 +29,13 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # broadcast, commands, reset and hold
-set broadcast [get_ports {rst dn_* up_hold}]
-set_input_delay {*}$outside -max $slice_broadcast_budget $broadcast
-set_input_delay {*}$outside -min 0 $broadcast
+set_input_delay {*}$outside -max $slice_broadcast_budget [get_ports dn_beat_*]
+set_input_delay {*}$outside -max $slice_command_budget [get_ports dn_cmd_*]
+set_input_delay {*}$outside -max $slice_reset_budget [get_ports rst]
+set_input_delay {*}$outside -max $slice_up_hold_budget [get_ports up_hold]
+set_input_delay {*}$outside -min 0 [get_ports {rst dn_* up_hold}]
 
-# up chain; up_taken from the routed flat run (Port budgets, Routed flat run)
+# up chain
 set up_word [get_ports {up_valid up_kind* up_tag* up_data*}]
 set_output_delay {*}$outside -max $slice_up_word_budget $up_word
 set_output_delay {*}$outside -min 0 $up_word
@@ -49,7 +51,7 @@ set_output_delay {*}$outside -min 0 $status
 set_input_delay {*}$outside -max $slice_id_budget [get_ports slice_id*]
 set_input_delay {*}$outside -min 0 [get_ports slice_id*]
 
-# scan, routed like the broadcast and the status; scan_out from the routed flat run (Port budgets, Routed flat run)
+# scan, routed like the broadcast and the status
 set_input_delay {*}$outside -max $slice_scan_in_budget [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max $slice_scan_out_budget [get_ports scan_out*]
