@@ -44,7 +44,7 @@ export FSC_SCAN_CHAINS        = clk {0 1 2 3}
 export MIN_CLK_ROUTING_LAYER  = M4
 export FSC_CLOCK_LAYERS       = M4 M5
 export LAYER_PARASITICS_FILE  = $(FSC_FLOW_DIR)/common/wire_rc.tcl
-export PRE_CTS_TCL            = $(FSC_FLOW_DIR)/common/macro_clocks.tcl
+export PRE_CTS_TCL            = $(FSC_FLOW_DIR)/slice/pre_cts.tcl
 # SLVT buffers alone, x12 at the root and on the trunks. FSC_CTS_TOOL_ARGS takes the options
 # that only the place-and-route tool knows
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
