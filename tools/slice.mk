@@ -1,5 +1,7 @@
 # the slice after placement: clock tree, routing, GDS and its views, on laypnr
 SLICE_STAGE_INPUTS += \
+  4_1_cts:flow/slice/pre_cts.tcl \
+  4_1_cts:flow/common/clock_gates.tcl \
   4_1_cts:flow/common/macro_clocks.tcl \
   4_1_cts:flow/common/wire_rc.tcl \
   4_1_cts:flow/common/port_buffers.tcl \
