@@ -381,7 +381,7 @@ bus-tables: run-names
 
 integration-tables: run-names
 	python3 scripts/integration_tables.py --flat $(FLAT_DIR) --def $(TOP_OUT)/final.def --signoff build/signoff \
-	  --config $(TOP_CONFIG) --run $(RUN) --slice-run $(SLICE_RUN) --out $(TABLES_DIR)
+	  --config $(TOP_CONFIG) --run $(RUN) --slice-run $(SLICE_RUN) --out $(TABLES_DIR) --suffix "$(GRADE_SUFFIX)"
 
 handoff-tables: run-names
 	$(MAKE) --no-print-directory flat-timing

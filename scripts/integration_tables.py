@@ -224,7 +224,12 @@ def bump_pads(points):
 def power_tables(config, top_ir, top_power, slice_ir, limits):
     try:
         with open(config, "rb") as handle:
-            sources = tomllib.load(handle)["power"]["sources"]
+            settings = tomllib.load(handle)
+        included = settings.get("include", [])
+        for name in [included] if isinstance(included, str) else included:
+            with open(name, "rb") as handle:
+                settings.update(tomllib.load(handle))
+        sources = settings["power"]["sources"]
     except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
         raise InputError(f"{config}: no [power.sources] ({error})") from None
     top = {rail: read_ir_log(os.path.join(top_ir, f"{rail}.log")) for rail in ("VDD", "VSS")}
@@ -288,19 +293,21 @@ def main():
     parser.add_argument("--run", required=True)
     parser.add_argument("--slice-run", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--suffix", default="", help="the grade's suffix of the sign-off names, such as _fast")
     args = parser.parse_args()
+    top, slice_name = "fsc_top" + args.suffix, "fsc_slice" + args.suffix
 
     try:
         latency = latency_table(args.flat)
         pins, pin_count, width, height = pin_table(args.def_file)
         limits = {
-            "top": read_limit("signoff/fsc_top.limits.toml"),
-            "slice": read_limit("signoff/fsc_slice.limits.toml"),
+            "top": read_limit(f"signoff/{top}.limits.toml"),
+            "slice": read_limit(f"signoff/{slice_name}.limits.toml"),
         }
         bumps, shares, figures = power_tables(
-            args.config, os.path.join(args.signoff, "fsc_top", "ir"),
-            os.path.join(args.signoff, "fsc_top", "power", "instances.tsv"),
-            os.path.join(args.signoff, "fsc_slice", "ir"), limits)
+            args.config, os.path.join(args.signoff, top, "ir"),
+            os.path.join(args.signoff, top, "power", "instances.tsv"),
+            os.path.join(args.signoff, slice_name, "ir"), limits)
     except InputError as error:
         print(f"integration_tables: FAIL {error}", file=sys.stderr)
         return 1
