@@ -43,9 +43,14 @@ modes = ["func"]
 input_ns = [0.0, 0.560]
 
 [[timing.port]]
-name = ["up_valid", "up_kind", "up_tag", "up_data"]
+name = ["up_kind", "up_tag", "up_data"]
 modes = ["func"]
 output_ns = [0.0, 0.325]
+
+[[timing.port]]
+name = ["up_valid"]
+modes = ["func"]
+output_ns = [0.0, 0.480]
 
 [[timing.port]]
 name = ["st_ready", "st_done"]

@@ -35,10 +35,11 @@ set_input_delay {*}$outside -max $slice_reset_budget [get_ports rst]
 set_input_delay {*}$outside -max $slice_up_hold_budget [get_ports up_hold]
 set_input_delay {*}$outside -min 0 [get_ports {rst dn_* up_hold}]
 
-# up chain
-set up_word [get_ports {up_valid up_kind* up_tag* up_data*}]
+# up chain. up_valid also starts the path that returns as up_taken, and has a budget of its own
+set up_word [get_ports {up_kind* up_tag* up_data*}]
 set_output_delay {*}$outside -max $slice_up_word_budget $up_word
-set_output_delay {*}$outside -min 0 $up_word
+set_output_delay {*}$outside -max $slice_up_valid_budget [get_ports up_valid]
+set_output_delay {*}$outside -min 0 [get_ports {up_valid up_kind* up_tag* up_data*}]
 set_input_delay {*}$outside -max $slice_up_taken_budget [get_ports up_taken]
 set_input_delay {*}$outside -min 0 [get_ports up_taken]
 

@@ -1,7 +1,8 @@
 # sign-off wants a buffer between every switching port and its logic. timing-driven placement
 # replaced the input buffer of a tight port by an inverter, and repair removed another, so each
 # port gets its buffer back here and keeps it
-set port_buffer BUFx2_ASAP7_75t_R
+# an input buffer put back here stands on a port's path into the slice, which up_taken leaves little time
+set port_buffer BUFx2_ASAP7_75t_SL
 set output_buffer $::env(FSC_OUTPUT_BUFFER)
 
 set block [ord::get_db_block]
