@@ -499,6 +499,117 @@ in its sign-off run is +7.7 ps, on ``pt_in_data[194]`` under its port budget.
 No second rebudget was made, and ``up_taken``'s excess is listed among the
 known weaknesses in the integration notes.
 
+Fast grade
+~~~~~~~~~~
+
+The fast grade runs the same slice at 893 ps. The top's budgets are the
+specification's and do not change with the period. The slice's budgets were
+derived once from the fast grade's own flat run, on the top of run FT1 and the
+slice of run FS1, in the same way as above: the measured figure of each group,
+the worst over the eight slices, and 10 ps over it, rounded to 5 ps. The 10 ps
+leave room for the top to move when it is built again on the new slice.
+
+``up_valid`` has a budget of its own. It starts the path that returns as
+``up_taken``, and ``up_taken``'s figure was measured with ``up_valid`` at
+480 ps. The slice of run FS2 took the up word's new 325 ps for ``up_valid``
+too, and the top built on it missed by 61.2 ps on that path at its clock tree.
+``up_taken`` keeps 5 ps over its figure, because the slice's own sign-off
+times its path against the gates and the queue count with less than 60 ps to
+spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - First budget
+     - Measured, FT1 and FS1 (slice)
+     - Flat slack, FT1 and FS1
+     - Budget
+     - Left inside the slice
+   * - ``dn_beat_*``
+     - in
+     - 670
+     - 581.4 (6)
+     - 100.0
+     - 595
+     - 268
+   * - ``dn_cmd_*``
+     - in
+     - 670
+     - 591.5 (6)
+     - 105.7
+     - 605
+     - 258
+   * - ``rst``
+     - in
+     - 670
+     - 534.5 (6)
+     - 163.8
+     - 545
+     - 318
+   * - ``up_hold``
+     - in
+     - 670
+     - 534.6 (0)
+     - 184.4
+     - 545
+     - 318
+   * - ``up_taken``
+     - in
+     - 560
+     - 554.8 (1)
+     - 48.3
+     - 560
+     - 303
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 670
+     - 569.9 (7)
+     - 88.9
+     - 580
+     - 283
+   * - ``up_valid``
+     - out
+     - 480
+     - 313.3 (3), with the up word
+     - 300.2
+     - 480
+     - 383
+   * - ``up_kind``, ``up_tag``, ``up_data``
+     - out
+     - 480
+     - 313.3 (3)
+     - 300.2
+     - 325
+     - 538
+   * - ``st_ready``, ``st_done``
+     - out
+     - 603
+     - 562.1 (7)
+     - 118.7
+     - 575
+     - 288
+   * - ``scan_out``
+     - out
+     - 685
+     - 573.8 (7)
+     - 88.9
+     - 585
+     - 278
+   * - ``slice_id``
+     - in
+     - 40
+     - tied
+     - 
+     - 40
+     - 823
+
+The first budgets were those of the 1.06 GHz grade, with ``up_taken`` at
+560 ps after its 552.7 ps in the flat run on T15 and S9, and the up word at
+480 ps after its 424.3 ps there. Every budget now lies in
+``constraints/grades.tcl`` under the grade's name, beside the period.
+
 Static IR drop
 --------------
 
@@ -543,6 +654,9 @@ Constraint files
 
    * - File
      - Contents
+   * - ``constraints/grades.tcl``
+     - Each grade's clock period and slice budgets, chosen by ``FSC_GRADE``
+       (``standard`` unless set, or ``fast``)
    * - ``constraints/slice/func.sdc``, ``constraints/slice/shift.sdc``
      - The slice in each mode
    * - ``constraints/top/func.sdc``, ``constraints/top/shift.sdc``

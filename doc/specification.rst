@@ -361,7 +361,7 @@ Clocks, resets and modes
      - Period
      - Domain
    * - ``clk``
-     - 943 ps
+     - 943 ps (1.06 GHz grade), 893 ps (fast grade)
      - everything except the register file
    * - ``hclk``
      - 2.5 ns, asynchronous
@@ -369,6 +369,13 @@ Clocks, resets and modes
    * - both, scan shift
      - 10 ns
      - 
+
+The unit comes in two speed grades of the same RTL and floorplan, the
+1.06 GHz grade and the fast grade at 1.12 GHz. Only ``clk`` and the
+``clk``/``hclk`` crossing bound of one ``clk`` period differ between them, and
+the slice's port budgets, which each grade derives from its own flat run (port
+budget document). The ports' budgets, the throughput in cycles, both latencies
+and the slice outline are the same in both.
 
 The modes are ``func`` and ``shift``. Timing is signed off at SS (0.63 V,
 100 C) with 5% on-chip variation and at FF for hold. Setup uncertainty is
@@ -389,7 +396,10 @@ Test
 Every flop is an SDFH scan flop after layout. Each slice has four chains, and
 the top has three ``clk`` chains and one ``hclk`` chain. No chain mixes clock
 domains. Clock gates are ``ICGx1_ASAP7_75t_R`` behind a wrapper whose test
-enable is ``scan_en``. SRAMs, clock gates and synchronizers each have a wrapper
+enable is ``scan_en``. Layout swaps the slice's gates for the SLVT cell of the
+same size before the clock tree, because a gate is clocked well ahead of the
+registers behind it and the SLVT cell needs about 20 ps less setup on its
+enable. SRAMs, clock gates and synchronizers each have a wrapper
 module.
 
 Floorplan
@@ -556,7 +566,18 @@ starts there, so the drops of the two levels add. The limit is shared out as
 0.3% of the supply inside a slice, fed at its M5 pins, and 2.7% at the top,
 which is fed at bumps on M9 modelled by their pad footprint. These are the
 specification's limits (``ir_drop_pct``) of the two levels. The SRAMs are
-counted at 4 mW (256 x 64) and 6 mW (256 x 128), 28 mW a slice.
+counted at 4 mW (256 x 64) and 6 mW (256 x 128), 28 mW a slice, in the
+1.06 GHz grade, and at 4.22 and 6.34 mW in the fast grade, where they scale
+with the clock. Sign-off adds the specification's ``macro_mw`` to the power of
+the SRAM model, which is about 2.99 mW a macro on the workload at 943 ps and
+3.14 mW at 893 ps, so the adders are the estimates less that power: 1.02 and
+3.02 mW at 943 ps, 1.08 and 3.20 mW at 893 ps.
+
+Up to Release 1.1 the adders were the whole estimates, so each SRAM was
+counted at about 7 and 9 mW and a slice's SRAMs at 45.9 mW. Every power and IR
+figure of those runs is high by that much. The runs of Release 1.1, S9 and
+T15, were signed off again with the corrected count, and the slice's power
+fell from 54.858 mW to 36.978 mW (slice sign-off record).
 
 The shares were first 1.0% and 2.0%, and were moved once, from measured
 figures. The slice of run S8 read 0.19% at most (on VSS), so it used less

@@ -27,6 +27,16 @@ def mode_sdcs(configs):
     return found
 
 
+def mode_vars(configs):
+    """The variables that the [[mode]] tables of the configurations set for their SDC, such as the grade."""
+    found = {}
+    for config in configs:
+        with open(config, "rb") as file:
+            for mode in tomllib.load(file).get("mode", []):
+                found.update(mode.get("vars", {}))
+    return found
+
+
 def sourced(sdc, root):
     """The project's files that an SDC sources through $root, and the files outside it by absolute path."""
     inside, outside = [], []
@@ -123,6 +133,10 @@ def manifest(args):
         f"# commit {revision}, " + ", ".join(f"{level} run {run}" for level, run in sorted(runs.items())),
         "# the SDC copies read FSC_ROOT as the folder of this file",
         "# the platform has one set of extraction rules, so each level's one SPEF stands for both RC corners",
+    ]
+    for name, value in sorted(mode_vars(args.config).items()):
+        lines.append(f"# the SDC copies are read with {name}={value} in the environment, as sign-off reads them")
+    lines += [
         "",
         f"{'file':<28} {'bytes':>11}  {'sha256':<64}  {'run':<6} {'commit':<20} made from",
     ]
