@@ -10,7 +10,7 @@ fsc_slice,excepted_endpoints,0
 fsc_slice,exceptions,2
 fsc_slice,hold_slack_ns,0.011755
 fsc_slice,period_ns,0.943
-fsc_slice,power_mw,54.8578
+fsc_slice,power_mw,36.9778
 fsc_slice,setup_slack_ns,0.01277
 fsc_slice,synth_cells,23425
 fsc_slice,timed_endpoints,29282
@@ -28,7 +28,7 @@ fsc_top,exceptions,14
 fsc_top,hold_slack_ns,0.009474
 fsc_top,max_delays_ns,0.943
 fsc_top,period_ns,0.943
-fsc_top,power_mw,465.263
+fsc_top,power_mw,322.223
 fsc_top,setup_slack_ns,0.007691
 fsc_top,synth_cells,21581
 fsc_top,timed_endpoints,34382
