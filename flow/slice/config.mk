@@ -36,6 +36,9 @@ export POST_PDN_TCL        = $(FSC_FLOW_DIR)/slice/pins.tcl
 
 # placement
 export PLACE_DENSITY          = 0.60
+# the repairs keep 15% of each slew limit in hand. S11 routed with an INVx1 driving nine loads at
+# 343 ps, over the 320 ps limit, where its estimate had met the limit
+export SLEW_MARGIN            = 15
 export POST_GLOBAL_PLACE_TCL  = $(FSC_FLOW_DIR)/common/scan_stitch.tcl
 export FSC_SCAN_CHAINS        = clk {0 1 2 3}
 
