@@ -5,11 +5,14 @@ SLICE_STAGE_INPUTS += \
   4_1_cts:flow/common/macro_clocks.tcl \
   4_1_cts:flow/common/wire_rc.tcl \
   4_1_cts:flow/common/port_buffers.tcl \
-  5_2_route:flow/common/route_gate.tcl
+  5_2_route:flow/common/route_gate.tcl \
+  5_2_route:tools/routed_repair.tcl
 
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it. the port budgets hold
 # registers on port paths to 30 ps of the mean arrival, and the tree keeps its own reserve for routing
 SLICE_ORFS += FSC_CTS_TOOL_ARGS='-max_skew 25'
+# repairs on extracted wires after detailed routing, with laypnr's own command
+SLICE_ORFS += POST_DETAIL_ROUTE_TCL=$(abspath tools/routed_repair.tcl)
 
 .PHONY: slice-route slice-gds slice-views
 slice-route: slice-stale
