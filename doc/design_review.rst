@@ -210,3 +210,61 @@ Second review
        carved with.
      - ``+test=scroll`` and ``+test=workload``: lists after scrolls in both
        axes, checked in window coordinates.
+
+Fast grade review
+-----------------
+
+The fast grade's part of the plan and its limits were reviewed against the
+requirements and the measured figures of the 1.06 GHz grade (runs S9, T15 and
+their flat run) before the grade was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FG-01
+     - Port budgets scaled with the period (depth 357, pass-through 402,
+       AXI4 447 ps). The neighbours' clock to output and wires stay as they
+       are, so an ISP output that meets its own 424 ps would miss the entry
+       register by up to 22 ps in the chip while the unit signed off. Held at
+       424 ps, the entry's +7.7 ps at 943 ps becomes about -42 ps at 893 ps.
+     - serious
+     - The fast grade keeps the requirements' 377, 424 and 472 ps. The entry's
+       hold buffers, which cost its setup, are cut at their cause (run
+       record, *Buffers and clock of the top*).
+     - Fast grade's top sign-off and flat run: the entry's setup slack at SS
+       (+13.2 ps on FT1 in its flat run).
+   * - FG-02
+     - Sign-off adds ``macro_mw`` to the SRAM model's own power, about
+       2.99 mW a macro on the workload of S9. With adders of 4 and 6 mW each
+       SRAM counted 7 and 9 mW, and a slice's SRAMs 45.9 mW against the 28 mW
+       of the requirements.
+     - serious
+     - The adders are the estimates less the model's power: 1.02 and 3.02 mW
+       at 943 ps, 1.08 and 3.20 mW at 893 ps. Earlier power and IR figures
+       are marked as counted high.
+     - S9 and T15 signed off again under the corrected count (slice
+       36.978 mW, of which the SRAMs 28.03 mW), and every sign-off run of
+       both grades since.
+   * - FG-03
+     - Shares of 0.2% and 2.8% for the slice and the top were not the
+       proportional split that they claimed, and lay below the slice's
+       measured 0.2005% at the scaled clock.
+     - serious
+     - The shares stay at 0.3% and 2.7%. With each SRAM counted once the
+       drops were expected near 0.12% and 1.9%.
+     - IR items of both grades' sign-off runs (T15 again: 1.77% on VDD and
+       1.59% on VSS; slice 0.17% and 0.14%).
+   * - FG-04
+     - 701 ps of insertion delay is 78% of 893 ps, not 74%, and the tightest
+       long bus at 893 ps is the beat broadcast (+63.6 ps at 943 ps), which
+       the plan did not name.
+     - minor
+     - Plan corrected.
+     - Fast grade's flat run and bus plan (the broadcast's boundary slack
+       +100.0 ps at slice 6 on FT1 and FS1).

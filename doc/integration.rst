@@ -11,8 +11,9 @@ are in picoseconds unless a unit is given.
 Hand-off views
 --------------
 
-The block is handed over as one set of views for each level, written by
-``make views`` into ``build/views``. The slice's views come from its routed
+The block is handed over as one set of views for each level and speed grade,
+written by ``make views`` into ``build/views`` for the 1.06 GHz grade and by
+``make views GRADE=fast`` into ``build/fast/views`` for the fast grade. The slice's views come from its routed
 database and the top's from its ECO variant, which is the top's final layout.
 Neither layout is rebuilt by the target, so the views always describe the
 layouts that the flow left. The run that made each layout is given as
@@ -97,7 +98,11 @@ Constraints
 The SDC files are those that the sign-off configurations name for the modes
 ``func`` and ``shift`` of each level, with the shared derates, the driving
 cells and the top's port lists that they source. They find these through
-``FSC_ROOT``, which must name the ``build/views`` folder. The helper that
+``FSC_ROOT``, which must name the views' folder. Both grades share the SDC
+files, and ``constraints/grades.tcl`` takes the period and the slice's budgets
+of the grade that ``FSC_GRADE`` names: ``fast`` for the fast grade's views,
+and the 1.06 GHz grade when it is not set. The manifest of the fast grade's
+views says so. The helper that
 places the port budgets at the mean clock arrival belongs to the sign-off
 installation and is sourced from ``/opt/signoff/sdc.tcl`` where it lies. It is
 not copied, and the manifest gives its checksum. In a flat session of the

@@ -1,0 +1,122 @@
+Fast grade
+==========
+
+The fast grade runs the same RTL at 893 ps. Its runs are named FS (slice) and
+FT (top) so that they stand apart from the 1.06 GHz grade's S and T runs. All
+figures are in picoseconds, setup at SS and hold at FF.
+
+First slice, FS1
+----------------
+
+The slice was first synthesized at 893 ps as the 1.06 GHz grade's was, at
+medium effort. Synthesis met the clock by its estimate with 1 ps to spare, but
+the flow stopped at its route gate, 119.7 ps short at global routing against
+the gate's 44.7 ps. The misses fell in three groups:
+
+.. code-block:: text
+
+   u_up_port.g_entry[14].u_gate.u_icg/ENA (ICGx1_ASAP7_75t_R)  956.8 1076.5 -119.7 (VIOLATED)
+   g_lane[1].u_project.s5_u_high[35]$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 1126.1 1228.7 -102.6 (VIOLATED)
+   scan_out[0] (output)                  463.9  560.9  -96.9 (VIOLATED)
+
+- ``up_taken`` reached the enables of the up port's fifteen slot gates through
+  nine cells. Each gate is clocked 143 ps ahead of the registers behind it and
+  needs 65 ps of setup. The enable's term for a word that goes straight to the
+  head was needless, because the slot at the write pointer is free whenever
+  the buffer is empty, so the RTL now enables the slot on any push. All twelve
+  bench runs and the slice testbench pass on the change.
+- The lanes' projection stages lost up to 135 ps from the synthesis estimate
+  to the tree, mostly in full adders of the RVT flavour. Synthesis at high
+  effort and 50 ps inside the period (``flow/grades.mk``) routed at -39.6 ps
+  on the flow's global-route estimate, against -75.2 ps at high effort alone,
+  both with the slot-gate change. A
+  setup margin of 25 ps in the flow's repair made it worse (-84.7 ps), and was
+  dropped.
+- ``scan_out[0]`` left a gated register through an RVT BUFx2, which took
+  117 ps to drive the 20 fF of the port. Every slice output now gets BUFx4f.
+
+FS1 itself, with these three changes, routed clean and its sign-off slack run
+missed by 21.0 ps, on port paths alone: ``dn_cmd_valid`` to the command gate
+(-21.0), ``up_taken`` to the head gate (-12.5) and ``dn_cmd_data`` to the
+command registers (-6.2). Both gates were clocked about 120 ps ahead of their
+registers, so the slice's gates are now SLVT, whose setup is about 40 ps
+against 57 to 67 for RVT.
+
+First top, FT1
+--------------
+
+FT1 was built on FS1's views with two changes to the top's flow, which serve
+the 1.06 GHz grade too (section *Buffers and clock of the top*): the router's
+crosstalk cures were turned off, and the pass-through entry's clock gate is
+hung further up the west tap's tree. It routed clean and met its own sign-off
+at 893 ps, setup +2.1 ps (``m_axi_rdata[4]``) and hold +9.9 ps, with one
+failing item: the slice view's minimum period at ``u_slice0/clk`` (-14.1 ps),
+which is FS1's own miss.
+
+The flat run on FT1 and FS1 missed by 8.4 ps inside slice 2, on the lanes'
+projection (``s4_y[3]`` to ``s5_v_low[30]``), and met every boundary path:
+
+.. code-block:: text
+
+   port reference clk: u_command_launch.dn_cmd_data[5]$_DFFE_PP_/CLK at 650.8, the mean of 6270 top registers 650.8
+   boundary broadcast: measured budget 581.4 at u_slice6, slack 100.0
+   boundary commands: measured budget 591.5 at u_slice6, slack 105.7
+   boundary up_taken: measured budget 554.8 at u_slice1, slack 48.3
+   boundary up_word: measured budget 313.3 at u_slice3, slack 300.2
+   boundary scan_out: measured budget 573.8 at u_slice7, slack 88.9
+   pass-through forward setup: slack 117.8, u_pt_west.out_data[234]$_DFF_P_/QN -> u_pt_east.out_data[234]$_DFF_P_/D
+   pass-through entry setup: slack 13.2, pt_in_data[13] -> u_pt_west.out_data[13]$_DFF_P_/D
+   pass-through exit setup: slack 19.4, u_pt_east.out_data[341]$_DFF_P_/QN -> pt_out_data[341]
+
+The slice's budgets were derived from these figures once (port budget
+document, section *Fast grade*).
+
+Second slice and top, FS2 and FT2
+---------------------------------
+
+FS2 took the new budgets and the SLVT gates. Its sign-off slack run missed by
+10.9 ps on ``up_taken`` to ``u_up_port.total[3]``, 30 ps of it in an RVT
+BUFx2 that the flow had put back on the port. FT2 stopped at the top's tree
+gate, 61.2 ps short on ``u_slice1``'s ``up_valid`` back to its ``up_taken``.
+FS2 had taken the up word's new budget of 325 ps for ``up_valid`` as well,
+while ``up_valid`` starts the path that returns as ``up_taken``, whose 554.8 ps
+were measured with ``up_valid`` at 480 ps. ``up_valid`` now has a budget of
+its own, 480 ps in the fast grade, and the input buffers that the flow puts
+back are SLVT.
+
+Third to ninth slice, the third and fourth top
+----------------------------------------------
+
+FS3 took ``up_valid``'s own budget and SLVT input buffers. Its flow's view
+read -1.8 ps at SS for FS2 and +10.0 ps for FS3. FT3, built on it, stopped at
+its route gate, 47.1 ps short, on ``rst_n`` into its synchronizer. The layout
+SDC had bounded the resets to one period from the port registers' mean clock
+arrival, and FT3's tree put that mean at 868 ps on the flow's estimate against
+758 ps in FT1. The layout now bounds them to two periods from that arrival,
+which still holds sign-off's bound of one period from the clock edge. FT4, on
+the same slice, routed with setup +0.3 ps after its tree and -5.5 ps at global
+routing on the flow's estimates, and went through the top's ECO.
+
+The 1.06 GHz grade's slice of the same changes (S11, then S12 with a slew
+margin of 15% in the flow's repairs) failed sign-off's electrical check on the
+ten loads of one INVx1 at 343 and 353 ps, over the 320 ps limit. Neither the
+margin nor a second design repair after global routing changed it, because
+the net lies in the scan enable's tree, which the slice's SDC holds by case
+analysis, so the flow gave it no slew at all:
+
+.. code-block:: text
+
+   rebuffer504/Y ^ 0.00:0.00 v 0.00:0.00       (the flow's view of the net)
+   rebuffer504/Y   0.320000    0.351002   -0.031002 (VIOLATED)   (sign-off, S12)
+
+The routed slice is now repaired on extracted wires before its database is
+written, with the scan enable free of case analysis and bounded as the shift
+mode bounds it (``tools/routed_repair.tcl``). That repair found the ten pins
+and mended the net, and put in about 800 hold buffers at FF for paths that
+the free scan enable opens (797 in S17, 830 in FS9). S17 and FS9 are the
+slices that were signed off.
+
+The tops were not built again on S17 and FS9. T19 was built on S12's views and
+FT4 on FS3's, and each top's ECO stage was run again to merge the final
+slices' GDS. Their sign-off runs read S17's and FS9's views, and the flat runs
+time the final netlists of both levels together.
