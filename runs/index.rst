@@ -6,8 +6,8 @@ SS for setup and FF for hold, in picoseconds. For runs S2 to S6 it is the
 flow's own figure at global route, and for S7 to S9, T8, T11 and T13 to T15 the sign-off
 figure on the extracted layout. Overflow is the global router's count of tracks
 over the derated capacity after its repairs, or on its first pass where marked. Area is the standard-cell and
-macro area over the core. Records of the runs that decided something follow
-the table.
+macro area over the core. Runs of the fast grade are named FS (slice) and FT (top), and their timing is
+at 893 ps. Records of the runs that decided something follow the table.
 
 .. list-table::
    :header-rows: 1
@@ -255,3 +255,93 @@ the table.
      - 12
      - 0
      - 84.6%
+   * - S9
+     - slice
+     - sign-off again, SRAMs counted once
+     - +12.8
+     - 0
+     - +11.8
+     - 
+     - 0
+     - 54.1%
+   * - T15
+     - top
+     - sign-off again, SRAMs counted once
+     - +7.7
+     - 0
+     - +9.5
+     - 
+     - 0
+     - 84.6%
+   * - FS1
+     - slice, fast
+     - global route
+     - -119.7 (global route)
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - FT1
+     - top, fast
+     - sign-off slack on FS1's views
+     - +2.1
+     - 
+     - +9.9
+     - 13
+     - 0
+     - 
+   * - FS3
+     - slice, fast
+     - detailed route
+     - +10.0 (flow's view)
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - FT3
+     - top, fast
+     - global route, stopped at the gate
+     - -47.1 (global route)
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - FT4
+     - top, fast
+     - sign-off
+     - +0.1
+     - 0
+     - +9.2
+     - 
+     - 0
+     - 83.7%
+   * - S17
+     - slice
+     - sign-off
+     - +18.2
+     - 0
+     - +14.8
+     - 
+     - 0
+     - 53.9%
+   * - FS9
+     - slice, fast
+     - sign-off
+     - +15.9
+     - 0
+     - +14.1
+     - 
+     - 0
+     - 54.1%
+   * - T19
+     - top
+     - sign-off
+     - +31.7
+     - 0
+     - +10.0
+     - 
+     - 0
+     - 83.7%
