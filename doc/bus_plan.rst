@@ -147,3 +147,16 @@ runs the flat timing again and rewrites these tables with the integration
 notes' own. The column of run T2 is the flat run on the global routes of that
 run, which the first rebudget used. Paths through the slices' SRAMs rest on
 the typical-only SRAM views, so their slack is an estimate.
+
+Fast grade
+----------
+
+The fast grade has the same buses, stages and layers. Its tables come from its
+own flat run, written by ``make handoff-tables GRADE=fast`` into
+``generated/fast``. The run of T2 has no counterpart there.
+
+.. include:: generated/fast/bus_repeaters.rst
+
+.. include:: generated/fast/bus_routing.rst
+
+.. include:: generated/fast/bus_paths.rst

@@ -179,6 +179,12 @@ port budget document (section *Top*) hold only with these latencies.
 
 .. include:: generated/clock_latency.rst
 
+The fast grade's table is written by ``make handoff-tables GRADE=fast`` from
+its finished sign-off runs, which had not ended for run FT4 when this was
+written. In its flat run the top's registers arrive at 679.1 ps on average at
+SS, against 697.2 ps in the flat run of T19 and 700.8 ps in the sign-off run
+of T15.
+
 The range of each interface lies within the sign-off rule for skew at the
 port registers, which allows each of them 5% of the period or 30 ps from the
 mean of the top's registers, whichever is wider.
@@ -265,6 +271,10 @@ points on the M9 straps under it.
 
 .. include:: generated/power.rst
 
+The fast grade's power table comes from its top's sign-off run in the same
+way, and is not yet written. Its slice (run FS9) draws 38.86 mW, of which the
+SRAMs take 29.59 mW, and drops 0.13% on VDD and 0.14% on VSS.
+
 Static IR drop is shared out as 0.3% of the supply inside a slice and 2.7%
 at the top, 3% in all. These shares were set from measured figures. The
 slice's sign-off run S8 gave 0.19%, fed at its own M5 supply pins. The routed
@@ -304,6 +314,20 @@ estimates:
 
 Known weaknesses and open items
 -------------------------------
+
+- The tops of both grades were not built again on their final slices. T19 was
+  laid out on the views of S12 and FT4 on those of FS3. The final slices S17
+  and FS9 differ from those by the repair on extracted wires, and each top's
+  sign-off run and flat run read the final slices' views and netlists. A
+  clean ``make signoff`` rebuilds the tops on the final views, and its
+  layouts have not been seen.
+- The fast grade's top meets setup at SS by 0.1 ps (``m_axi_rid[2]`` into the
+  memory master), and the pass-through entry by 1.9 ps. Both inputs still
+  carry hold buffers ahead of their registers, about three to five a bit at
+  the entry.
+- The top's clock reaches its registers at about 700 ps at SS in both grades.
+  The trunk from the clock pin to the taps was not redesigned (run record,
+  *Buffers and clock of the top*).
 
 - The top's IR drop is measured with each slice's current drawn at its M5
   pin midpoints. The worst drop (at ``u_slice4``'s centre on VDD, at

@@ -337,6 +337,13 @@ default mutants again: 29 of 30 and 18 of 20 were caught at each level, and
 the survivors were 0, 100 and 108 in the slice and 31, 92 and 96 in the top,
 the same as below.
 
+The up port's slot gates later took a push alone as their enable (README,
+*RTL freeze*). The default draws of both grades' slice runs on that RTL, S17
+and FS9, caught 29 of 30 and 18 of 20 again, and left the same three
+survivors, 0, 100 and 108.
+The tops' mutant checks on that RTL, in the runs of T19 and FT4, had not
+ended when this record was written.
+
 .. list-table::
    :header-rows: 1
 

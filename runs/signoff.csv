@@ -3,18 +3,34 @@ fsc_slice,bench_carve_cycles,4272
 fsc_slice,bench_frame_done_cycles,4286
 fsc_slice,bench_lanes,2
 fsc_slice,bench_passthrough_latency,2
-fsc_slice,cell_area_um2,4891.02
+fsc_slice,cell_area_um2,4848.67
 fsc_slice,core_area_um2,19536.1
 fsc_slice,die_area_um2,20019.4
 fsc_slice,excepted_endpoints,0
 fsc_slice,exceptions,2
-fsc_slice,hold_slack_ns,0.011755
+fsc_slice,hold_slack_ns,0.014826
 fsc_slice,period_ns,0.943
-fsc_slice,power_mw,36.9778
-fsc_slice,setup_slack_ns,0.01277
-fsc_slice,synth_cells,23425
+fsc_slice,power_mw,36.6857
+fsc_slice,setup_slack_ns,0.018184
+fsc_slice,synth_cells,23362
 fsc_slice,timed_endpoints,29282
-fsc_slice,wire_length_um,204671
+fsc_slice,wire_length_um,200868
+fsc_slice_fast,bench_carve_cycles,4272
+fsc_slice_fast,bench_frame_done_cycles,4285
+fsc_slice_fast,bench_lanes,2
+fsc_slice_fast,bench_passthrough_latency,2
+fsc_slice_fast,cell_area_um2,4879.56
+fsc_slice_fast,core_area_um2,19536.1
+fsc_slice_fast,die_area_um2,20019.4
+fsc_slice_fast,excepted_endpoints,0
+fsc_slice_fast,exceptions,2
+fsc_slice_fast,hold_slack_ns,0.014136
+fsc_slice_fast,period_ns,0.893
+fsc_slice_fast,power_mw,38.8601
+fsc_slice_fast,setup_slack_ns,0.015924
+fsc_slice_fast,synth_cells,23137
+fsc_slice_fast,timed_endpoints,29282
+fsc_slice_fast,wire_length_um,205121
 fsc_top,bench_carve_cycles,4272
 fsc_top,bench_frame_done_cycles,4286
 fsc_top,bench_lanes,2
