@@ -32,7 +32,10 @@ T15, were signed off again under the corrected SRAM count: SIGNOFF PASS at both
 levels, the slice at 36.978 mW (54.858 mW before) and the top at 322.22 mW
 (465.26 mW before), with the top's worst static drop at 1.77% on VDD (2.616%
 before). Every power and IR figure of the runs up to Release 1.1 was counted
-high, since each SRAM was counted at about 7 or 9 mW.
+high, since each SRAM was counted at about 7 or 9 mW. That `make signoff`
+passed its first ten steps; its SLVT, flat-timing and port-skew steps failed
+after its top's ECO stage was ended by another job of this session, and were
+not run again on S9 and T15.
 
 | Item | 1.06 GHz grade | Fast grade |
 | --- | --- | --- |
