@@ -42,6 +42,7 @@ not run again on S9 and T15.
 | Slice | run S17, routed at 53.9% in the frozen outline; whole sign-off run: SIGNOFF PASS, 28 checks | run FS9, routed at 54.1% in the same outline; whole sign-off run: SIGNOFF PASS, 28 checks |
 | Top | run T19, routed, ECO, merged with S17's GDS; whole sign-off run: in progress at the end of the session, with 25 checks passed (timing, equivalence, LVS, IR, power, coverage, gate simulation among them) and DRC, mutants, levels, goals and faults still running; not signed off | run FT4, routed, ECO, merged with FS9's GDS; whole sign-off run: in progress at the end of the session, with 23 checks passed (timing, equivalence, LVS, coverage, gate simulation among them) and DRC, mutants, power, IR, levels, goals and faults still running; not signed off |
 | Own checks | scan shift at both levels, four-state check, latency probe, utilization, SLVT share, floorplan check: pass; flat timing: setup +20.9 ps, hold +10.0 ps in both modes, on the tops' sign-off parasitics before their runs ended; port skew not run | the same checks pass; flat timing: setup +1.7 ps, hold +9.2 ps in both modes, on the same footing; port skew not run |
+| Hand-off views | written from S17 and T19 and read back: GDS PASS and VIEWS PASS at both levels | written from FS9 and FT4 and read back with `FSC_GRADE=fast`: GDS PASS and VIEWS PASS at both levels |
 | Slice budgets | those of Release 1.1, from its routed flat run | derived once from the flat run of FT1 and FS1 (port budget document, section *Fast grade*) |
 | Open items | none in `signoff/pending`; the top's whole run and the clean `make signoff` are not finished | none in `signoff/pending`; the same |
 
@@ -49,8 +50,8 @@ Known weaknesses, written out in the integration notes and the run records:
 
 - Neither top's whole sign-off run had ended when the session closed, so
   neither grade is signed off at this commit. The port skew at the port
-  registers, the DRC draws with further seeds and the hand-off tables of the
-  fast grade were not run on the final layouts.
+  registers, the DRC draws with further seeds and the fast grade's clock
+  latency and power tables were not run on the final layouts.
 - The tops were laid out on earlier views of their slices (T19 on S12's, FT4
   on FS3's). Their sign-off runs and the flat runs read the final slices, S17
   and FS9. A clean `make signoff` rebuilds the tops on the final views, and
