@@ -341,8 +341,8 @@ The up port's slot gates later took a push alone as their enable (README,
 *RTL freeze*). The default draws of both grades' slice runs on that RTL, S17
 and FS9, caught 29 of 30 and 18 of 20 again, and left the same three
 survivors, 0, 100 and 108.
-The tops' mutant checks on that RTL, in the runs of T19 and FT4, had not
-ended when this record was written.
+The tops' default draws in the runs of T19 and FT4 passed with the same
+survivors as before, 31, 92 and 96.
 
 .. list-table::
    :header-rows: 1

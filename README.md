@@ -40,7 +40,7 @@ not run again on S9 and T15.
 | Item | 1.06 GHz grade | Fast grade |
 | --- | --- | --- |
 | Slice | run S17, routed at 53.9% in the frozen outline; whole sign-off run: SIGNOFF PASS, 28 checks | run FS9, routed at 54.1% in the same outline; whole sign-off run: SIGNOFF PASS, 28 checks |
-| Top | run T19, routed, ECO, merged with S17's GDS; whole sign-off run: in progress at the end of the session, with 25 checks passed (timing, equivalence, LVS, IR, power, coverage, gate simulation among them) and DRC, mutants, levels, goals and faults still running; not signed off | run FT4, routed, ECO, merged with FS9's GDS; whole sign-off run: in progress at the end of the session, with 23 checks passed (timing, equivalence, LVS, coverage, gate simulation among them) and DRC, mutants, power, IR, levels, goals and faults still running; not signed off |
+| Top | run T19, routed, ECO, merged with S17's GDS; whole sign-off run: in progress at the end of the session, with 26 checks passed (timing, equivalence, LVS, IR, power, coverage, gate simulation and mutants among them) and DRC, levels, goals and faults still running; not signed off | run FT4, routed, ECO, merged with FS9's GDS; whole sign-off run: in progress at the end of the session, with 24 checks passed (timing, equivalence, LVS, coverage, gate simulation and mutants among them) and DRC, power, IR, levels, goals and faults still running; not signed off |
 | Own checks | scan shift at both levels, four-state check, latency probe, utilization, SLVT share, floorplan check: pass; flat timing: setup +20.9 ps, hold +10.0 ps in both modes, on the tops' sign-off parasitics before their runs ended; port skew not run | the same checks pass; flat timing: setup +1.7 ps, hold +9.2 ps in both modes, on the same footing; port skew not run |
 | Hand-off views | written from S17 and T19 and read back: GDS PASS and VIEWS PASS at both levels | written from FS9 and FT4 and read back with `FSC_GRADE=fast`: GDS PASS and VIEWS PASS at both levels |
 | Slice budgets | those of Release 1.1, from its routed flat run | derived once from the flat run of FT1 and FS1 (port budget document, section *Fast grade*) |
@@ -70,7 +70,8 @@ Known weaknesses, written out in the integration notes and the run records:
 - Of the mutant check's survivors, 0, 92, 96 and 110 are proved equal to the
   RTL at a scope of the design (`make proofs`) and 94 is caught by the slice
   testbench; 100, 108, 91, 101 and 31 stay as the verification document
-  describes. The slices of both grades left survivors 0, 100 and 108 again.
+  describes. Both grades left survivors 0, 100 and 108 in the slice and 31, 92
+  and 96 in the top again.
 - Every figure that rests on the SRAMs' typical-only views is an estimate.
 
 ### RTL freeze
@@ -111,7 +112,7 @@ keeps.
 | Clock skew at port registers | 5% of the period (47.2 ps) | not run on T19 (`make port-skew` needs the finished sign-off run) | `make port-skew` on S17 and T19 |
 | DRC, LVS, router | clean | clean in the whole runs' window draws | sign-off runs S17, T19 |
 | Coverage | 90% lines and branches | passed in T19's run (figures not read) | top sign-off run T19 |
-| Mutants | 85% of 30, 70% of 20 control | slice 29 of 30 and 18 of 20 control; top not finished | sign-off runs S17, T19 |
+| Mutants | 85% of 30, 70% of 20 control | slice 29 of 30 and 18 of 20 control; top passed, survivors 31, 92, 96 | sign-off runs S17, T19 |
 | Scan | four chains a slice, one domain each | all 36 chains of the routed top and the slice's 4 shifted clean in simulation | `make scan-slice`, `make scan-top` |
 | Equivalence | netlists equal to the RTL | slice and top proved by sign-off | sign-off runs S17, T19 |
 
@@ -134,7 +135,7 @@ keeps.
 | Clock skew at port registers | 5% of the period (44.7 ps) | not run on FT4, as for T19 | `make port-skew GRADE=fast` |
 | DRC, LVS, router | clean | clean in the whole runs' window draws | sign-off runs FS9, FT4 |
 | Coverage | 90% lines and branches | passed in FT4's run (figures not read) | top sign-off run FT4 |
-| Mutants | 85% of 30, 70% of 20 control | slice 29 of 30 and 18 of 20 control; top not finished | sign-off runs FS9, FT4 |
+| Mutants | 85% of 30, 70% of 20 control | slice 29 of 30 and 18 of 20 control; top passed, survivors 31, 92, 96 | sign-off runs FS9, FT4 |
 | Scan | four chains a slice, one domain each | all 36 chains of the routed top and the slice's 4 shifted clean in simulation | `make scan-slice GRADE=fast`, `make scan-top GRADE=fast` |
 | Equivalence | netlists equal to the RTL | slice and top proved by sign-off | sign-off runs FS9, FT4 |
 
