@@ -225,18 +225,31 @@ pictures:
 	convert $(PICTURE_DIR)/fsc_top.png -resize 1400x doc/images/fsc_top.png
 	convert $(PICTURE_DIR)/fsc_slice.png -resize 500x doc/images/fsc_slice.png
 
-# every level from the RTL to GDS, its whole sign-off run, and the project's own checks. the top's layout comes
-# ahead of the slice's sign-off, which may wait for another run to end;
-# every step runs even after a failure, and the failures are the next work
-SIGNOFF_STEPS = views-slice eco-top signoff-slice signoff-top \
+# every level from the RTL to GDS, its whole sign-off run, and the project's own checks. make signoff covers
+# both grades: first both grades' layouts side by side (the slice to its views, the top through its ECO; each
+# at THREADS, logs in build/layouts_GRADE.log), then each grade's sign-off runs, one at a time, and own checks.
+# make signoff-grade GRADE=... does all of one grade in turn. every step runs even after a failure, and the
+# failures are the next work
+SIGNOFF_LAYOUT_STEPS = views-slice eco-top
+SIGNOFF_CHECK_STEPS = signoff-slice signoff-top \
   latency-probe xcheck scan-slice scan-top utilization-slice check-floorplan-slice slvt-share flat-timing port-skew
+SIGNOFF_STEPS = $(SIGNOFF_LAYOUT_STEPS) $(SIGNOFF_CHECK_STEPS)
+SIGNOFF_GRADES = standard fast
 
 .PHONY: signoff signoff-grade
 signoff:
-	@status=0; \
-	for grade in standard fast; do \
-	  echo "== grade $$grade"; \
-	  $(MAKE) --no-print-directory signoff-grade GRADE=$$grade || status=1; \
+	@status=0; pids=""; mkdir -p build; \
+	echo "== layouts of the grades $(SIGNOFF_GRADES), side by side"; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  $(MAKE) --no-print-directory signoff-grade GRADE=$$grade SIGNOFF_STEPS="$(SIGNOFF_LAYOUT_STEPS)" \
+	    > build/layouts_$$grade.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  echo "== grade $$grade: layouts"; \
+	  grep -E '^(== |failed steps|[0-9]+ passed)' build/layouts_$$grade.log; \
+	  echo "== grade $$grade: sign-off and own checks"; \
+	  $(MAKE) --no-print-directory signoff-grade GRADE=$$grade SIGNOFF_STEPS="$(SIGNOFF_CHECK_STEPS)" || status=1; \
 	done; \
 	exit $$status
 

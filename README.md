@@ -146,7 +146,7 @@ keeps.
 | `make ci` | The test command: function checks with mutants and the top's coverage, the latency probe, the unknown-output check, the slice flow through global placement, equivalence, the floorplan and scan check, the early constraint checks of both levels in both grades, the check that the fast grade's design files are as generated, and the SLVT check's refusal of a bad report |
 | `make proofs` | The mutant proofs: each surviving mutant's copy against the RTL at its scope, and the controls that the proofs must refuse (about 9 minutes with `-j 2`, so not part of `make ci`) |
 | `make slice-bench` | The slice testbench at the slice's own ports; `make mutant-slice-bench-NAME` runs it on a mutated copy |
-| `make signoff` | For each grade in turn, the 1.06 GHz grade and then the fast grade: both levels from the RTL to GDS, the top's ECO stage, their whole sign-off runs, and the project's own checks; `SIGNOFF_ARGS=--release` applies the release bars. `make signoff-grade GRADE=fast` runs one grade |
+| `make signoff` | Both grades, the 1.06 GHz grade and the fast grade: first both grades' layouts side by side (each level from the RTL to GDS, the top's ECO stage; logs in `build/layouts_GRADE.log`), then for each grade in turn its whole sign-off runs, one at a time, and the project's own checks; `SIGNOFF_ARGS=--release` applies the release bars. `make signoff-grade GRADE=fast` runs all of one grade in turn |
 | `make views VIEWS_RUN=NAME` | Hand-off views of both levels in `build/views` (`build/fast/views` with `GRADE=fast`): GDS, LEF, Liberty by corner, netlists, SPEF and the sign-off SDC, with a manifest that names the run |
 | `make views-check` | Reads the hand-off views back: the GDS in KLayout, and each level's netlist with its SPEF, SDC, LEF and Liberty in OpenROAD; `make views-check-fault` shows it refusing a cut Liberty file |
 | `make handoff-tables RUN=T15 SLICE_RUN=S9` | The flat timing and port skew of the layouts in `build/`, and the bus plan's and integration notes' tables in `doc/generated`, named after the given runs |
