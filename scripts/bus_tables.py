@@ -74,7 +74,8 @@ def read_census(path):
             "region": int(region),
             "bus": row["bus"],
             "master": row["master"],
-            "tap": row["repeater"].endswith("_tap"),
+            # a tap, or the inverter that ends a run of inverting repeaters on an inverted net
+            "tap": row["repeater"].endswith(("_tap", "_end")),
         })
     return census
 

@@ -1,8 +1,18 @@
 # nets across the slice row get a repeater in each channel that they pass, and each slice pin takes its tap
 # from the channel on the driver's side. left to the repairs, these nets got small buffers in series,
 # and the broadcast missed slice 7 by 120 ps.
-set repeater_master BUFx16f_ASAP7_75t_SL
+# FSC_REPEATER_KIND, a setting of the speed grade: buffer, or inverter, whose stage across a channel is shorter.
+# with inverters, a tap or a run's end on an inverted net takes an inverter for a buffer
+set repeater_kind [expr {[info exists ::env(FSC_REPEATER_KIND)] ? $::env(FSC_REPEATER_KIND) : "buffer"}]
+if {$repeater_kind eq "inverter"} {
+  set repeater_master INVx13_ASAP7_75t_SL
+} elseif {$repeater_kind eq "buffer"} {
+  set repeater_master BUFx16f_ASAP7_75t_SL
+} else {
+  utl::error FLW 982 "FSC_REPEATER_KIND is $repeater_kind, not buffer or inverter"
+}
 set tap_master BUFx6f_ASAP7_75t_SL
+set tap_inverter_master INVx6_ASAP7_75t_SL
 set long_span 100.0
 set long_fanout 32
 set end_clearance 20.0
@@ -15,9 +25,11 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set master [[ord::get_db] findMaster $repeater_master]
 set tap [[ord::get_db] findMaster $tap_master]
-if {$master eq "NULL" || $tap eq "NULL"} {
-  utl::error FLW 980 "no master $repeater_master or $tap_master"
+set tap_inverter [[ord::get_db] findMaster $tap_inverter_master]
+if {$master eq "NULL" || $tap eq "NULL" || $tap_inverter eq "NULL"} {
+  utl::error FLW 980 "no master $repeater_master, $tap_master or $tap_inverter_master"
 }
+set inverting [expr {$repeater_kind eq "inverter"}]
 
 # channel centres, with the east edge of the west region and the east strip
 set slice_spans {}
@@ -44,12 +56,15 @@ proc fsc_pin_point {iterm} {
 
 # one chain from the driver towards one side, each sink on the last repeater before it. the sinks of a
 # channel hang on a tap buffer there, so that each repeater drives only the next one. with the slices' pins
-# on the repeaters, repair added two buffers a channel for the load, 100 ps a channel at global route
-proc fsc_chain {block master tap_master net_name side_name driver_x sinks stops y} {
+# on the repeaters, repair added two buffers a channel for the load, 100 ps a channel at global route.
+# inverting repeaters alternate the polarity of the run's nets: the taps and the run's end restore it
+proc fsc_chain {block master tap_master tap_inverter_master inverting net_name side_name driver_x sinks stops y} {
   set upstream [[lindex $sinks 0 0] getNet]
   set origin $upstream
   set previous ""
   set count 0
+  # whether upstream carries the driver's value inverted
+  set inverted 0
   foreach stop [concat $stops [list ""]] {
     if {$stop ne ""} {
       set name "repeater_${net_name}_${side_name}$count"
@@ -82,7 +97,8 @@ proc fsc_chain {block master tap_master net_name side_name driver_x sinks stops 
         }
       }
       if {[llength $left]} {
-        set tap [odb::dbInst_create $block $tap_master "[$previous getName]_tap"]
+        set tap [odb::dbInst_create $block [expr {$inverted ? $tap_inverter_master : $tap_master}] \
+          "[$previous getName]_tap"]
         set tap_net [odb::dbNet_create $block "[$previous getName]_tap_net"]
         [$tap findITerm A] connect $upstream
         [$tap findITerm Y] connect $tap_net
@@ -97,7 +113,28 @@ proc fsc_chain {block master tap_master net_name side_name driver_x sinks stops 
     if {$stop ne ""} {
       set previous $buffer
       set upstream $net
+      set inverted [expr {$inverting ? !$inverted : 0}]
       incr count
+    }
+  }
+
+  # the sinks beyond the last repeater, on an inverted net, hang on an inverter beside it
+  if {$inverted} {
+    set ends {}
+    foreach term [concat [$upstream getITerms] [$upstream getBTerms]] {
+      if {[string match *dbBTerm* $term] || [$term isInputSignal]} {
+        lappend ends $term
+      }
+    }
+    set fix [odb::dbInst_create $block $tap_inverter_master "[$previous getName]_end"]
+    set fix_net [odb::dbNet_create $block "[$previous getName]_end_net"]
+    [$fix findITerm A] connect $upstream
+    [$fix findITerm Y] connect $fix_net
+    $fix setLocation {*}[$previous getLocation]
+    $fix setPlacementStatus PLACED
+    foreach term $ends {
+      $term disconnect
+      $term connect $fix_net
     }
   }
 
@@ -141,7 +178,20 @@ proc fsc_candidates {block span fanout} {
         lappend sinks $iterm
       }
     }
-    if {$clock || $driver eq "" || ![llength $sinks] || [llength $sinks] > $fanout} continue
+    if {$clock || $driver eq "" || ![llength $sinks]} continue
+    # a net of more sinks qualifies by its far ones: the synchronous reset reaches 202 sinks beside its driver in
+    # the west region and the up stages in the seven channels. left to the repairs, its run to stage 7 took seven
+    # x6 buffers of 70 ps each, and the fast grade missed by 66 ps there after the tree
+    if {[llength $sinks] > $fanout} {
+      set driver_x [lindex [fsc_pin_point $driver] 0]
+      set far 0
+      foreach sink $sinks {
+        if {abs([lindex [fsc_pin_point $sink] 0] - $driver_x) > $span} {
+          incr far
+        }
+      }
+      if {$far == 0 || $far > $fanout} continue
+    }
     # constants need no speed
     if {[string match *dbITerm* $driver]} {
       set inputs 0
@@ -260,7 +310,8 @@ foreach run [lsort -integer -index 1 $runs] {
   incr index
   foreach side $sides {
     lassign $side side_name driver_x sinks stops
-    incr repeaters [fsc_chain $block $master $tap [$net getName] $side_name $driver_x $sinks $stops $height]
+    incr repeaters [fsc_chain $block $master $tap $tap_inverter $inverting [$net getName] $side_name $driver_x $sinks \
+      $stops $height]
   }
   incr nets
 }
