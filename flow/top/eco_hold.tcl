@@ -30,3 +30,20 @@ dict for {pin slack} $misses {
 }
 close $out
 utl::info FLW 1011 "eco: [dict size $misses] shift-mode hold ends under $margin ps"
+
+# the shift mode's hold at the output of each hold buffer that the flow put in, for eco.tcl, which takes buffers
+# off setup misses only where both modes keep hold
+set out [open $::env(FSC_ECO_SHIFT_HOLD) w]
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match hold* [$inst getName]]} continue
+  set slack [get_property [get_pins [$inst getName]/Y] slack_min]
+  if {$slack eq "" || $slack eq "INF"} {
+    set slack 1e30
+  }
+  puts $out [format "%s %.2f" [$inst getName] $slack]
+  incr count
+}
+close $out
+utl::info FLW 1015 "eco: shift-mode hold at $count hold buffers"
+
