@@ -119,6 +119,9 @@ clock_tree_synthesis {*}$tree_args -clk_nets [lmap item $taps {[lindex $item 1] 
 # from the entry's near the root, so 5% OCV fell on both paths whole and took nine hold buffers a bit
 set entry_gates {u_pt_west.u_data_gate.u_icg}
 set entry_lead 30.0
+# and never by more than this: FT8's step from about 15 to 50 ps put its entry 45.7 ps ahead of the port registers'
+# mean at sign-off, over the fast grade's 44.7 ps of port skew
+set entry_lead_max 40.0
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -172,7 +175,8 @@ foreach gate_name $entry_gates {
   }
   set before [fsc_mean_arrival $behind]
 
-  # up the tap's tree, a net at a time, until the registers arrive by the lead ahead of the region
+  # up the tap's tree, a net at a time, until the registers arrive by the lead ahead of the region. a step that
+  # overshoots the largest lead is taken back
   set clock_iterm [$gate findITerm CLK]
   set net [$clock_iterm getNet]
   while {[fsc_mean_arrival $behind] > $west_mean - $entry_lead} {
@@ -183,10 +187,20 @@ foreach gate_name $entry_gates {
       }
     }
     if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+    set below $net
     set net [[$driver findITerm A] getNet]
     $clock_iterm disconnect
     $clock_iterm connect $net
     estimate_parasitics -placement
+    if {$west_mean - [fsc_mean_arrival $behind] > $entry_lead_max} {
+      utl::info FLW 998 [format "%s: a lead of %.1f ps on %s is over %.1f, so it stays on %s" $gate_name \
+        [expr {$west_mean - [fsc_mean_arrival $behind]}] [$net getName] $entry_lead_max [$below getName]]
+      set net $below
+      $clock_iterm disconnect
+      $clock_iterm connect $net
+      estimate_parasitics -placement
+      break
+    }
   }
   utl::info FLW 997 [format "%s: %d registers from %.1f to %.1f ps, against %.1f in the west region, on %s" \
     $gate_name [llength $behind] $before [fsc_mean_arrival $behind] $west_mean [$net getName]]
