@@ -187,7 +187,8 @@ scan-top-fault:
 	echo "scan-top-fault: the cut chain was caught"
 
 # the slice's whole sign-off. one run at a time fits the machine, so this waits for any other to end
-# SIGNOFF_ARGS adds options to both levels' runs, such as --release --record for a release
+# SIGNOFF_ARGS adds options to both levels' runs, such as --release for a release. sign-off refuses --record with
+# --release: the figures are recorded in runs of their own
 SIGNOFF_ARGS ?=
 SIGNOFF_SLICE_OUT = build/signoff/fsc_slice$(GRADE_SUFFIX)
 .PHONY: signoff-slice

@@ -4,9 +4,12 @@ Bus plan
 The long buses of ``fsc_top`` run east and west over the row of eight slices.
 The slices route on M1 to M5, and M8 and M9 carry the top's power mesh, so a
 wire that crosses a slice has M6 and M7. Every such net runs at a height of
-its own and gets one repeater (BUFx16f, SLVT) at the centre of each channel
-that it passes, and one at the east edge of the west region when it starts
-further west. The heights are spread evenly, in the order of the runs'
+its own and gets one repeater (BUFx16f, SLVT, in the 1.06 GHz grade) at the
+centre of each channel that it passes, and one at the east edge of the west
+region when it starts further west. A net of more than 32 sinks gets a run for
+the sinks beyond 100 um from its driver when they are 32 or fewer; the
+synchronous reset, with 202 sinks in the west region and two in each channel,
+is the only such net. The heights are spread evenly, in the order of the runs'
 sources, between a 30 um band along the south edge and a 25 um band along the
 north edge, which are left to the slices' outputs and the up chain and to the
 taps to the slices' north pins. The repeaters are held at their size through
@@ -151,9 +154,15 @@ the typical-only SRAM views, so their slack is an estimate.
 Fast grade
 ----------
 
-The fast grade has the same buses, stages and layers. Its tables come from its
-own flat run, written by ``make handoff-tables GRADE=fast`` into
-``generated/fast``. The run of T2 has no counterpart there.
+The fast grade has the same buses, stages and layers, but its repeaters are
+inverters (INVx13, SLVT), whose stage across a channel is shorter than the
+buffer's two. Where a run's polarity is inverted, the channel's tap and the
+run's end are inverters too (INVx6). The fast top FT7 had missed by 67.1 ps at
+global routing on ``scan_in[28]`` to slice 7 with buffers, and FT8 by 5.4 ps
+with inverters (fast grade run record, section *Tops on the final slices*).
+Its tables come from its own flat run, written by
+``make handoff-tables GRADE=fast`` into ``generated/fast``. The run of T2 has
+no counterpart there.
 
 .. include:: generated/fast/bus_repeaters.rst
 

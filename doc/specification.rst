@@ -375,7 +375,11 @@ The unit comes in two speed grades of the same RTL and floorplan, the
 ``clk``/``hclk`` crossing bound of one ``clk`` period differ between them, and
 the slice's port budgets, which each grade derives from its own flat run (port
 budget document). The ports' budgets, the throughput in cycles, both latencies
-and the slice outline are the same in both.
+and the slice outline are the same in both. The layouts differ in two settings
+of the flow (``flow/grades.mk``): the fast grade is synthesized at high effort
+50 ps inside its period, and its top repeats the runs across the slice row
+with inverters where the 1.06 GHz grade uses buffers (bus plan, section *Fast
+grade*).
 
 The modes are ``func`` and ``shift``. Timing is signed off at SS (0.63 V,
 100 C) with 5% on-chip variation and at FF for hold. Setup uncertainty is

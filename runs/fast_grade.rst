@@ -150,3 +150,76 @@ later than the slice's budget, ``rst`` by 19.8 ps and ``scan_in`` by 22.4 ps,
 and the slice keeps enough inside to meet them. ``up_taken`` arrives at
 506.9 ps, inside its 560 ps. The slice's budgets were derived once, from FT1
 and FS1, and were not derived again.
+
+Tops on the final slices, FT6 to FT8
+------------------------------------
+
+The first clean ``make signoff`` of this state built both tops on the final
+slices, the 1.06 GHz grade's T20 on S17 and the fast grade's FT6 on FS9, side
+by side. T20 went through its ECO with the flow's setup at +4.4 ps. FT6
+stopped at the tree gate, 65.7 ps short on the synchronous reset from
+``u_clk_reset_sync`` to ``u_up_stage7.valid`` in the far channel:
+
+.. code-block:: text
+
+   u_clk_reset_sync.u_sync.stable$_DFF_P_/CLK   801.1   (west region)
+   7 x load_slew BUFx6f, about 100 um and 70 ps each
+   u_up_stage7.valid$_DFFE_PP_/D               1597.9   required 1532.3, slack -65.7
+
+The reset reaches 202 sinks beside its driver in the west region and two in
+each of the seven channels. With 216 sinks it was no candidate for the
+channel runs of the top's repeaters (32 sinks at most), and the repairs after
+placement took it across with small buffers. A net of more sinks now
+qualifies by those beyond 100 um from its driver, 14 here. In both grades'
+netlists the reset is the only net that this adds.
+
+FT7, with that change, met after the tree (+0.3 ps) and stopped at the route
+gate, 67.1 ps short at global routing on ``scan_in[28]`` to slice 7, where the
+run crossed the row in eight BUFx16f stages of about 55 ps each (FT4 had
+missed by 29.2 ps on the same kind of path there, the 1.06 GHz grade's T20 by
+16.0 ps). Each stage was mostly the buffer's own two stages on an input slew
+of 50 to 95 ps. FT8 repeats with INVx13 instead, and hangs the taps and a
+run's end on an inverter where the run's polarity is inverted. It reached
+-5.4 ps at global routing. The same repeaters in the 1.06 GHz grade (T21,
+stopped after global routing) gave -29.2 ps against T20's -14.1 ps, on the
+commands to slice 7 and inside the list writer, so that grade keeps buffers:
+``flow/grades.mk`` holds the grade's kind.
+
+FT8's ECO then ended at -10.4 ps in the flow's final report, on
+``m_axi_rdata[35]`` behind six BUFx4 hold buffers of 41 ps each at SS, with
+38.9 ps of hold at FF against the flow's margin of 10 ps. The repair before
+routing had put them in against placement estimates. The shift mode held
+29.8 ps at the same buffers. The ECO now takes hold buffers off paths under
+30 ps of setup, from the end backwards, until the path reaches 30 ps, while
+the hold that both modes keep at their outputs, less the margin, covers what
+they give at FF with 2 ps to spare, and otherwise swaps them for the ECO's
+delay cell (BUFx2) where that fits. Steps of this rule on FT8, each a rerun of
+the ECO alone:
+
+.. code-block:: text
+
+   one buffer a path, under 5 ps, a quarter to spare:          218 off, flow's final -5.5 (pt_in_data[23])
+   down to 20 ps:                                              589 off, -10.0 (m_axi_rdata[18], shift hold 29.8)
+   2 ps to spare instead of a quarter:                         595 off, -2.9 (m_axi_bid[1], shift hold 26.1)
+   down to 30 ps:                                              723 off, -2.9
+   smaller delay cell where removal doesn't fit:               731 off, 155 smaller, +5.0
+
+Sign-off's slack and clock checks alone on FT8 (``--only slack,clocks``):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   func SS setup +14.5 ps, m_axi_rdata[106] -> u_axi_master.r_data[106]
+   func FF hold  +6.4 ps, m_axi_rdata[7] -> u_axi_master.r_data[7]
+   shift FF hold +6.4 ps
+   FAIL  clocks       15 of 16 items passed
+   fail port_skew/func/SS/clk: 45.7 ps (at most 44.65), u_pt_west.out_data[221]$_DFF_P_/CLK at 632.5, mean 678.1;
+        65 of 1490 port registers over
+
+The pass-through entry's clock gate had gone one step too far up the west
+tap's tree: on the flow's estimate that step took the entry's lead over the
+west region from about 15 to 50.2 ps, against the 30 ps aimed at (FT4 had
+36.9 ps, T19 and T20 33.5 ps). A step that takes the lead over 40 ps is now
+taken back. FT9 keeps the gate one net lower, at a lead of 27.5 ps, and met
+after the tree (+0.1 ps), at global routing (+0.5 ps) and after the ECO
+(+17.8 ps in the flow's final report; 163 hold buffers off, 9 smaller).

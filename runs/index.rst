@@ -345,3 +345,57 @@ at 893 ps. Records of the runs that decided something follow the table.
      - 
      - 0
      - 83.7%
+   * - FT6
+     - top, fast
+     - tree, stopped at the gate
+     - -65.7 (after the tree)
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - T20
+     - top
+     - ECO, flow's final report
+     - +4.4 (flow's view)
+     - 0
+     - 
+     - 
+     - 0
+     - 
+   * - FT7
+     - top, fast
+     - global route, stopped at the gate
+     - -67.1 (global route)
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - T21
+     - top
+     - global route, inverting repeaters, stopped
+     - -29.2 (global route)
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - FT8
+     - top, fast
+     - sign-off slack and clocks, port skew failed
+     - +14.5
+     - 0
+     - +6.4
+     - 
+     - 0
+     - 
+   * - FT9
+     - top, fast
+     - ECO, flow's final report
+     - +17.8 (flow's view)
+     - 0
+     - 
+     - 
+     - 0
+     - 
