@@ -36,16 +36,34 @@ fsc_top,bench_frame_done_cycles,4286
 fsc_top,bench_lanes,2
 fsc_top,bench_passthrough_latency,2
 fsc_top,carve_cycles_at_two_lanes,4272
-fsc_top,cell_area_um2,9055.13
+fsc_top,cell_area_um2,7386.65
 fsc_top,core_area_um2,200430
 fsc_top,die_area_um2,203592
 fsc_top,excepted_endpoints,2060
 fsc_top,exceptions,14
-fsc_top,hold_slack_ns,0.009474
+fsc_top,hold_slack_ns,0.009738
 fsc_top,max_delays_ns,0.943
 fsc_top,period_ns,0.943
-fsc_top,power_mw,322.223
-fsc_top,setup_slack_ns,0.007691
-fsc_top,synth_cells,21581
+fsc_top,power_mw,318.717
+fsc_top,setup_slack_ns,0.016245
+fsc_top,synth_cells,21576
 fsc_top,timed_endpoints,34382
-fsc_top,wire_length_um,1.5755e+06
+fsc_top,wire_length_um,1.46818e+06
+fsc_top_fast,bench_carve_cycles,4272
+fsc_top_fast,bench_frame_done_cycles,4285
+fsc_top_fast,bench_lanes,2
+fsc_top_fast,bench_passthrough_latency,2
+fsc_top_fast,carve_cycles_at_two_lanes,4272
+fsc_top_fast,cell_area_um2,6876.72
+fsc_top_fast,core_area_um2,200430
+fsc_top_fast,die_area_um2,203592
+fsc_top_fast,excepted_endpoints,2060
+fsc_top_fast,exceptions,14
+fsc_top_fast,hold_slack_ns,0.006158
+fsc_top_fast,max_delays_ns,0.893
+fsc_top_fast,period_ns,0.893
+fsc_top_fast,power_mw,339.118
+fsc_top_fast,setup_slack_ns,0.022113
+fsc_top_fast,synth_cells,21740
+fsc_top_fast,timed_endpoints,34382
+fsc_top_fast,wire_length_um,1.4492e+06

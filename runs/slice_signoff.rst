@@ -210,3 +210,34 @@ Seeds 11 to 18 drew the same windows and found the same stock markers as
 before. The fifteen draws covered 152 of the 231 windows, all without a
 violation outside the stock rules, and the other 79 windows were not checked.
 The last six seeds added 16 windows between them.
+
+DRC draws of S17 and FS9
+------------------------
+
+The slices of Release 1.2's state, S17 (1.06 GHz grade) and FS9 (fast grade),
+each got three further draws of the DRC check alone (``--only drc --seed N``,
+N = 11 to 13, on two cores each, beside other runs), counted with the window
+of their whole run by ``scripts/drc_windows.py --save``, which kept the window
+lists in ``runs/drc_windows/slice_S17`` and ``runs/drc_windows/slice_FS9``.
+The clean ``make signoff`` rebuilt both slices with the same DEF and netlist
+(the GDS differ only in their time stamps), so the draws hold for its layouts.
+
+.. code-block:: text
+
+   S17
+   build/signoff/fsc_slice: PASS 3 of 3 items passed, 2863 s, 21115 stock markers in 9 rules; 47 windows, 47 not in an earlier draw
+   build/signoff/drc_fsc_slice_seed11: PASS 3 of 3 items passed, 1489 s, 20869 stock markers in 9 rules; 47 windows, 27 not in an earlier draw
+   build/signoff/drc_fsc_slice_seed12: PASS 3 of 3 items passed, 1551 s, 21088 stock markers in 8 rules; 47 windows, 16 not in an earlier draw
+   build/signoff/drc_fsc_slice_seed13: PASS 3 of 3 items passed, 1504 s, 21019 stock markers in 9 rules; 47 windows, 12 not in an earlier draw
+   union: 102 of 231 windows (44.2%)
+
+   FS9
+   build/signoff/fsc_slice_fast: PASS 3 of 3 items passed, 3179 s, 21365 stock markers in 8 rules; 47 windows, 47 not in an earlier draw
+   build/signoff/drc_fsc_slice_fast_seed11: PASS 3 of 3 items passed, 1611 s, 20880 stock markers in 8 rules; 47 windows, 28 not in an earlier draw
+   build/signoff/drc_fsc_slice_fast_seed12: PASS 3 of 3 items passed, 1598 s, 21027 stock markers in 8 rules; 47 windows, 17 not in an earlier draw
+   build/signoff/drc_fsc_slice_fast_seed13: PASS 3 of 3 items passed, 1648 s, 21106 stock markers in 8 rules; 47 windows, 11 not in an earlier draw
+   union: 103 of 231 windows (44.6%)
+
+No draw found a violation outside the rules that stock blocks break too. The
+four draws of each slice covered 102 and 103 of the 231 windows; the other
+windows of S17 and FS9 were not checked.
