@@ -315,20 +315,19 @@ estimates:
 Known weaknesses and open items
 -------------------------------
 
-- The tops of both grades were not built again on their final slices. T19 was
-  laid out on the views of S12 and FT4 on those of FS3. The final slices S17
-  and FS9 differ from those by the repair on extracted wires, and each top's
-  sign-off run and flat run read the final slices' views and netlists. A
-  clean ``make signoff`` rebuilds the tops on the final views, and its
-  layouts have not been seen.
-- The fast grade's top meets setup at SS by 0.1 ps (``m_axi_rid[2]`` into the
-  memory master), and the pass-through entry by 1.9 ps. Both inputs still
-  carry hold buffers ahead of their registers, about three to five a bit at
-  the entry.
-- The top's clock reaches its registers at about 700 ps at SS in both grades.
-  The trunk from the clock pin to the taps was not redesigned (run record,
-  *Buffers and clock of the top*).
-
+- The fast grade's top FT9 meets hold at FF by 6.2 ps on the memory master's
+  read data (``m_axi_rdata[106]``), and setup at SS by 22.1 ps
+  (``m_axi_rdata[97]``), in its sign-off slack run. Those inputs and the
+  pass-through entry still carry hold buffers ahead of their registers
+  (2,806 at the entry, about five a bit); the top's ECO takes off only those
+  that setup needs and that both modes' hold can spare.
+- The fast grade repeats the runs across the slice row with inverters, the
+  1.06 GHz grade with buffers (bus plan, section *Fast grade*). A run's
+  polarity is restored at each tap and at its end, and the equivalence check
+  of sign-off covers it.
+- The top's clock reaches its registers at 666 ps at SS on average in FT9
+  (the trunk to the taps about 390 ps of it). The trunk was not redesigned
+  (run record, *Buffers and clock of the top*, section *The trunk of FT9*).
 - The top's IR drop is measured with each slice's current drawn at its M5
   pin midpoints. The worst drop (at ``u_slice4``'s centre on VDD, at
   ``u_slice7``'s on VSS) lies in the 0.6 um M6 straps along that line, and the

@@ -1,6 +1,43 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+The design of Release 1.2 is commit 1259f1b. A clean clone of it, with an
+empty ``build/`` and an empty HOME, ran ``make signoff SIGNOFF_ARGS=--release
+THREADS=8`` from 08:24 UTC on 24 December 2026. Both grades' layouts were
+built side by side first (S17 and T22, FS9 and FT9), then each grade's whole
+sign-off runs one at a time, and its own checks.
+
+Three earlier starts of the same target were stopped, and their layouts were
+thrown away with their ``build/``: the first (commit 95ef4b9) because its fast
+top FT6 stopped at the tree gate, the second (d5938de) because FT8, which it
+rebuilt, had failed sign-off's port skew in a run of its own, and the third
+(d1f3a9b) because its sign-off runs were refused: ``--record`` with
+``--release`` gives ``SIGNOFF ERROR: CI and releases compare figures with the
+record; write it in a run of your own``. The tops' figures were then recorded
+in sign-off runs of their own on the same layouts (commit 1259f1b), and the
+clean run was started again.
+
+The 1.06 GHz grade passed all 13 steps:
+
+.. code-block:: text
+
+   SIGNOFF PASS fsc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fsc_top: 31 passed; not applicable: frozen, antenna, rebuilt
+   LATENCY PASS (ingress_latency 4); XCHECK PASS; scan: 4 passed, 0 failed; scan: 36 passed, 0 failed
+   utilization: 53.9% (cells, taps and macros over the core)
+   slvt: slice 8.9%, top 22.9%, overall 11.1% (within 28%); SLVT PASS
+   mode func corner SS: setup wns 13.4, worst pt_in_data[367] -> u_pt_west.out_data[367]$_DFF_P_/D
+   mode func corner FF: hold wns 9.8; mode shift corner FF: hold wns 9.8
+   top SS clk: port registers 623.7 to 670.5 over 1491, worst -36.7 from the mean, limit 47.2: PASS
+   top FF clk: port registers 448.7 to 492.0 over 1491, worst -27.7 from the mean, limit 47.2: PASS
+   11 passed, 0 failed (and both layout steps passed)
+
+Both record checks passed (18 and 20 figures within 2% of
+``runs/signoff.csv``). The fast grade's steps were still running when this was written.
+
 Release 1.1
 -----------
 

@@ -1,105 +1,86 @@
-.. written by scripts/bus_tables.py from run T15 (top) and run S9 (slice), the top's final.def of 2026-12-23 09:36 UTC, commit 745e6e9; make bus-tables rewrites it
+.. written by scripts/bus_tables.py from run T22 (top) and run S17 (slice), the top's final.def of 2026-12-24 09:59 UTC, commit 1259f1b-dirty; make bus-tables rewrites it
 
-The figures are from the flat run on the routed top of run T15 and the routed slice of run S9, with extracted parasitics at both levels. The column of run T2 is the functional mode's setup slack of that earlier flat run.
+The figures are from the flat run on the routed top of run T22 and the routed slice of run S17, with extracted parasitics at both levels.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 10 8 8 50
+   :widths: 22 8 8 50
 
    * - Bus
-     - Setup at SS, run T2
      - Setup at SS
      - Hold at FF
      - Worst setup path
    * - Pass-through forward
-     - -209.2
-     - 64.5
-     - 243.1
-     - ``u_pt_west.out_data[136]`` to ``u_pt_east.out_data[136]``
+     - 99.1
+     - 218.4
+     - ``u_pt_west.out_data[159]`` to ``u_pt_east.out_data[159]``
    * - Stage-2 clock-gate enable
-     - -185.0
-     - 139.1
-     - 347.0
+     - 165.6
+     - 340.2
      - ``u_pt_west.out_valid`` to ``u_pt_east.u_data_gate.u_icg/ENA``
    * - Credit return
-     - 143.3
-     - 135.3
-     - 337.1
-     - ``u_pt_east.out_credit[1]`` to ``u_pt_west.out_credit[1]``
+     - 155.8
+     - 303.1
+     - ``u_pt_east.out_credit[2]`` to ``u_pt_west.out_credit[2]``
    * - Pass-through entry, west pins to stage 1
-     - 19.1
-     - 7.7
-     - 16.4
-     - ``pt_in_data[194]`` to ``u_pt_west.out_data[194]``
+     - 13.4
+     - 24.1
+     - ``pt_in_data[367]`` to ``u_pt_west.out_data[367]``
    * - Pass-through exit, stage 2 to east pins
-     - 7.8
-     - 15.1
-     - 27.4
-     - ``u_pt_east.out_data[27]`` to ``pt_out_data[27]``
+     - 54.1
+     - 22.6
+     - ``u_pt_east.out_data[390]`` to ``pt_out_data[390]``
    * - Beat broadcast
-     - -226.7
-     - 63.6
-     - 94.1
-     - to slice 6, ``u_ingress.dn_beat_valid$_SDFF_PP0_`` to ``u_slice6/u_frame_write.write_valid$_SDFF_PP0_``
+     - 124.0
+     - 103.2
+     - to slice 6, ``u_ingress.dn_beat_data[45]`` to ``u_slice6/u_frame_write.write_data[45]``
    * - Commands
-     - -297.4
-     - 70.7
-     - 109.7
-     - to slice 7, ``u_command_launch.dn_cmd_data[8]`` to ``u_slice7/u_control.cmd_data[8]``
+     - 98.0
+     - 115.5
+     - to slice 6, ``u_command_launch.dn_cmd_data[100]`` to ``u_slice6/u_control.cmd_data[100]``
    * - Slice reset
-     - -114.7
-     - 156.8
-     - 134.8
-     - to slice 6, ``slice_rst`` to ``u_slice6/reset_q``
+     - 188.4
+     - 126.3
+     - to slice 7, ``slice_rst`` to ``u_slice7/reset_q``
    * - ``up_hold``, stage to slice
-     - 164.7
-     - 153.7
-     - 191.0
-     - to slice 0, ``u_up_stage0.hold`` to ``u_slice0/u_up_port.hold``
+     - 283.6
+     - 176.8
+     - to slice 3, ``u_up_stage3.hold`` to ``u_slice3/u_up_port.hold``
    * - ``up_taken``, stage to slice
-     - -106.1
-     - 40.1
-     - 176.9
-     - to slice 7, ``u_slice7/u_up_port.hold`` to ``u_slice7/u_up_port.buffer_count[1]``
+     - 119.4
+     - 174.0
+     - to slice 3, ``u_slice3/u_up_port.hold`` to ``u_slice3/u_up_port.total[2]``
    * - Up word, slice to stage
-     - 313.1
-     - 307.9
-     - 40.7
-     - from slice 1, ``u_slice1/u_up_port.up_data[100]`` to ``u_up_stage1.data[100]``
+     - 394.1
+     - 38.9
+     - from slice 7, ``u_slice7/u_up_port.hold`` to ``u_up_stage7.valid``
    * - Up chain, stage to stage
-     - 21.2
-     - 157.5
-     - 10.8
-     - ``u_up_stage6.valid`` to ``u_up_stage5.data[0]``
+     - 197.5
+     - 12.3
+     - ``u_up_stage4.valid`` to ``u_up_stage3.data[27]``
    * - Hold of the up chain, list writer to the stages
-     - -47.8
-     - 100.2
-     - 54.5
+     - 160.7
+     - 44.2
      - ``u_list_writer.up_hold`` to ``u_up_stage6.hold``
    * - Status
-     - 155.8
-     - 176.9
-     - 97.1
-     - from slice 7, ``u_slice7/u_control.st_done`` to ``u_frame_control.done_flags[7]``
+     - 166.6
+     - 74.2
+     - from slice 7, ``u_slice7/u_control.st_ready`` to ``u_frame_control.ready_flags[7]``
    * - Scan in, functional mode
-     - -225.6
-     - 59.7
-     - 119.5
-     - to slice 6, ``scan_in[27]`` to ``u_slice6/reset_q``
+     - 89.6
+     - 64.4
+     - to slice 7, ``scan_in[28]`` to ``u_slice7/u_control.cmd_data[1]``
    * - Scan out, functional mode
-     - 18.0
-     - 61.6
-     - 85.3
-     - from slice 6, ``u_slice6/u_up_port.up_data[62]`` to ``scan_out[25]``
+     - 118.4
+     - 76.7
+     - from slice 7, ``u_slice7/u_up_port.up_data[3]`` to ``scan_out[28]``
    * - Scan in, shift mode
-     -
-     - 5,216.7
-     - 119.5
-     - to slice 6, ``scan_in[27]`` to ``u_slice6/reset_q``
+     - 5,246.6
+     - 64.4
+     - to slice 7, ``scan_in[28]`` to ``u_slice7/u_control.cmd_data[1]``
    * - Scan out, shift mode
-     -
-     - 5,218.6
-     - 85.3
-     - from slice 6, ``u_slice6/u_up_port.up_data[62]`` to ``scan_out[25]``
+     - 5,275.4
+     - 76.7
+     - from slice 7, ``u_slice7/u_up_port.up_data[3]`` to ``scan_out[28]``
 
-Over these buses setup keeps at least 7.7 ps and hold at least 10.8 ps. The stage-2 enable keeps 139.1 ps, above the 30 ps that the design review asks for, so stage 2 stays gated. The run's worst setup slack in the functional mode at SS is 7.7 ps, from ``pt_in_data[194]`` to ``u_pt_west.out_data[194]``, and its worst hold slack at FF is 9.5 ps, from ``ahb_hwdata[28]`` to ``u_register_file.list_base[24]``.
+Over these buses setup keeps at least 13.4 ps and hold at least 12.3 ps. The stage-2 enable keeps 165.6 ps, above the 30 ps that the design review asks for, so stage 2 stays gated. The run's worst setup slack in the functional mode at SS is 13.4 ps, from ``pt_in_data[367]`` to ``u_pt_west.out_data[367]``, and its worst hold slack at FF is 9.8 ps, from ``u_command_launch.dn_cmd_data[83]`` to ``u_ingress.dn_beat_data[25]``.

@@ -1,6 +1,6 @@
-.. written by scripts/bus_tables.py from run T15 (top) and run S9 (slice), the top's final.def of 2026-12-23 09:36 UTC, commit 745e6e9; make bus-tables rewrites it
+.. written by scripts/bus_tables.py from run T22 (top) and run S17 (slice), the top's final.def of 2026-12-24 09:59 UTC, commit 1259f1b-dirty; make bus-tables rewrites it
 
-The census of the routed top of run T15 holds 6,295 repeaters and 1,394 taps on the buses below.
+The census of the routed top of run T22 holds 6,303 repeaters and 1,390 taps on the buses below.
 
 .. list-table::
    :header-rows: 1
@@ -32,16 +32,22 @@ The census of the routed top of run T15 holds 6,295 repeaters and 1,394 taps on 
      - 4 4 4 4 4 4 4
    * - Beat broadcast
      - 75
-     - 548 ``BUFx16f_ASAP7_75t_SL``
-     - 416 BUFx2, 55 BUFx3, 1 BUFx4, 1 BUFx6f; SL, L and R
-     - 54
+     - 544 ``BUFx16f_ASAP7_75t_SL``
+     - 375 BUFx2, 94 BUFx3; SL, L and R
+     - 50
      - 75 75 75 75 75 75 44
    * - Commands
      - 145
-     - 1,056 ``BUFx16f_ASAP7_75t_SL``
-     - 560 BUFx2, 65 BUFx10, 62 BUFx3, 224 of 9 other sizes; SL, L and R
-     - 41
+     - 1,067 ``BUFx16f_ASAP7_75t_SL``
+     - 299 BUFx3, 134 BUFx6f, 116 BUFx10, 367 of 5 other sizes; SL, L and R
+     - 52
      - 145 145 145 145 145 145 145
+   * - Up chain, words
+     - 1
+     - 1 ``BUFx16f_ASAP7_75t_SL``
+     - none
+     - 1
+     - 0 0 0 0 0 0 0
    * - ``up_hold``, stage to slice
      - 1
      - 1 ``BUFx16f_ASAP7_75t_SL``
@@ -49,15 +55,15 @@ The census of the routed top of run T15 holds 6,295 repeaters and 1,394 taps on 
      - 0
      - 0 0 0 0 0 0 1
    * - Hold of the up chain
-     - 2
-     - 7 ``BUFx16f_ASAP7_75t_SL``
-     - 5 BUFx2; SL, L and R
      - 1
+     - 6 ``BUFx16f_ASAP7_75t_SL``
+     - 3 BUFx3, 2 BUFx2; SL, L and R
+     - 0
      - 1 1 1 1 1 1 0
    * - Slice reset
      - 1
      - 7 ``BUFx16f_ASAP7_75t_SL``
-     - 5 ``BUFx2_ASAP7_75t_R``
+     - none
      - 0
      - 1 1 1 1 1 1 1
    * - Status
@@ -68,7 +74,7 @@ The census of the routed top of run T15 holds 6,295 repeaters and 1,394 taps on 
      - 14 12 10 8 6 4 2
    * - Scan
      - 72
-     - 356 ``BUFx16f_ASAP7_75t_SL``
+     - 357 ``BUFx16f_ASAP7_75t_SL``
      - none
      - 64
-     - 65 57 49 42 34 26 19
+     - 66 58 50 41 34 26 18

@@ -1,6 +1,6 @@
-.. written by scripts/bus_tables.py from run T15 (top) and run S9 (slice), the top's final.def of 2026-12-23 09:36 UTC, commit 745e6e9; make bus-tables rewrites it
+.. written by scripts/bus_tables.py from run T22 (top) and run S17 (slice), the top's final.def of 2026-12-24 09:59 UTC, commit 1259f1b-dirty; make bus-tables rewrites it
 
-Wire lengths are read from the routes of run T15. A repeater height is the lower edge of the repeater's row. An M6 run height is that of a net's longest M6 segment, over the nets whose longest M6 segment is at least 100 um long.
+Wire lengths are read from the routes of run T22. A repeater height is the lower edge of the repeater's row. An M6 run height is that of a net's longest M6 segment, over the nets whose longest M6 segment is at least 100 um long.
 
 .. list-table::
    :header-rows: 1
@@ -13,74 +13,74 @@ Wire lengths are read from the routes of run T15. A repeater height is the lower
      - Repeater heights (um)
      - M6 run heights (um)
    * - Pass-through forward, data and sideband
-     - 4,891
-     - 489.9
-     - M6 96%, M7 2%, M5 1%, M3 1%
-     - 38.6 to 133.7
-     - 38.9 to 133.8 (2,800 nets)
+     - 4,752
+     - 555.6
+     - M6 88%, M7 9%, M5 2%, M4 1%
+     - 38.3 to 133.4
+     - 9.8 to 133.7 (2,469 nets)
    * - Forward valid and stage-2 enable
      - 9
-     - 0.9
-     - M6 97%, M7 2%, M3 1%
-     - 51.0 to 51.0
-     - 51.1 to 51.2 (6 nets)
+     - 1.0
+     - M6 92%, M7 8%
+     - 45.4 to 45.6
+     - 45.4 to 45.7 (7 nets)
    * - Credit return
      - 40
-     - 4.1
-     - M6 91%, M7 9%
+     - 4.2
+     - M6 89%, M7 9%, M4 1%
      - 135.0 to 135.8
-     - 135.2 to 136.0 (16 nets)
+     - 97.9 to 136.0 (14 nets)
    * - Beat broadcast
-     - 1,687
-     - 102.7
-     - M6 68%, M7 15%, M5 8%, M3 7%, M4 2%, M2 1%
-     - 145.3 to 182.2
-     - 146.8 to 207.7 (119 nets)
+     - 1,126
+     - 103.2
+     - M6 69%, M7 22%, M5 6%, M3 2%, M4 1%
+     - 144.4 to 181.7
+     - 144.5 to 204.4 (171 nets)
    * - Commands
-     - 3,693
-     - 270.1
-     - M6 80%, M7 14%, M5 4%, M3 2%, M4 1%
-     - 136.3 to 181.7
-     - 132.6 to 206.2 (387 nets)
+     - 2,523
+     - 260.9
+     - M6 75%, M7 20%, M5 3%, M3 1%, M4 1%
+     - 136.1 to 181.4
+     - 136.1 to 202.6 (386 nets)
    * - Up chain, words
-     - 2,711
-     - 245.2
-     - M6 85%, M7 11%, M4 2%, M5 1%
-     - none
-     - 13.5 to 147.2 (108 nets)
+     - 2,168
+     - 203.9
+     - M6 83%, M7 15%, M5 1%, M4 1%
+     - 149.3 to 149.3
+     - 1.7 to 149.5 (115 nets)
    * - ``up_taken``
      - 16
-     - 1.5
-     - M6 56%, M7 44%
+     - 1.8
+     - M7 52%, M6 48%
      - none
-     - 31.9 to 31.9 (1 nets)
+     - 41.5 to 51.9 (4 nets)
    * - ``up_hold``, stage to slice
      - 17
-     - 1.1
-     - M6 76%, M7 22%, M3 2%
-     - 133.9 to 133.9
-     - 49.0 to 134.0 (3 nets)
+     - 1.8
+     - M6 54%, M7 41%, M5 4%
+     - 133.1 to 133.1
+     - 49.0 to 190.1 (2 nets)
    * - Hold of the up chain
-     - 22
+     - 14
      - 1.4
-     - M6 65%, M7 25%, M5 6%, M3 4%
-     - 133.7 to 148.5
-     - 133.6 to 148.6 (3 nets)
+     - M6 58%, M7 23%, M3 10%, M5 8%
+     - 134.7 to 134.7
+     - 50.5 to 134.7 (4 nets)
    * - Slice reset
-     - 27
-     - 1.7
-     - M6 87%, M7 12%
-     - 181.7 to 182.5
-     - 182.7 to 184.0 (2 nets)
+     - 14
+     - 1.1
+     - M6 83%, M7 17%
+     - 179.6 to 179.8
+     - 179.7 to 179.7 (3 nets)
    * - Status
-     - 80
-     - 7.6
-     - M6 87%, M7 10%, M5 2%, M3 1%
-     - 36.5 to 39.1
-     - 36.7 to 38.8 (5 nets)
+     - 72
+     - 8.6
+     - M6 79%, M7 18%, M5 2%
+     - 36.5 to 38.9
+     - 37.2 to 94.6 (16 nets)
    * - Scan
-     - 615
-     - 59.6
-     - M6 84%, M7 11%, M5 2%, M4 2%, M3 1%
-     - 30.8 to 178.7
-     - 13.0 to 177.0 (109 nets)
+     - 586
+     - 66.1
+     - M6 80%, M7 14%, M5 3%, M4 2%, M3 1%
+     - 31.1 to 178.7
+     - 1.4 to 180.1 (120 nets)
