@@ -342,7 +342,9 @@ The up port's slot gates later took a push alone as their enable (README,
 and FS9, caught 29 of 30 and 18 of 20 again, and left the same three
 survivors, 0, 100 and 108.
 The tops' default draws in the runs of T19 and FT4 passed with the same
-survivors as before, 31, 92 and 96.
+survivors as before, 31, 92 and 96, and so did those of T22 in the clean
+``make signoff`` of commit 1259f1b, whose slice run S17 again left 0, 100 and
+108.
 
 .. list-table::
    :header-rows: 1

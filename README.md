@@ -28,8 +28,8 @@ and documents only. One clean `make signoff SIGNOFF_ARGS=--release` of
 
 | Item | 1.06 GHz grade | Fast grade |
 | --- | --- | --- |
-| Slice | run S17, routed at 53.9% in the frozen outline; whole sign-off run under the release bars: SIGNOFF PASS, 29 checks | run FS9, routed at 54.1% in the same outline; whole sign-off run of the clean run in progress when this was written (FS9's earlier whole run: SIGNOFF PASS, 28 checks) |
-| Top | run T22, built on S17's views, routed, ECO, merged with S17's GDS; whole sign-off run under the release bars: SIGNOFF PASS, 31 checks | run FT9, built on FS9's views; sign-off checks of slack and clocks alone: PASS (setup +22.1 ps, hold +6.2 ps, port skew 30.1 ps); whole run of the clean run not yet started when this was written |
+| Slice | run S17, routed at 53.9% in the frozen outline; whole sign-off run under the release bars: SIGNOFF PASS, 29 checks | run FS9, routed at 54.1% in the same outline; whole sign-off run of the clean run under the release bars: SIGNOFF PASS, 29 checks |
+| Top | run T22, built on S17's views, routed, ECO, merged with S17's GDS; whole sign-off run under the release bars: SIGNOFF PASS, 31 checks | run FT9, built on FS9's views; whole run of the clean run: 26 checks passed by 10:54 UTC (equivalence, LVS, timing, clocks, power, IR, gate simulation, mutants among them), DRC and the project checks still running when this was written; its earlier slack and clock checks: setup +22.1 ps, hold +6.2 ps, port skew 30.1 ps |
 | Own checks | latency probe, four-state check, scan shift at both levels, utilization, floorplan check, SLVT share, flat timing (setup +13.4 ps, hold +9.8 ps in both modes) and port skew: all 11 steps pass in the clean run | not yet run in the clean run when this was written |
 | Hand-off views | written from S17 and T22 in the clean run's build and read back: GDS PASS and VIEWS PASS at both levels | written from FS9 and FT9 with `GRADE=fast` and read back: GDS PASS and VIEWS PASS at both levels |
 | Slice budgets | those of Release 1.1, from its routed flat run | derived once from the flat run of FT1 and FS1 (port budget document, section *Fast grade*) |
