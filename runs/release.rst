@@ -36,7 +36,34 @@ The 1.06 GHz grade passed all 13 steps:
    11 passed, 0 failed (and both layout steps passed)
 
 Both record checks passed (18 and 20 figures within 2% of
-``runs/signoff.csv``). The fast grade's steps were still running when this was written.
+``runs/signoff.csv``). The fast grade passed all 13 steps as well, and the run ended at 11:58 UTC:
+
+.. code-block:: text
+
+   SIGNOFF PASS fsc_slice_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fsc_top_fast: 31 passed; not applicable: frozen, antenna, rebuilt
+   LATENCY PASS (ingress_latency 4); XCHECK PASS; scan: 4 passed, 0 failed; scan: 36 passed, 0 failed
+   slvt: slice 7.4%, top 22.1%, overall 9.6% (within 28%)
+   mode func corner SS: setup wns 13.0; mode func corner FF: hold wns 5.7; mode shift corner FF: hold wns 5.7
+   top SS clk: port registers 635.9 to 689.2 over 1491, worst -30.1 from the mean, limit 44.7: PASS
+   11 passed, 0 failed (and both layout steps passed)
+
+Release 1.2 is declared on this run. ``signoff/pending`` is empty. The
+layouts' checksums:
+
+.. code-block:: text
+
+   9a330ca7abbf6c18b504af5d6fd11027f70f688da8df8acf8215408d7b4d7a13  build/slice/out/final.def
+   2b111ba5c54b3b35ae83a307f61913ea6e2cdb3c4c1cff5edd512fa0bead6edc  build/top/out/final.def
+   794acf39716aa731dc2df0e53a89a0de913f6e5a5e88091046c7300a62ccb42a  build/top/out/final.v
+   359dd2beb3abbb4997dbcef0d6b4f56b8060f9c7d9fdd5bb1649757fc09f2c7d  build/fast/slice/out/final.def
+   6b94a9e56f978a273070234899c18b22bc9cdb96c469d1c63f20d44660c0c353  build/fast/top/out/final.def
+   0f562118980f648006ed45f472b9621a5a616658bf37ee674b8f1831969db285  build/fast/top/out/final.v
+
+The fast top's DEF and netlist equal those of the step-by-step build FT9, on
+which three further DRC draws (seeds 11 to 13, DRC alone) passed with no
+violation outside the stock rules; their windows were not counted into a
+union. The 1.06 GHz top T22 got no further draws.
 
 Release 1.1
 -----------

@@ -19,21 +19,21 @@ clean `make signoff` of commit 1259f1b.
 
 ## State
 
-This commit holds Release 1.2's design: the fast grade beside the 1.06 GHz
+Release 1.2 is declared, with the design of commit 1259f1b: the fast grade beside the 1.06 GHz
 grade, the SRAMs' power counted once, and the fixes of the review of T15 at
 their causes. The design is that of commit 1259f1b; later commits add records
 and documents only. One clean `make signoff SIGNOFF_ARGS=--release` of
 1259f1b, with an empty `build/` and an empty HOME, started at 08:24 UTC on
-24 December 2026 (`runs/release.rst`). Its 1.06 GHz grade passed all 13 steps: SIGNOFF PASS for `fsc_slice` and `fsc_top` under the release bars and every own check. Its fast grade was still running when this was written, so Release 1.2 is not declared here.
+24 December 2026 (`runs/release.rst`). It ended at 11:58 UTC with all 13 steps of each grade passed: SIGNOFF PASS for `fsc_slice`, `fsc_top`, `fsc_slice_fast` and `fsc_top_fast` under the release bars, every own check passing, and `signoff/pending` empty.
 
 | Item | 1.06 GHz grade | Fast grade |
 | --- | --- | --- |
 | Slice | run S17, routed at 53.9% in the frozen outline; whole sign-off run under the release bars: SIGNOFF PASS, 29 checks | run FS9, routed at 54.1% in the same outline; whole sign-off run of the clean run under the release bars: SIGNOFF PASS, 29 checks |
-| Top | run T22, built on S17's views, routed, ECO, merged with S17's GDS; whole sign-off run under the release bars: SIGNOFF PASS, 31 checks | run FT9, built on FS9's views; whole run of the clean run: 26 checks passed by 10:54 UTC (equivalence, LVS, timing, clocks, power, IR, gate simulation, mutants among them), DRC and the project checks still running when this was written; its earlier slack and clock checks: setup +22.1 ps, hold +6.2 ps, port skew 30.1 ps |
-| Own checks | latency probe, four-state check, scan shift at both levels, utilization, floorplan check, SLVT share, flat timing (setup +13.4 ps, hold +9.8 ps in both modes) and port skew: all 11 steps pass in the clean run | not yet run in the clean run when this was written |
+| Top | run T22, built on S17's views, routed, ECO, merged with S17's GDS; whole sign-off run under the release bars: SIGNOFF PASS, 31 checks | run FT9, built on FS9's views; routed, ECO, merged with FS9's GDS; whole sign-off run under the release bars: SIGNOFF PASS, 31 checks |
+| Own checks | latency probe, four-state check, scan shift at both levels, utilization, floorplan check, SLVT share, flat timing (setup +13.4 ps, hold +9.8 ps in both modes) and port skew: all 11 steps pass in the clean run | the same 11 steps pass in the clean run; flat timing setup +13.0 ps, hold +5.7 ps in both modes |
 | Hand-off views | written from S17 and T22 in the clean run's build and read back: GDS PASS and VIEWS PASS at both levels | written from FS9 and FT9 with `GRADE=fast` and read back: GDS PASS and VIEWS PASS at both levels |
 | Slice budgets | those of Release 1.1, from its routed flat run | derived once from the flat run of FT1 and FS1 (port budget document, section *Fast grade*) |
-| DRC draws | whole run and seeds 11 to 13 on S17: 102 of 231 windows, clean; the top's further draws were not run on T22 | whole run and seeds 11 to 13 on FS9: 103 of 231 windows, clean; the top's further draws not run yet |
+| DRC draws | whole run and seeds 11 to 13 on S17: 102 of 231 windows, clean; the top's further draws were not run on T22 | whole run and seeds 11 to 13 on FS9: 103 of 231 windows, clean; seeds 11 to 13 on FT9 clean (DRC only, not counted into a union) |
 | Open items | none in `signoff/pending` | none in `signoff/pending` |
 
 Release 1.1 remains commit 745e6e9 (`runs/release.rst`). Its layouts, S9 and
@@ -126,7 +126,26 @@ Release 1.1's, which the release record keeps.
 
 ### Fast grade
 
-The fast grade's rows are written when its part of the clean run ends; its sign-off slack run on FT9 gave setup +22.1 ps and hold +6.2 ps at 893 ps, and FS9's whole run setup +15.9 ps and hold +14.1 ps.
+| Target | Specification | Measured | Where |
+| --- | --- | --- | --- |
+| Clock | 893 ps at SS, hold at FF, 5% OCV | slice: setup +15.9 ps, hold +14.1 ps; top: setup +22.1 ps, hold +6.2 ps; flat: setup +13.0 ps, hold +5.7 ps in both modes | sign-off runs FS9, FT9; `make flat-timing GRADE=fast` |
+| Carve, two lanes | 4,600 cycles | 4,272 (workload) | bench `workload` |
+| Frame-done | 5,000 cycles | 4,285 (workload) | bench `workload` |
+| Pass-through latency | 2 cycles | 2 | bench `workload` |
+| Ingress latency | at most 5 cycles | 4 | `make latency-probe` |
+| Slice cells | about 24,000 (limit 48,000) | 23,137 synthesized, 29,471 placed | slice sign-off run FS9 |
+| Top cells of its own | 24,000 planned in the limits | 21,740 synthesized, 42,509 placed | top sign-off run FT9 |
+| Slice utilization | 54%, outline unchanged | 54.1% routed | `make utilization-slice GRADE=fast` |
+| Slice outline | die area at most 20,020 um2 | 20,019 um2 | slice sign-off run FS9 |
+| SLVT share | at most 28% of cells | slice 7.4%, top 22.1%, overall 9.6% | `make slvt-share GRADE=fast` |
+| Static IR drop | slice 0.3%, top 2.7%, 3% in all | slice 0.13% VDD, 0.14% VSS; top 2.00% VDD, 1.67% VSS | sign-off runs FS9, FT9 |
+| Power | SRAMs 4.22 and 6.34 mW each | slice 38.86 mW, of which SRAMs 29.59 mW; top 339.12 mW, of which slices 310.88 mW | sign-off runs FS9, FT9 |
+| Clock skew at port registers | 5% of the period (44.7 ps) | top: worst 30.1 ps at SS and 25.1 ps at FF from the mean; slice 9.4 ps | `make port-skew GRADE=fast` |
+| DRC, LVS, router | clean | clean; DRC in the whole runs' window draws and three further draws at each level | sign-off runs FS9, FT9 |
+| Coverage | 90% lines and branches | top 99.6% lines, 98.9% branches | top sign-off run FT9 |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30 and 18 of 20 control at both levels; survivors 31, 92, 96 in the top | sign-off runs FS9, FT9 |
+| Scan | four chains a slice, one domain each | all 36 chains of the routed top and the slice's 4 shifted clean | `make scan-slice GRADE=fast`, `make scan-top GRADE=fast` |
+| Equivalence | netlists equal to the RTL | slice and top proved by sign-off | sign-off runs FS9, FT9 |
 
 ## Using the repository
 
