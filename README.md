@@ -78,6 +78,7 @@ Known weaknesses, written out in the integration notes and the run records:
   describes. The clean run left survivors 0, 100 and 108 in the slice and 31,
   92 and 96 in the top of the 1.06 GHz grade.
 - Every figure that rests on the SRAMs' typical-only views is an estimate.
+- The fast grade's bus tables in `doc/generated/fast` are still those of FT4's flat run, and its clock latency and power tables were not written (`make handoff-tables GRADE=fast RUN=FT9 SLICE_RUN=FS9` was not run). The 1.06 GHz grade's tables are from T22 and S17.
 - CI (`make ci`) passed in a clean clone of 11d5188 with an empty HOME in
   1,486 s (15 steps); it was not run again on the later record and document
   commits.
