@@ -386,6 +386,7 @@ views-check-fault:
 # tables of the bus plan and the integration notes, from the flat run, the top's port skew run and the sign-off
 # runs of the layouts in build/. RUN and SLICE_RUN name the top's and the slice's run in the documents.
 # handoff-tables runs the flat timing and the port skew first, which take a few minutes
+# both scripts refuse a tree with uncommitted or untracked files, and every table's header names the commit
 TABLES_DIR = doc/generated$(if $(GRADE_SUFFIX),/$(GRADE))
 BUS_BEFORE ?= $(if $(wildcard $(FLAT_DIR)/archive/grt_0108/func_SS/summary.txt),T2=$(FLAT_DIR)/archive/grt_0108)
 .PHONY: run-names bus-tables integration-tables handoff-tables handoff-tables-fault
@@ -405,14 +406,39 @@ handoff-tables: run-names
 	$(MAKE) --no-print-directory port-skew-top
 	$(MAKE) --no-print-directory bus-tables integration-tables
 
-# the table scripts on broken inputs, which must fail: a census without the cell column, and a top IR log
-# without its drop figure
+# the table scripts on broken inputs, which they refuse whatever the tree's state: a census without the cell
+# column, and a top IR log without its drop figure. then, in a clone of HEAD, complete inputs give tables while
+# the clone is clean and are refused once an untracked file makes it dirty
+TABLES_FAULT_DIR = build/tables_fault
+TABLES_FAULT_BUS = python3 scripts/bus_tables.py --flat tests/tables/complete --run X --slice-run X
+TABLES_FAULT_INTEGRATION = python3 scripts/integration_tables.py --flat tests/tables/complete \
+  --def tests/tables/complete/pins.def --signoff tests/tables/complete --config signoff/fsc_top.toml \
+  --run X --slice-run X
 handoff-tables-fault:
-	rm -rf build/tables_fault
+	rm -rf $(TABLES_FAULT_DIR)
+	mkdir -p $(TABLES_FAULT_DIR)
 	if python3 scripts/bus_tables.py --flat tests/tables/old_census --run X --slice-run X \
-	    --out build/tables_fault; then echo "handoff-tables-fault: the old census passed"; exit 1; fi
+	    --out $(TABLES_FAULT_DIR)/old_census 2> $(TABLES_FAULT_DIR)/old_census.log; then \
+	  echo "handoff-tables-fault: the old census passed"; exit 1; fi
+	grep 'FAIL .*top/repeaters.txt: header' $(TABLES_FAULT_DIR)/old_census.log
 	if python3 scripts/integration_tables.py --flat tests/tables/no_drop --def tests/tables/no_drop/pins.def \
 	    --signoff tests/tables/no_drop --config signoff/fsc_top.toml --run X --slice-run X \
-	    --out build/tables_fault; then echo "handoff-tables-fault: the IR log without its drop passed"; exit 1; fi
-	[ ! -e build/tables_fault ] || { echo "handoff-tables-fault: tables were written from broken inputs"; exit 1; }
-	echo "handoff-tables-fault: both broken inputs were refused"
+	    --out $(TABLES_FAULT_DIR)/no_drop 2> $(TABLES_FAULT_DIR)/no_drop.log; then \
+	  echo "handoff-tables-fault: the IR log without its drop passed"; exit 1; fi
+	grep "FAIL .*ir/VDD.log: no 'Percentage drop' line" $(TABLES_FAULT_DIR)/no_drop.log
+	[ ! -e $(TABLES_FAULT_DIR)/old_census ] && [ ! -e $(TABLES_FAULT_DIR)/no_drop ] \
+	  || { echo "handoff-tables-fault: tables were written from broken inputs"; exit 1; }
+	git clone -q $(CURDIR) $(TABLES_FAULT_DIR)/clone
+	cd $(TABLES_FAULT_DIR)/clone && $(TABLES_FAULT_BUS) --out build/clean && $(TABLES_FAULT_INTEGRATION) --out build/clean \
+	  || { echo "handoff-tables-fault: the clean clone wrote no tables"; exit 1; }
+	touch $(TABLES_FAULT_DIR)/clone/notes.txt
+	cd $(TABLES_FAULT_DIR)/clone || exit 1; \
+	if $(TABLES_FAULT_BUS) --out build/dirty 2> ../dirty.log; then \
+	  echo "handoff-tables-fault: the dirty clone wrote the bus tables"; exit 1; fi; \
+	if $(TABLES_FAULT_INTEGRATION) --out build/dirty 2>> ../dirty.log; then \
+	  echo "handoff-tables-fault: the dirty clone wrote the integration tables"; exit 1; fi
+	cat $(TABLES_FAULT_DIR)/dirty.log
+	[ $$(grep -c 'FAIL dirty tree at commit .*: 0 changed and 1 untracked (notes.txt)' $(TABLES_FAULT_DIR)/dirty.log) = 2 ] \
+	  && [ ! -e $(TABLES_FAULT_DIR)/clone/build/dirty ] \
+	  || { echo "handoff-tables-fault: the dirty clone was not refused for its tree"; exit 1; }
+	echo "handoff-tables-fault: both broken inputs and the dirty tree were refused"

@@ -6,7 +6,7 @@ CI_JOBS ?= 8
 
 CI_STEPS = signoff-function-top signoff-function-slice latency-probe xcheck \
   ci-flow equiv-slice slice-gp-def check-floorplan-slice-gp early-slice synth-top early-top slvt-share-fault \
-  designs-check early-slice-fast early-top-fast
+  handoff-tables-fault designs-check early-slice-fast early-top-fast
 
 ci:
 	@passed=0; failed=0; failures=""; \

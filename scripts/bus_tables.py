@@ -1,6 +1,7 @@
 import argparse
 import os
 import re
+import subprocess
 import sys
 from collections import Counter, defaultdict
 
@@ -25,6 +26,36 @@ RUN_MIN_UM = 100.0
 
 class InputError(Exception):
     pass
+
+
+class TreeError(Exception):
+    pass
+
+
+def clean_commit():
+    folder = os.path.dirname(os.path.abspath(__file__))
+
+    def git(*words):
+        try:
+            result = subprocess.run(["git", "-C", folder, *words], capture_output=True, text=True)
+        except OSError as error:
+            raise TreeError(f"git cannot run ({error})") from None
+        if result.returncode:
+            message = (result.stderr.strip().splitlines() or ["no message"])[-1]
+            raise TreeError(f"{folder} is not in a git work tree at a commit ({message})")
+        return result.stdout
+
+    commit = git("rev-parse", "--short", "HEAD").strip()
+    # untracked files count, whatever status.showUntrackedFiles says; ignored ones (build/) do not
+    changes = git("status", "--porcelain", "--untracked-files=normal").splitlines()
+    if changes:
+        untracked = [line[3:] for line in changes if line.startswith("??")]
+        changed = [line[3:] for line in changes if not line.startswith("??")]
+        names = changed + untracked
+        listed = ", ".join(names[:4]) + (f" and {len(names) - 4} more" if len(names) > 4 else "")
+        raise TreeError(f"dirty tree at commit {commit}: {len(changed)} changed and {len(untracked)} untracked "
+                        f"({listed}); tables are written from a committed tree only")
+    return commit
 
 
 def read_lines(path):
@@ -418,9 +449,16 @@ def main():
         print(f"bus_tables: FAIL {error}", file=sys.stderr)
         return 1
 
-    layout = re.sub(r"^\S*/", "", source)
-    stamp = (f".. written by scripts/bus_tables.py from run {args.run} (top) and run {args.slice_run} (slice), "
-             f"the top's {layout}; make bus-tables rewrites it")
+    try:
+        commit = clean_commit()
+    except TreeError as error:
+        print(f"bus_tables: FAIL {error}", file=sys.stderr)
+        return 1
+
+    layout, _, flat_commit = re.sub(r"^\S*/", "", source).partition(", commit ")
+    flat = f"the flat run of the top's {layout}" + (f" at commit {flat_commit}" if flat_commit else "")
+    stamp = (f".. written by scripts/bus_tables.py at commit {commit} from run {args.run} (top) and run "
+             f"{args.slice_run} (slice), {flat}; make bus-tables rewrites it")
     os.makedirs(args.out, exist_ok=True)
 
     text = [stamp, "", f"The census of the routed top of run {args.run} holds {totals['repeaters']:,} repeaters "

@@ -5,7 +5,7 @@ import sys
 import tomllib
 from collections import Counter, defaultdict
 
-from bus_tables import InputError, fmt, list_table, read_lines, write
+from bus_tables import InputError, TreeError, clean_commit, fmt, list_table, read_lines, write
 
 INTERFACES = [
     ("depth", "Depth stream (``depth_*``)"),
@@ -312,8 +312,14 @@ def main():
         print(f"integration_tables: FAIL {error}", file=sys.stderr)
         return 1
 
-    stamp = (f".. written by scripts/integration_tables.py from run {args.run} (top) and run {args.slice_run} (slice); "
-             f"make integration-tables rewrites it")
+    try:
+        commit = clean_commit()
+    except TreeError as error:
+        print(f"integration_tables: FAIL {error}", file=sys.stderr)
+        return 1
+
+    stamp = (f".. written by scripts/integration_tables.py at commit {commit} from run {args.run} (top) and run "
+             f"{args.slice_run} (slice); make integration-tables rewrites it")
     os.makedirs(args.out, exist_ok=True)
     write(os.path.join(args.out, "clock_latency.rst"), [
         stamp, "",
