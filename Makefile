@@ -408,7 +408,8 @@ handoff-tables: run-names
 
 # the table scripts on broken inputs, which they refuse whatever the tree's state: a census without the cell
 # column, and a top IR log without its drop figure. then, in a clone of HEAD, complete inputs give tables while
-# the clone is clean and are refused once an untracked file makes it dirty
+# the clone is clean, the second script after the first has rewritten its tables, and are refused once an
+# untracked file makes the clone dirty
 TABLES_FAULT_DIR = build/tables_fault
 TABLES_FAULT_BUS = python3 scripts/bus_tables.py --flat tests/tables/complete --run X --slice-run X
 TABLES_FAULT_INTEGRATION = python3 scripts/integration_tables.py --flat tests/tables/complete \
@@ -429,7 +430,8 @@ handoff-tables-fault:
 	[ ! -e $(TABLES_FAULT_DIR)/old_census ] && [ ! -e $(TABLES_FAULT_DIR)/no_drop ] \
 	  || { echo "handoff-tables-fault: tables were written from broken inputs"; exit 1; }
 	git clone -q $(CURDIR) $(TABLES_FAULT_DIR)/clone
-	cd $(TABLES_FAULT_DIR)/clone && $(TABLES_FAULT_BUS) --out build/clean && $(TABLES_FAULT_INTEGRATION) --out build/clean \
+	cd $(TABLES_FAULT_DIR)/clone && $(TABLES_FAULT_BUS) --out doc/generated \
+	  && $(TABLES_FAULT_INTEGRATION) --out doc/generated \
 	  || { echo "handoff-tables-fault: the clean clone wrote no tables"; exit 1; }
 	touch $(TABLES_FAULT_DIR)/clone/notes.txt
 	cd $(TABLES_FAULT_DIR)/clone || exit 1; \

@@ -32,6 +32,20 @@ class TreeError(Exception):
     pass
 
 
+TABLES = {"bus_repeaters.rst", "bus_routing.rst", "bus_paths.rst", "clock_latency.rst", "pin_map.rst", "power.rst"}
+STAMPS = (".. written by scripts/bus_tables.py ", ".. written by scripts/integration_tables.py ")
+
+
+def written_table(root, path):
+    if os.path.basename(path) not in TABLES:
+        return False
+    try:
+        with open(os.path.join(root, path)) as handle:
+            return handle.readline().startswith(STAMPS)
+    except OSError:
+        return False
+
+
 def clean_commit():
     folder = os.path.dirname(os.path.abspath(__file__))
 
@@ -46,11 +60,22 @@ def clean_commit():
         return result.stdout
 
     commit = git("rev-parse", "--short", "HEAD").strip()
-    # untracked files count, whatever status.showUntrackedFiles says; ignored ones (build/) do not
-    changes = git("status", "--porcelain", "--untracked-files=normal").splitlines()
-    if changes:
-        untracked = [line[3:] for line in changes if line.startswith("??")]
-        changed = [line[3:] for line in changes if not line.startswith("??")]
+    root = git("rev-parse", "--show-toplevel").strip()
+
+    # untracked files count, whatever status.showUntrackedFiles says, and ignored ones (build/) do not. the
+    # tables that these scripts wrote are left out, so that the second script or grade can follow the first
+    fields = iter(git("status", "--porcelain", "-z", "--untracked-files=all").split("\0"))
+    changed, untracked = [], []
+    for field in fields:
+        if not field:
+            continue
+        state, path = field[:2], field[3:]
+        if state[0] in "RC":
+            next(fields)
+        if written_table(root, path):
+            continue
+        (untracked if state == "??" else changed).append(path)
+    if changed or untracked:
         names = changed + untracked
         listed = ", ".join(names[:4]) + (f" and {len(names) - 4} more" if len(names) > 4 else "")
         raise TreeError(f"dirty tree at commit {commit}: {len(changed)} changed and {len(untracked)} untracked "
