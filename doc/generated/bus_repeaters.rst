@@ -1,4 +1,4 @@
-.. written by scripts/bus_tables.py from run T22 (top) and run S17 (slice), the top's final.def of 2026-12-24 09:59 UTC, commit 1259f1b-dirty; make bus-tables rewrites it
+.. written by scripts/bus_tables.py at commit cd60114 from run T22 (top) and run S17 (slice), the flat run of the top's final.def of 2026-12-24 09:59 UTC at commit 1259f1b-dirty; make bus-tables rewrites it
 
 The census of the routed top of run T22 holds 6,303 repeaters and 1,390 taps on the buses below.
 

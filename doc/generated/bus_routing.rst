@@ -1,4 +1,4 @@
-.. written by scripts/bus_tables.py from run T22 (top) and run S17 (slice), the top's final.def of 2026-12-24 09:59 UTC, commit 1259f1b-dirty; make bus-tables rewrites it
+.. written by scripts/bus_tables.py at commit cd60114 from run T22 (top) and run S17 (slice), the flat run of the top's final.def of 2026-12-24 09:59 UTC at commit 1259f1b-dirty; make bus-tables rewrites it
 
 Wire lengths are read from the routes of run T22. A repeater height is the lower edge of the repeater's row. An M6 run height is that of a net's longest M6 segment, over the nets whose longest M6 segment is at least 100 um long.
 

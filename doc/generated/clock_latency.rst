@@ -1,4 +1,4 @@
-.. written by scripts/integration_tables.py from run T22 (top) and run S17 (slice); make integration-tables rewrites it
+.. written by scripts/integration_tables.py at commit cd60114 from run T22 (top) and run S17 (slice); make integration-tables rewrites it
 
 The latencies are from the clock pin to the registers on each interface's ports, in the routed top of run T22 with the parasitics of its sign-off run. Each register's arrival is the midpoint of its early and late arrival under the 5% derate. Ports counts the ports with a register on their paths.
 

@@ -1,4 +1,4 @@
-.. written by scripts/integration_tables.py from run T22 (top) and run S17 (slice); make integration-tables rewrites it
+.. written by scripts/integration_tables.py at commit cd60114 from run T22 (top) and run S17 (slice); make integration-tables rewrites it
 
 The top's IR run of run T22 draws 319 mW at 0.70 V, of which the top's own cells take 25.2 mW. The slice's own run S17 draws 36.7 mW (52 mA) in each slice. A rail's current is its run's power over the supply, and the current per bump is that current spread evenly over the rail's bumps.
 

@@ -1,6 +1,6 @@
-.. written by scripts/bus_tables.py from run FT4 (top) and run FS9 (slice), the top's final.def of 2026-12-24 01:19 UTC, commit e454b28-dirty; make bus-tables rewrites it
+.. written by scripts/bus_tables.py at commit cd60114 from run FT9 (top) and run FS9 (slice), the flat run of the top's final.def of 2026-12-24 11:57 UTC at commit 1259f1b-dirty; make bus-tables rewrites it
 
-Wire lengths are read from the routes of run FT4. A repeater height is the lower edge of the repeater's row. An M6 run height is that of a net's longest M6 segment, over the nets whose longest M6 segment is at least 100 um long.
+Wire lengths are read from the routes of run FT9. A repeater height is the lower edge of the repeater's row. An M6 run height is that of a net's longest M6 segment, over the nets whose longest M6 segment is at least 100 um long.
 
 .. list-table::
    :header-rows: 1
@@ -13,74 +13,74 @@ Wire lengths are read from the routes of run FT4. A repeater height is the lower
      - Repeater heights (um)
      - M6 run heights (um)
    * - Pass-through forward, data and sideband
-     - 4,752
-     - 552.5
+     - 4,759
+     - 548.4
      - M6 88%, M7 9%, M5 2%, M4 1%
-     - 38.6 to 133.7
-     - 2.8 to 133.8 (2,527 nets)
+     - 38.6 to 133.9
+     - 9.9 to 133.3 (2,532 nets)
    * - Forward valid and stage-2 enable
-     - 9
-     - 1.0
-     - M6 93%, M7 7%
-     - 44.3 to 45.4
-     - 44.5 to 45.6 (6 nets)
+     - 10
+     - 1.1
+     - M6 89%, M7 11%
+     - 49.4 to 49.4
+     - 49.5 to 49.5 (5 nets)
    * - Credit return
      - 40
      - 4.3
-     - M6 89%, M7 11%
-     - 133.9 to 136.1
-     - 135.3 to 136.3 (17 nets)
+     - M6 88%, M7 11%
+     - 134.5 to 135.8
+     - 98.5 to 136.0 (17 nets)
    * - Beat broadcast
-     - 1,154
-     - 104.3
-     - M6 67%, M7 24%, M5 5%, M3 3%, M4 1%
-     - 143.9 to 186.0
-     - 144.3 to 204.5 (113 nets)
+     - 1,250
+     - 100.4
+     - M6 70%, M7 22%, M5 5%, M3 2%, M4 1%
+     - 146.3 to 189.0
+     - 147.3 to 202.6 (150 nets)
    * - Commands
-     - 2,629
-     - 258.5
-     - M6 75%, M7 21%, M5 2%, M3 1%, M4 1%
-     - 136.3 to 188.2
-     - 136.3 to 204.0 (286 nets)
+     - 2,521
+     - 252.4
+     - M6 74%, M7 21%, M5 3%, M3 1%
+     - 136.1 to 190.6
+     - 136.1 to 204.9 (292 nets)
    * - Up chain, words
-     - 2,153
-     - 204.8
+     - 2,171
+     - 206.6
      - M6 82%, M7 16%, M5 1%
-     - none
-     - 1.7 to 98.9 (69 nets)
+     - 139.9 to 141.5
+     - 1.9 to 61.3 (50 nets)
    * - ``up_taken``
-     - 13
-     - 1.6
-     - M7 62%, M6 34%, M5 3%
-     - none
-     - 46.9 to 88.3 (3 nets)
-   * - ``up_hold``, stage to slice
      - 16
-     - 1.8
-     - M7 49%, M6 48%, M3 3%
-     - 134.7 to 134.7
-     - 52.8 to 52.8 (1 nets)
+     - 2.1
+     - M7 58%, M6 42%
+     - none
+     - 38.8 to 88.0 (4 nets)
+   * - ``up_hold``, stage to slice
+     - 18
+     - 2.3
+     - M6 49%, M7 48%, M3 3%
+     - 133.9 to 133.9
+     - 73.0 to 183.9 (3 nets)
    * - Hold of the up chain
-     - 14
+     - 17
      - 1.5
-     - M6 53%, M7 33%, M5 9%, M3 5%
-     - 129.1 to 134.5
-     - 82.3 to 134.6 (3 nets)
+     - M6 63%, M3 21%, M7 15%, M5 1%, M4 1%
+     - 124.2 to 141.5
+     - 79.7 to 141.5 (8 nets)
    * - Slice reset
      - 16
-     - 1.4
-     - M6 72%, M7 28%
-     - 142.0 to 145.8
-     - 141.8 to 142.1 (2 nets)
+     - 2.1
+     - M6 75%, M7 25%
+     - 151.7 to 154.2
+     - 152.5 to 152.5 (1 nets)
    * - Status
-     - 72
-     - 8.7
-     - M6 79%, M7 18%, M5 2%
-     - 35.6 to 38.9
-     - 36.9 to 101.1 (12 nets)
+     - 80
+     - 8.8
+     - M6 78%, M7 20%, M5 2%
+     - 36.2 to 38.9
+     - 37.0 to 93.7 (17 nets)
    * - Scan
-     - 607
-     - 68.7
-     - M6 80%, M7 15%, M5 3%, M4 2%, M3 1%
-     - 29.7 to 185.5
-     - 2.3 to 204.0 (147 nets)
+     - 631
+     - 68.8
+     - M6 78%, M7 16%, M5 3%, M4 2%, M3 1%
+     - 31.3 to 178.7
+     - 3.1 to 201.5 (134 nets)
