@@ -4,18 +4,18 @@ Bus plan
 The long buses of ``fsc_top`` run east and west over the row of eight slices.
 The slices route on M1 to M5, and M8 and M9 carry the top's power mesh, so a
 wire that crosses a slice has M6 and M7. Every such net runs at a height of
-its own and gets one repeater (BUFx16f, SLVT, in the 1.06 GHz grade) at the
-centre of each channel that it passes, and one at the east edge of the west
-region when it starts further west. A net of more than 32 sinks gets a run for
-the sinks beyond 100 um from its driver when they are 32 or fewer; the
-synchronous reset, with 202 sinks in the west region and two in each channel,
-is the only such net. The heights are spread evenly, in the order of the runs'
-sources, between a 30 um band along the south edge and a 25 um band along the
-north edge, which are left to the slices' outputs and the up chain and to the
-taps to the slices' north pins. The repeaters are held at their size through
-the repairs. A slice pin takes its wire from a tap buffer beside the last
-repeater on the driver's side. All figures are in picoseconds, setup at SS
-and hold at FF, unless a unit is given.
+its own and gets one repeater (BUFx16f, SLVT, in the 1.06 GHz grade, INVx13,
+SLVT, in the fast grade) at the centre of each channel that it passes, and one
+at the east edge of the west region when it starts further west. A net of more
+than 32 sinks gets a run for the sinks beyond 100 um from its driver when they
+are 32 or fewer; the synchronous reset, with 202 sinks in the west region and
+two in each channel, is the only such net. The heights are spread evenly, in
+the order of the runs' sources, between a 30 um band along the south edge and
+a 25 um band along the north edge, which are left to the slices' outputs and
+the up chain and to the taps to the slices' north pins. The repeaters are held
+at their size through the repairs. A slice pin takes its wire from a tap
+buffer beside the last repeater on the driver's side. All figures are in
+picoseconds, setup at SS and hold at FF, unless a unit is given.
 
 Geometry
 --------
@@ -32,11 +32,13 @@ Geometry
    * - West region
      - 0 to 79.92 um, repeaters at about 74 um
    * - Channel ``k``, west of slice ``k`` (``k`` = 1 to 7)
-     - 12.26 um wide, repeaters within 3 um of 73.86 + 112.32 k um
+     - 12.26 um wide, repeaters within 3 um of 73.86 + 112.32 k um (within
+       3.7 um in FT9)
    * - East strip
      - 966.22 to 978.48 um, no repeaters
    * - Run heights
-     - 31.35 to 181.4 um, as planned
+     - 31.35 to 181.4 um, as planned. The repeaters' rows lie at 31.1 to
+       181.7 um in T22 and at 31.3 to 190.6 um in FT9
    * - Nets longer than 100 um with up to 32 loads
      - M6 and M7, with M2 to M5 closed beside the slices
 
@@ -103,9 +105,14 @@ A stop is left out where it lies within 20 um of the run's last sink or
 within 5 um of its source. This is why the broadcast has fewer repeaters in
 channel 7, and why the broadcast and command runs whose registers stand east
 of the west region's repeater column start at channel 1. An inverter or buffer
-that drives a run is placed at its register or port. The up chain needs no
-repeaters, because a stage's word goes to the next stage one channel away
-with no channel between them, and a slice's word goes to the stage beside it.
+that drives a run is placed at its register or port. The up chain's words need
+no runs, because a stage's word goes to the next stage one channel away with
+no channel between them, and a slice's word goes to the stage beside it. The
+census gives each net the bus of the pins that it reaches, so a run from the
+west region's logic to the stages' registers is counted under the up chain's
+words. There is one such repeater in T22. In FT9 there are six, on a run whose
+first inverter and tap are counted under the hold of the up chain, because
+that tap also feeds the gate that drives the hold's run.
 
 The repeaters keep their cell through the repairs, but the taps do not. The
 repairs size each tap for the pins that it drives, so the taps of one bus
@@ -145,24 +152,39 @@ reports of ``make flat-timing``, which reads the top's routed DEF with the
 parasitics of its sign-off run and, for each of the eight instances, the
 routed slice with its own sign-off parasitics at SS and FF. Every net with
 loads must be annotated, and the top's wires must be extracted, or the script
-writes nothing. ``make handoff-tables RUN=<top run> SLICE_RUN=<slice run>``
-runs the flat timing again and rewrites these tables with the integration
-notes' own. The column of run T2 is the flat run on the global routes of that
-run, which the first rebudget used. Paths through the slices' SRAMs rest on
-the typical-only SRAM views, so their slack is an estimate.
+writes nothing. It also writes nothing from a checkout with changed or
+untracked files other than the tables themselves, and the first line of every
+table names the commit that wrote it and the runs.
+``make bus-tables RUN=<top run> SLICE_RUN=<slice run>`` rewrites these tables
+from the flat run in ``build/``, and ``make handoff-tables`` runs the flat
+timing and port skew again first and rewrites the integration notes' tables
+too. The tables here were written at commit cd60114 from the flat runs of
+Release 1.2, T22 on S17 and FT9 on FS9. Where the flat folder keeps the flat
+run on the global routes of T2, which the first rebudget used, the worst-path
+table shows that run's setup slack in a column of its own. The release build
+has no such run. Paths through the slices' SRAMs rest on the
+typical-only SRAM views, so their slack is an estimate.
 
 Fast grade
 ----------
 
 The fast grade has the same buses, stages and layers, but its repeaters are
 inverters (INVx13, SLVT), whose stage across a channel is shorter than the
-buffer's two. Where a run's polarity is inverted, the channel's tap and the
-run's end are inverters too (INVx6). The fast top FT7 had missed by 67.1 ps at
-global routing on ``scan_in[28]`` to slice 7 with buffers, and FT8 by 5.4 ps
-with inverters (fast grade run record, section *Tops on the final slices*).
-Its tables come from its own flat run, written by
-``make handoff-tables GRADE=fast`` into ``generated/fast``. The run of T2 has
-no counterpart there.
+buffer's two. Each inverter flips the run's polarity, so where the run is
+inverted the channel's tap is an inverter too, and a run that ends inverted
+gets an inverter beside its last repeater for the sinks beyond it. Both are
+placed as INVx6, and the taps that see the driver's own polarity as BUFx6f.
+The repairs then size them as they size every tap. The census counts the
+inverters at the runs' ends among the taps. A pass-through run passes eight
+inverters and so ends in its own polarity with no tap. Inverters were taken
+after the fast top FT7 had missed by 67.1 ps at global routing on
+``scan_in[28]`` to slice 7 with buffers, and FT8 by 5.4 ps with inverters
+(fast grade run record, section *Tops on the final slices*).
+
+The tables below are from the flat run of FT9 on FS9, written with
+``make bus-tables GRADE=fast`` into ``generated/fast``. In FT9 four repeaters
+of the broadcast and command runs in the west region stand in the north band,
+at 186.3 to 190.6 um, and the highest in the channels at 183.3 um.
 
 .. include:: generated/fast/bus_repeaters.rst
 

@@ -179,15 +179,16 @@ port budget document (section *Top*) hold only with these latencies.
 
 .. include:: generated/clock_latency.rst
 
-The fast grade's table is written by ``make handoff-tables GRADE=fast`` from
-its finished sign-off runs, which had not ended for run FT4 when this was
-written. In its flat run the top's registers arrive at 679.1 ps on average at
-SS, against 697.2 ps in the flat run of T19 and 700.8 ps in the sign-off run
-of T15.
+The fast grade's latencies are from the flat run of FT9 in the same way. Its
+top's ``clk`` registers arrive at 666.0 ps on average at SS and 477.0 ps at
+FF, against 660.4 ps and 476.4 ps in T22.
+
+.. include:: generated/fast/clock_latency.rst
 
 The range of each interface lies within the sign-off rule for skew at the
 port registers, which allows each of them 5% of the period or 30 ps from the
-mean of the top's registers, whichever is wider.
+mean of the top's registers, whichever is wider. For ``clk`` that is 47.2 ps
+in the 1.06 GHz grade and 44.7 ps in the fast grade.
 
 Pins
 ----
@@ -197,6 +198,9 @@ on M4 and M6, and the exit is on the east edge on the same two layers. The
 pass-through's pins span the same heights on both edges.
 
 .. include:: generated/pin_map.rst
+
+The fast grade's top FT9 has the same pins, at the same places and on the same
+layers.
 
 Resets
 ------
@@ -271,9 +275,10 @@ points on the M9 straps under it.
 
 .. include:: generated/power.rst
 
-The fast grade's power table comes from its top's sign-off run in the same
-way, and is not yet written. Its slice (run FS9) draws 38.86 mW, of which the
-SRAMs take 29.59 mW, and drops 0.13% on VDD and 0.14% on VSS.
+The fast grade's table is written in the same way from the IR runs of FT9 and
+FS9.
+
+.. include:: generated/fast/power.rst
 
 Static IR drop is shared out as 0.3% of the supply inside a slice and 2.7%
 at the top, 3% in all. These shares were set from measured figures. The
@@ -281,8 +286,10 @@ slice's sign-off run S8 gave 0.19%, fed at its own M5 supply pins. The routed
 top of run T11 gave 2.60% on VDD and 2.34% on VSS, with each slice's current
 drawn at the midpoints of its M5 supply pins rather than spread through the
 slice's own grid. The two levels are therefore measured apart, and the drop
-from a bump to a cell is taken as their sum. The final runs read 0.166% on VDD
-and 0.147% on VSS in the slice (S9), and 2.616% and 2.347% at the top (T15).
+from a bump to a cell is taken as their sum. In the runs of Release 1.2 the
+slice reads 0.17% on VDD and 0.15% on VSS in S17 and 0.13% and 0.14% in FS9,
+and the top 1.75% and 1.57% in T22 and 2.00% and 1.67% in FT9. The sum is
+1.92% in the 1.06 GHz grade and 2.14% in the fast grade.
 
 Test
 ----
@@ -329,17 +336,20 @@ Known weaknesses and open items
   (the trunk to the taps about 390 ps of it). The trunk was not redesigned
   (run record, *Buffers and clock of the top*, section *The trunk of FT9*).
 - The top's IR drop is measured with each slice's current drawn at its M5
-  pin midpoints. The worst drop (at ``u_slice4``'s centre on VDD, at
-  ``u_slice7``'s on VSS) lies in the 0.6 um M6 straps along that line, and the
-  VDD drop of 2.616% in run T15 leaves 0.084% of the supply under the top's
-  share. More centre-line straps were not tried, because the three runs that
-  changed M8 missed setup by 35 ps more at global routing.
-- ``up_taken`` reaches slice 7 at 552.7 ps in the flat run on T15 and S9,
-  62.7 ps after the slice's budget of 490 ps, and slices 0, 1, 4 and 5 at 498
-  to 513 ps. The path runs from the slice's own ``u_up_port.hold`` register
-  through ``up_valid`` and the up-chain stage and back, and its flat slack is
-  40.1 ps, the least of any boundary path. No second rebudget was made (port
-  budget document, section *After the rebudget*).
+  pin midpoints. In T22 the worst drop lies at ``u_slice4``'s centre on VDD
+  and at ``u_slice3``'s on VSS, in the 0.6 um M6 straps along that line. In
+  FT9 it lies at ``u_slice3``'s centre on VSS, and on VDD at a clock buffer in
+  the south of the east strip. The VDD drops of 1.75% in T22 and 2.00% in FT9
+  leave 0.95% and 0.70% of the supply under the top's share. More centre-line
+  straps were not tried, because the three runs that changed M8 missed setup
+  by 35 ps more at global routing.
+- ``up_taken`` reaches slice 3 at 513.1 ps in the flat run on T22 and S17,
+  23.1 ps after the 1.06 GHz grade's slice budget of 490 ps, and every other
+  slice within it. The path runs from the slice's own ``u_up_port.hold``
+  register through ``up_valid`` and the up-chain stage and back, and its flat
+  slack is 119.4 ps. In FT9 the latest arrival is 510.8 ps at slice 1, inside
+  the fast grade's budget of 560 ps. No second rebudget was made (port budget
+  document, section *After the rebudget*).
 - Of the survivors of the sign-off mutant check, mutants 0, 92 and 96 of the
   default draws and 110 of the top's seed-7 draw are proved equal to the RTL at
   a scope of the design, and 94 is caught by the slice testbench
