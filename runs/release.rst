@@ -65,6 +65,87 @@ which three further DRC draws (seeds 11 to 13, DRC alone) passed with no
 violation outside the stock rules; their windows were not counted into a
 union. The 1.06 GHz top T22 got no further draws.
 
+Hand-off tables
+~~~~~~~~~~~~~~~
+
+The bus plan's and integration notes' tables of the 1.06 GHz grade had been
+written from T22 and S17, and the fast grade's bus tables were still those of
+FT4, with BUFx16f repeaters where FT9 has INVx13 inverters. The fast grade had
+no clock latency, pin or power table. No header named the commit of the
+checkout that wrote the tables. The bus tables quoted only the flat run's own
+stamp, ``1259f1b-dirty`` for T22 and ``e454b28-dirty`` for FT4.
+
+Both table scripts now read their inputs first and then refuse a checkout with
+changed or untracked files, before they write anything. Every table's header
+names the commit that wrote it. ``make handoff-tables-fault`` refuses its two broken inputs by
+their messages as before, then writes a clean clone's tables from complete
+inputs and adds an untracked file to the clone. Run on commit c32a0c1, it gave:
+
+.. code-block:: text
+
+   bus_tables: FAIL dirty tree at commit c32a0c1: 0 changed and 1 untracked (notes.txt); tables are written from a committed tree only
+   integration_tables: FAIL dirty tree at commit c32a0c1: 0 changed and 1 untracked (notes.txt); tables are written from a committed tree only
+   handoff-tables-fault: both broken inputs and the dirty tree were refused
+
+With the scripts as they were before c32a0c1, the same target failed with
+``handoff-tables-fault: the dirty clone wrote the bus tables``. CI now runs
+the target.
+
+In a clean clone of c32a0c1, with ``build`` linked to the release build,
+``make bus-tables integration-tables RUN=T22 SLICE_RUN=S17`` stopped at its
+second script, because the first had just rewritten three tables:
+
+.. code-block:: text
+
+   integration_tables: FAIL dirty tree at commit c32a0c1: 3 changed and 0 untracked (doc/generated/bus_paths.rst, doc/generated/bus_repeaters.rst, doc/generated/bus_routing.rst); tables are written from a committed tree only
+
+The check now leaves out a file named as one of the six tables whose first
+line is a table script's stamp (commit cd60114), and every other change still
+refuses. A clean clone of cd60114 then ran
+``make bus-tables integration-tables RUN=T22 SLICE_RUN=S17`` and
+``make bus-tables integration-tables GRADE=fast RUN=FT9 SLICE_RUN=FS9``.
+Both read the flat runs that the release run left, whose copies of the tops'
+DEF equal the released layouts. The flat timing and port skew were not run
+again. The 1.06 GHz grade's tables kept every figure and changed in their
+headers alone. The fast grade's changed as follows, in picoseconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - FT4 on FS9
+     - FT9 on FS9
+   * - Repeaters and taps in the census
+     - 6,300 and 1,380
+     - 6,301 and 1,595
+   * - Repeaters of the pass-through's forward runs
+     - 4,224 BUFx16f
+     - 4,224 INVx13
+   * - Least setup slack over the buses (pass-through entry)
+     - 3.5
+     - 33.4
+   * - Least hold slack over the buses
+     - 14.0
+     - 12.6
+   * - Stage-2 enable, setup slack
+     - 137.5
+     - 136.9
+   * - Worst setup slack of the run, functional mode at SS
+     - 1.7
+     - 13.0
+   * - Worst hold slack of the run at FF
+     - 9.2
+     - 5.7
+   * - Clock latency, pin and power tables
+     - not written
+     - written
+
+The flat runs of the release build carry the stamp ``commit 1259f1b-dirty``
+for both grades, from ``git describe --dirty`` in the release run's checkout,
+and the bus tables quote it after their own commit. What was uncommitted in
+that checkout when the flat timing ran was not found out. That checkout is
+clean now.
+
 Release 1.1
 -----------
 
