@@ -198,3 +198,38 @@ top-scan:
 	  || { grep -E '^SCAN|^scan:|rror' $(TOP_SCAN_DIR)/run.log | head -60; exit 1; }
 	grep -E '^SCAN|^scan:' $(TOP_SCAN_DIR)/run.log
 	grep -qx 'SCAN PASS' $(TOP_SCAN_DIR)/run.log
+
+# hold buffers of the routed top by interface path class and cause, from the inputs of port-skew-top. one
+# session for each mode and corner, where flow is the layout's own SDC, and the functional one at FF last
+# compares them all.
+# laypnr's hold repair keeps slack in hand at ends that already meet HOLD_SLACK_MARGIN unless given
+# -hold_missed_only. on a copy of T22's database after global routing with its 6,983 hold buffers taken out,
+# it put 6,001 back at 10 ps, 1,692 of them on the up-chain stages, and 3,524 with that option, none there
+HOLD_TRACE_DIR      ?= $(BUILD)/hold_trace
+HOLD_TRACE_RUN      ?= fsc_top$(GRADE_SUFFIX)
+HOLD_TRACE_MARGIN   ?= 10
+HOLD_TRACE_THREADS  ?= 4
+HOLD_TRACE_SESSIONS  = shift:SS flow:SS func:SS shift:FF flow:FF func:FF
+
+.PHONY: hold-trace
+hold-trace:
+	mkdir -p $(HOLD_TRACE_DIR)
+	@for corner in SS FF; do \
+	  [ -f $(TOP_SIGNOFF_SPEF)/$$corner.spef ] && python3 scripts/signoff_current.py $(TOP_SIGNOFF_SPEF)/../report.json $(TOP_OUT)/final.def \
+	    || { echo "hold-trace: no sign-off parasitics of the top's routed layout $(TOP_OUT)/final.def at $$corner"; exit 1; }; \
+	done
+	@for session in $(HOLD_TRACE_SESSIONS); do \
+	  mode=$${session%%:*}; \
+	  corner=$${session#*:}; \
+	  list=$$([ $$corner = FF ] && echo BC_NLDM_LIB_FILES || echo WC_NLDM_LIB_FILES); \
+	  libs="$$($(TOP_ORFS) print-$$list | sed 's/^[A-Z_]*: //') $(abspath $(SLICE_OUT))/fsc_slice_$$corner.lib"; \
+	  compare=$$([ $$session = func:FF ] && echo "shift_FF flow_FF func_SS shift_SS flow_SS"); \
+	  FSC_ROOT=$(CURDIR) FSC_MODE=$$mode FSC_CORNER=$$corner FSC_OUT=$(abspath $(HOLD_TRACE_DIR)) \
+	    FSC_HOLD_MARGIN=$(HOLD_TRACE_MARGIN) FSC_RUN=$(HOLD_TRACE_RUN) FSC_COMPARE="$$compare" FSC_LIBS="$$libs" \
+	    FSC_NETLIST=$(abspath $(TOP_OUT))/final.v FSC_SPEF=$(abspath $(TOP_SIGNOFF_SPEF))/$$corner.spef \
+	    $(LAYPNR) -exit -no_init -threads $(HOLD_TRACE_THREADS) scripts/hold_trace.tcl \
+	    > $(HOLD_TRACE_DIR)/$${mode}_$$corner.log 2>&1 \
+	    || { grep -E 'FAIL|Error' $(HOLD_TRACE_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	  grep '^hold_trace:' $(HOLD_TRACE_DIR)/$${mode}_$$corner.log; \
+	done
+	sed -n '1,/^by group/p' $(HOLD_TRACE_DIR)/summary.txt
