@@ -48,11 +48,12 @@ export MIN_CLK_ROUTING_LAYER  = M4
 export FSC_CLOCK_LAYERS       = M4 M5
 export LAYER_PARASITICS_FILE  = $(FSC_FLOW_DIR)/common/wire_rc.tcl
 export PRE_CTS_TCL            = $(FSC_FLOW_DIR)/slice/pre_cts.tcl
-# SLVT buffers alone, x12 at the root and on the trunks. FSC_CTS_TOOL_ARGS takes the options
-# that only the place-and-route tool knows
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
-                                -root_buf BUFx12_ASAP7_75t_SL -tree_buf BUFx12_ASAP7_75t_SL $(FSC_CTS_TOOL_ARGS)
+# SLVT buffers alone, x24 at the root and x16f on the trunks, leaves of up to 40 registers.
+# FSC_CTS_TOOL_ARGS takes the options that only the place-and-route tool knows
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 40 \
+                                -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL \
+                                           BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+                                -root_buf BUFx24_ASAP7_75t_SL -tree_buf BUFx16f_ASAP7_75t_SL $(FSC_CTS_TOOL_ARGS)
 export HOLD_SLACK_MARGIN      = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FSC_FLOW_DIR)/common/post_cts.tcl

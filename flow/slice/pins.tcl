@@ -96,3 +96,40 @@ fsc_place_edge $inputs [$die yMax] [expr {$die_top - $pin_depth / 2}] \
   $block $layer $macro_reach $strap_clearance $dbu $size
 fsc_place_edge $outputs [$die yMin] [expr {$pin_depth / 2}] \
   $block $layer $macro_reach $strap_clearance $dbu $size
+
+# the clock pin keeps its slot in the spread above, so that no signal pin moves, and then stands inside the
+# outline at the registers' centre, where the top reaches it from M6 through a via, as it reaches the edge pins.
+# from the north edge the tree's root stood 110 um from that centre and took two stages more. it takes a free
+# track in the middle of the logic column between the macro columns, at the height of the registers' centre
+# in S18 (90.5 um), which is also the middle of a gap between the top's M6 straps and clear of its centre-line
+# straps. the bar has the least width, so that plain vias reach it, and its ends lie on the 24 nm grid
+set clock_height 90.444
+set clock_width 0.024
+set clock_length 0.6
+set macro_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+  }
+}
+set die_middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set logic_west [tcl::mathfunc::max {*}[lmap edge $macro_edges {expr {$edge < $die_middle ? $edge : [$die xMin]}}]]
+set logic_east [tcl::mathfunc::min {*}[lmap edge $macro_edges {expr {$edge > $die_middle ? $edge : [$die xMax]}}]]
+set clock_target [expr {($logic_west + $logic_east) / 2}]
+set ranges [fsc_blocked_ranges $block $layer -1 0 $dbu]
+set clearance $strap_clearance
+set clock_track ""
+foreach track [fsc_free_tracks $block $layer $ranges $clearance $dbu] {
+  if {$clock_track eq "" || abs($track - $clock_target) < abs($clock_track - $clock_target)} {
+    set clock_track $track
+  }
+}
+if {$clock_track eq "" || abs($clock_track - $clock_target) > 2 * $dbu} {
+  utl::error FLW 912 "no free track for clk within 2 um of [expr {double($clock_target) / $dbu}]"
+}
+place_pin -pin_name clk -layer [$layer getName] \
+  -location [list [expr {double($clock_track) / $dbu}] $clock_height] -pin_size [list $clock_width $clock_length]
+set clock_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+utl::info FLW 913 [format "clk at %.3f %.3f, the logic column's middle %.3f" \
+  [expr {([$clock_box xMin] + [$clock_box xMax]) / 2.0 / $dbu}] [expr {([$clock_box yMin] + [$clock_box yMax]) / 2.0 / $dbu}] \
+  [expr {double($clock_target) / $dbu}]]
