@@ -43,6 +43,7 @@ include tools/tools.mk
 include tools/top.mk
 # the grade's kind of repeater across the slice row (flow/grades.mk), read at global placement
 TOP_ORFS += FSC_REPEATER_KIND=$(TOP_REPEATER_KIND)
+TOP_ORFS += FSC_EAST_LEAD=$(TOP_EAST_LEAD) FSC_ENTRY_CHAIN_CELLS=$(TOP_ENTRY_CELLS)
 TOP_STAGE_INPUTS += 3_3_place_gp:flow/grades.mk
 
 synth-slice: $(SLICE_NETLIST)

@@ -14,3 +14,14 @@ ifeq ($(GRADE),fast)
 # FT5 missed by 67 ps at global routing on scan_in and the commands to slice 7, eight BUFx16f stages of 55 ps
 TOP_REPEATER_KIND = inverter
 endif
+
+# the top's clock. the east strip's registers are balanced this many ps early at SS, since their tap ends the
+# spine, whose wire speeds up less than the cells from SS to FF: in FT12 they stood 45 ps after the registers'
+# mean at FF, over the fast grade's 44.7 ps of port skew. the pass-through entry's clock gate hangs this many
+# cells above the west tap's output (1 on the tap's input, more on its chain)
+TOP_EAST_LEAD = 0
+TOP_ENTRY_CELLS = 0
+ifeq ($(GRADE),fast)
+TOP_EAST_LEAD = 20
+TOP_ENTRY_CELLS = 1
+endif

@@ -10,6 +10,16 @@ foreach clock [all_clocks] {
 }
 estimate_parasitics -placement
 
+# the spine keeps the wide rule that clock_spine.tcl gave it, whatever the stock tree step did to its nets
+set spine_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[regexp {^clock_spine_} [$net getName]]} {
+    assign_ndr -ndr clock_spine -net [$net getName]
+    incr spine_nets
+  }
+}
+utl::info FLW 1029 "spine nets at $::env(FSC_SPINE_WIDTH) um: $spine_nets"
+
 # figures of the tree
 source [file join [file dirname [info script]] clock_report.tcl]
 report_worst_slack -max -digits 1

@@ -25,3 +25,6 @@ utl::info FLW 995 "$strips strips beside the slices closed to $closed_layers"
 # edges took detours of twice their length at global route
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.10
+
+# clock nets that reach no register or macro pin, the spine and the trees' upper levels, keep to M6 and M7
+set_routing_layers -signal M2-M7 -clock M6-M7
