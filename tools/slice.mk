@@ -5,6 +5,7 @@ SLICE_STAGE_INPUTS += \
   4_1_cts:flow/common/macro_clocks.tcl \
   4_1_cts:flow/common/wire_rc.tcl \
   4_1_cts:flow/common/port_buffers.tcl \
+  4_1_cts:tools/slice.mk \
   5_2_route:flow/common/route_gate.tcl \
   5_2_route:tools/routed_repair.tcl
 

@@ -97,6 +97,8 @@ top-units:
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it. the port budgets hold
 # the registers on port paths to 30 ps of the mean arrival
 TOP_ORFS += FSC_CTS_TOOL_ARGS='-max_skew 30'
+# the stock tree step keeps the spine and trees that clock_spine.tcl built (laypnr's -keep_tree)
+TOP_ORFS += FSC_CTS_KEEP_ARGS='-keep_tree'
 
 .PHONY: route-top gds-top top-route top-gds
 route-top: place-top
