@@ -154,7 +154,7 @@ TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/fsc_top/eco
 TOP_ECO_LOGS    = $(TOP_WORK)/logs/asap7/fsc_top/eco
 TOP_ECO_ARGS    = FSC_ECO_IN=$(TOP_RESULTS)/6_final.odb FSC_ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
   FSC_ECO_HOLD_LIST=$(TOP_ECO_RESULTS)/hold.txt FSC_ECO_SHIFT_HOLD=$(TOP_ECO_RESULTS)/hold_buffers.txt \
-  FSC_ECO_HOLD_MARGIN=10 FSC_ECO_SETUP_MARGIN=5 FSC_ECO_TRIM_SLACK=30 \
+  FSC_ECO_HOLD_MARGIN=10 FSC_ECO_SETUP_MARGIN=5 FSC_ECO_TRIM_SLACK=0 \
   FSC_ECO_DELAY_CELL=BUFx2_ASAP7_75t_R FSC_ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill.odb \
   FSC_ECO_DRC=$(TOP_WORK)/reports/asap7/fsc_top/eco/route_drc.rpt \
   FSC_ECO_REPAIR_ARGS='-skip_cell_moves -skip_remap'
