@@ -22,6 +22,6 @@ endif
 TOP_EAST_LEAD = 0
 TOP_ENTRY_CELLS = 0
 ifeq ($(GRADE),fast)
-TOP_EAST_LEAD = 20
+TOP_EAST_LEAD = 40
 TOP_ENTRY_CELLS = 1
 endif
