@@ -3,67 +3,67 @@ fsc_slice,bench_carve_cycles,4272
 fsc_slice,bench_frame_done_cycles,4286
 fsc_slice,bench_lanes,2
 fsc_slice,bench_passthrough_latency,2
-fsc_slice,cell_area_um2,4848.67
+fsc_slice,cell_area_um2,4832.92
 fsc_slice,core_area_um2,19536.1
 fsc_slice,die_area_um2,20019.4
 fsc_slice,excepted_endpoints,0
 fsc_slice,exceptions,2
-fsc_slice,hold_slack_ns,0.014826
+fsc_slice,hold_slack_ns,0.011225
 fsc_slice,period_ns,0.943
-fsc_slice,power_mw,36.6857
-fsc_slice,setup_slack_ns,0.018184
+fsc_slice,power_mw,36.7707
+fsc_slice,setup_slack_ns,0.026687
 fsc_slice,synth_cells,23362
 fsc_slice,timed_endpoints,29282
-fsc_slice,wire_length_um,200868
+fsc_slice,wire_length_um,201173
 fsc_slice_fast,bench_carve_cycles,4272
 fsc_slice_fast,bench_frame_done_cycles,4285
 fsc_slice_fast,bench_lanes,2
 fsc_slice_fast,bench_passthrough_latency,2
-fsc_slice_fast,cell_area_um2,4879.56
+fsc_slice_fast,cell_area_um2,4866.29
 fsc_slice_fast,core_area_um2,19536.1
 fsc_slice_fast,die_area_um2,20019.4
 fsc_slice_fast,excepted_endpoints,0
 fsc_slice_fast,exceptions,2
-fsc_slice_fast,hold_slack_ns,0.014136
+fsc_slice_fast,hold_slack_ns,0.011897
 fsc_slice_fast,period_ns,0.893
-fsc_slice_fast,power_mw,38.8601
-fsc_slice_fast,setup_slack_ns,0.015924
+fsc_slice_fast,power_mw,39.0293
+fsc_slice_fast,setup_slack_ns,0.003308
 fsc_slice_fast,synth_cells,23137
 fsc_slice_fast,timed_endpoints,29282
-fsc_slice_fast,wire_length_um,205121
+fsc_slice_fast,wire_length_um,203424
 fsc_top,bench_carve_cycles,4272
 fsc_top,bench_frame_done_cycles,4286
 fsc_top,bench_lanes,2
 fsc_top,bench_passthrough_latency,2
 fsc_top,carve_cycles_at_two_lanes,4272
-fsc_top,cell_area_um2,7386.65
+fsc_top,cell_area_um2,6986.95
 fsc_top,core_area_um2,200430
 fsc_top,die_area_um2,203592
 fsc_top,excepted_endpoints,2060
 fsc_top,exceptions,14
-fsc_top,hold_slack_ns,0.009738
+fsc_top,hold_slack_ns,0.000628
 fsc_top,max_delays_ns,0.943
 fsc_top,period_ns,0.943
-fsc_top,power_mw,318.717
-fsc_top,setup_slack_ns,0.016245
-fsc_top,synth_cells,21576
+fsc_top,power_mw,316.697
+fsc_top,setup_slack_ns,0.041041
+fsc_top,synth_cells,21693
 fsc_top,timed_endpoints,34382
-fsc_top,wire_length_um,1.46818e+06
+fsc_top,wire_length_um,1.43876e+06
 fsc_top_fast,bench_carve_cycles,4272
 fsc_top_fast,bench_frame_done_cycles,4285
 fsc_top_fast,bench_lanes,2
 fsc_top_fast,bench_passthrough_latency,2
 fsc_top_fast,carve_cycles_at_two_lanes,4272
-fsc_top_fast,cell_area_um2,6876.72
+fsc_top_fast,cell_area_um2,6260.87
 fsc_top_fast,core_area_um2,200430
 fsc_top_fast,die_area_um2,203592
 fsc_top_fast,excepted_endpoints,2060
 fsc_top_fast,exceptions,14
-fsc_top_fast,hold_slack_ns,0.006158
+fsc_top_fast,hold_slack_ns,-0.030551
 fsc_top_fast,max_delays_ns,0.893
 fsc_top_fast,period_ns,0.893
-fsc_top_fast,power_mw,339.118
-fsc_top_fast,setup_slack_ns,0.022113
-fsc_top_fast,synth_cells,21740
+fsc_top_fast,power_mw,25.1928
+fsc_top_fast,setup_slack_ns,0.039138
+fsc_top_fast,synth_cells,21598
 fsc_top_fast,timed_endpoints,34382
-fsc_top_fast,wire_length_um,1.4492e+06
+fsc_top_fast,wire_length_um,1.43283e+06
