@@ -268,3 +268,135 @@ their flat run) before the grade was built.
      - Plan corrected.
      - Fast grade's flat run and bus plan (the broadcast's boundary slack
        +100.0 ps at slice 6 on FT1 and FS1).
+
+Clock and buffer recovery review
+--------------------------------
+
+Release 1.3's clock structure (the slice's pin at its registers' centre, the
+top's spine with its taps and delay chains) was reviewed before the final
+builds. CR-01 to CR-05 were worked through on the plan. CR-06 to CR-16 came
+from one reviewer given only the requirements and a description of the change
+with the figures of its first build (T23).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-01
+     - A spine on M7 at double width runs across the M7 straps (0.544 um every
+       10.8 um over the whole die), and 64 nm is no legal M6 or M7 width (32, 160
+       or 288 nm).
+     - serious
+     - The spine runs on M6 at 160 nm with the wide-wire spacing, in the gap
+       between two M6 straps, with drops on M7.
+     - Top route of T30 and FT14 (no router violation) and the top's DRC in their
+       sign-off runs.
+   * - CR-02
+     - Most of a trunk stage is the buffer's own delay, so a better wire alone
+       takes the top from 664 ps to about 510 to 580 ps, not to 450 ps.
+     - serious
+     - The slice's tree is the main lever, with its own target of 180 ps at SS.
+     - Slice runs S18 to S21 and FS10 to FS13 (run record, *Clock and buffer
+       recovery*): S21 161.4 ps, FS13 172.9 ps.
+   * - CR-03
+     - With the tree builder below the taps alone, nothing balances the taps, and
+       slice 7's registers stand about 270 ps after the west region's.
+     - serious
+     - Each tap gets a delay chain sized on the spine's arrival at SS, and a slice counts its view's late clock tree path below its pin.
+     - Port skew and flat runs of both grades at SS and FF: status path from
+       slice 7 and broadcast hold into slice 7.
+   * - CR-04
+     - A lower latency at the port registers moves the neighbours' paths: at 450
+       ps a chip built to Release 1.2's tables loses about 214 ps at the entry
+       and the NPU's hold on ``pt_out_*``.
+     - serious
+     - The integration notes state the latency change of Release 1.3 at SS and FF
+       for both grades, with both grades' latency tables.
+     - Integration notes' clock latency tables from the final flat runs of both
+       grades.
+   * - CR-05
+     - A second rebudget was drafted, while each grade has used its one, and none
+       is needed since the slice budgets count from the slice's own mean arrival.
+     - minor
+     - Budgets kept.
+     - Flat runs of both grades, every boundary path.
+   * - CR-06
+     - The chains are sized at SS, but a BUFx2 chain cell speeds up more from SS
+       to FF (17.1 to 9.6 ps) than the spine's wire, so the taps far along the
+       spine arrive late at FF. The east strip's port registers stood 41 ps (T28)
+       and 45 ps (FT12) after the registers' mean at FF, against 47.2 and 44.7 ps
+       of port skew.
+     - serious
+     - The east strip is balanced early at SS by a setting of the grade (40 ps in the fast grade, where FT12 missed). A spine fed from the row's middle,
+       which would balance both corners, was not built.
+     - Port skew of T30 and FT14 at FF (+40.6 and +34.7 ps on the flow's extraction). FT14's sign-off hold at FF misses on the exit's credit inputs by 30.6 ps, which stays open.
+   * - CR-07
+     - The top's registers arrive about 215 ps earlier at SS and 191 ps earlier at FF (T30 against T22), and 167 and 166 ps earlier in the fast grade (FT14 against FT9). Without a change at the SoC's clock the entry and the NPU's capture of ``pt_out_*`` lose that much hold.
+     - serious
+     - The change is stated in the integration notes for both grades, with both
+       corners' latencies, and the hand-off views carry the new latency.
+     - Integration notes' latency tables. The SoC-level paths are outside the block and unchecked.
+   * - CR-08
+     - The deck's V5.M6.AUX.2 and V6.M7.AUX.2 want a via exactly as wide as the
+       wire it lands on, so every via onto the 160 nm spine is a marker.
+     - serious
+     - None. These two rules are among those that stock blocks break too (29,063
+       and 21,509 markers on T22's straps), which sign-off does not judge. The spine adds about 30 places.
+     - Top DRC draws. Listed as a weakness.
+   * - CR-09
+     - A 0.12 um pin bar needs wide vias (V4.M5.AUX.2) and its ends lay off the
+       24 nm grid, and a pin inside the outline needs the top's via to reach it
+       through the abstract's M5 obstruction.
+     - serious
+     - The pin has the least width (0.024 um), 0.6 um long with its ends on the
+       grid, on a free M5 track clear of the straps (S21, FS13). The top reaches
+       it as it reaches the edge pins.
+     - Slice and top route (no router violation), top LVS and DRC in the sign-off
+       runs.
+   * - CR-10
+     - Slices are balanced on their view's late clock tree path, which may differ
+       from the mean register arrival that the slice budgets count from.
+     - minor
+     - Kept. The flat runs check every boundary path against the budgets.
+     - Flat runs of both grades, setup at SS and hold at FF on the boundary
+       paths.
+   * - CR-11
+     - The chains sit on unshared branches, so 5% OCV falls on them on both sides
+       of paths between regions, and the west region's chain is about 14 cells.
+     - minor
+     - Kept, since the lower latency still takes OCV down from Release 1.2's.
+     - Flat runs of both grades, broadcast and pass-through paths.
+   * - CR-12
+     - Scan links between taps pay the unshared chains' OCV and may fail hold at
+       FF.
+     - minor
+     - The top's ECO and hold repair cover shift mode at FF.
+     - Sign-off slack in shift mode at FF and the scan shift simulations of both
+       levels.
+   * - CR-13
+     - A BUFx4 leaf of 40 registers comes near the 60 ps clock slew limit at TT.
+     - minor
+     - Kept. Sign-off checks the slew.
+     - Slice sign-off clocks check.
+   * - CR-14
+     - Limiting clock nets that reach no register pin to M6 and M7 also lifts the
+       delay chains' short nets.
+     - minor
+     - Kept. The router left no violation.
+     - Top route of T30 and FT14.
+   * - CR-15
+     - The spine's spacing is the layer's own wide-wire spacing, with no shield
+       against the long buses in the same gap.
+     - minor
+     - Kept. Sign-off has no crosstalk check.
+     - Listed as a weakness.
+   * - CR-16
+     - The first figures were measured with the north-edge slice pin.
+     - minor
+     - Both grades were rebuilt with the interior pin (T30, FT14).
+     - Run record, *Clock and buffer recovery*.

@@ -56,8 +56,11 @@ Abstracts
 ~~~~~~~~~
 
 Each abstract blocks every routing layer of its level over the whole outline,
-M1 to M5 for the slice and M1 to M7 for the top. The slice's 381 signal pins
-are on its north and south edges and its supply pins on M5. The top's 1,674
+M1 to M5 for the slice and M1 to M7 for the top. The slice's signal pins are
+on its north and south edges, and its supply pins on M5. Its clock pin ``clk``
+stands inside the outline at the registers' centre (x 50.03 um, y 90.44 um),
+a least-width M5 bar that the top reaches from M6 through a via, as it
+reaches the edge pins under the same M5 blockage. The top's 1,674
 signal pins are on the west edge (1,141) and the east edge (533), on M4 and
 M6. Its VDD and VSS pins are the M9 straps of its power mesh. Above M7 the
 top's abstract holds only what is there, so that the M9 pins stay open. M8
@@ -177,11 +180,22 @@ the NPU, whose registers face the east-edge stage about 890 um from the
 ``clk`` pin, later than every other interface. The interface budgets of the
 port budget document (section *Top*) hold only with these latencies.
 
+Release 1.3 changes these latencies, and so the interface. The ``clk``
+registers of the 1.06 GHz grade's top arrive about 215 ps earlier at SS and
+about 190 ps earlier at FF than in Release 1.2 (445.2 and 285.2 ps in T30
+against 660.4 and 476.4 ps in T22), and those of the fast grade about 167 ps
+and 166 ps earlier (498.6 and 311.0 ps in FT14 against 666.0 and 477.0 ps in
+FT9). These figures come from the flow's extraction of T30 and FT14. Sign-off's
+extraction prices the clock spine's wide wires as least-width wires and reads
+463.4 and 520.2 ps at SS. A chip built to Release 1.2's tables must move the neighbours' clocks by
+the same amounts: with Release 1.2's latencies at the ISP and the NPU, the
+entry register captures that much before the ISP launches, and the NPU's hold
+on ``pt_out_*`` loses it. ``hclk`` is unchanged. The tables below are still those of Release 1.2's
+flat runs, since they have not been written again from T30 and FT14.
+
 .. include:: generated/clock_latency.rst
 
-The fast grade's latencies are from the flat run of FT9 in the same way. Its
-top's ``clk`` registers arrive at 666.0 ps on average at SS and 477.0 ps at
-FF, against 660.4 ps and 476.4 ps in T22.
+The fast grade's latencies come from its own final flat run in the same way.
 
 .. include:: generated/fast/clock_latency.rst
 

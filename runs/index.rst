@@ -399,3 +399,174 @@ at 893 ps. Records of the runs that decided something follow the table.
      - 
      - 0
      - 
+   * - S18
+     - slice
+     - routed, pin on the north edge's middle
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - S19
+     - slice
+     - routed, clock gate copies and wide trunks
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - S20
+     - slice
+     - routed, pin inside the outline (0.12 um bar)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - S21
+     - slice
+     - whole sign-off run, pin inside the outline
+     - +26.7
+     - 0
+     - +11.2
+     - 
+     - 0
+     - 
+   * - FS10
+     - slice, fast
+     - global route, clock gate copies, stopped at the gate
+     - -50.0 (global route)
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - FS11
+     - slice, fast
+     - routed, pin on the north edge's middle
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - FS12
+     - slice, fast
+     - routed, pin inside the outline (0.12 um bar)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - FS13
+     - slice, fast
+     - sign-off slack, power and layout checks
+     - +3.3
+     - 0
+     - +11.9
+     - 
+     - 0
+     - 
+   * - T23
+     - top
+     - ECO, first spine (slices S18)
+     - +27.7 (flow's view)
+     - 
+     - +9.7 (flow's view)
+     - 
+     - 0
+     - 
+   * - T26
+     - top
+     - ECO, spine at the pins' height (slices S20)
+     - +54.2 (flow's view)
+     - 
+     - +3.0 (flow's view)
+     - 
+     - 0
+     - 
+   * - T27
+     - top
+     - ECO, spine's root beside the port
+     - +81.9 (flow's view)
+     - 
+     - +9.5 (flow's view)
+     - 
+     - 0
+     - 
+   * - T28
+     - top
+     - sign-off slack, hold failed at FF (slices S21)
+     - 
+     - 
+     - -8.2
+     - 
+     - 0
+     - 
+   * - T29
+     - top
+     - ECO, east strip early and entry gate on the tap's input
+     - -8.1 (flow's view, before the ECO)
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - T30
+     - top
+     - sign-off slack, power and layout checks
+     - +41.0
+     - 0
+     - +0.6
+     - 
+     - 0
+     - 
+   * - FT10
+     - top, fast
+     - ECO, spine (slices FS12)
+     - +19.4 (flow's view)
+     - 
+     - +10.1 (flow's view)
+     - 
+     - 0
+     - 
+   * - FT11
+     - top, fast
+     - ECO, entry gate one chain cell higher
+     - 
+     - 
+     - +6.7 (flow's view)
+     - 
+     - 0
+     - 
+   * - FT12
+     - top, fast
+     - ECO, slices FS13, port skew missed at FF
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - FT13
+     - top, fast
+     - sign-off slack, hold failed at FF
+     - 
+     - 
+     - -28.1
+     - 
+     - 0
+     - 
+   * - FT14
+     - top, fast
+     - sign-off slack, hold failed at FF
+     - 
+     - 
+     - -30.6
+     - 
+     - 0
+     - 

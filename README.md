@@ -19,6 +19,73 @@ clean `make signoff` of commit 1259f1b.
 
 ## State
 
+### Release 1.3, clock and buffer recovery: not declared
+
+The flow of commit 997da03 carries Release 1.3's clock structure in both
+grades (run record `runs/clock_recovery.rst`). Each slice's clock pin stands
+inside its outline at the registers' centre, and the top's trunk is a designed
+spine on 0.16 um M6 with a delay chain ahead of each region's tap. Its layouts
+are S21 and T30 (1.06 GHz grade) and FS13 and FT14 (fast grade), built from
+that flow. Release 1.3 is not declared. No clean
+`make signoff SIGNOFF_ARGS=--release` of this design was run, and two items
+stand in `signoff/pending`:
+
+- `fsc_top:clocks` and `fsc_top_fast:clocks` (reason starting with `tool:`):
+  sign-off's extraction prices the spine's 0.16 um wires as least-width wires,
+  while the GDS holds the wide wire, and on its parasitics the east strip's
+  port registers stand 79.1 ps (T30, SS) and 99.8 ps (FT14, FF) after the
+  registers' mean. The project's port skew on the flow's extraction stands in
+  (20.0 and 40.6 ps for T30 at SS and FF, 39.4 and 34.7 ps for FT14).
+- `fsc_top_fast:slack`: FT14 misses hold at FF by up to 30.6 ps on four credit
+  inputs of the pass-through exit (review finding CR-06).
+
+| Figure | Release 1.2 (T22 / FT9) | Target | Release 1.3 layouts (T30 / FT14) |
+| --- | --- | --- | --- |
+| Mean `clk` latency at the top's registers, SS | 660.4 / 666.0 ps | at most 500 ps | 445.2 / 498.6 ps on the flow's extraction; 463.4 / 520.2 ps on sign-off's |
+| Port skew at SS and FF (flow's extraction) | 36.7, 27.7 / 30.1, 25.1 ps | 47.2 / 44.7 ps | 20.0, 40.6 / 39.4, 34.7 ps |
+| Slice: mean `clk` latency from the clock pin, SS, slice's own report | 232.4 / 226.2 ps (S17 / FS9) | at most 180 ps | 160.0 / 171.3 ps (S21 / FS13) |
+| The top's hold buffers | 6,749 / 7,308 | at most 4,049 / 4,349 | 2,791 / 2,391 |
+| Hold buffers ahead of the pass-through entry | 2,891 / 2,806 (5.4 / 5.3 a bit) | at most two a bit | 1,231 / 1,116 (2.3 / 2.1 a bit): missed |
+| The top's own power and its clock network's | 25.23 / 28.24 mW; clock 5.10 / 5.69 mW | recorded | 22.53 / 25.19 mW; clock 3.46 / 3.84 mW |
+| Sign-off slack | T22 +16.2, +9.7 ps / FT9 +22.1, +6.2 ps | met | T30 +41.0, +0.6 ps / FT14 hold -30.6 ps at FF |
+
+What is closed in this work, for each grade:
+
+- The slice target: S21's whole sign-off run passed (setup +26.7 ps, hold
+  +11.2 ps, 36.77 mW), and FS13 passed the checks that give the recorded
+  figures (setup +3.3 ps, hold +11.9 ps, 39.03 mW). Three tree attempts are in
+  the run record; the pin inside the outline took the latency under 180 ps.
+- The top's latency and hold-buffer targets in the 1.06 GHz grade (T30), and
+  the hold-buffer target in the fast grade. The hold buffers were traced by
+  cause first (`runs/hold_buffers.rst`). T30 passes sign-off's slack, power,
+  placement, routing, size, exception and SDC checks, and its flat run on S21
+  meets every path in both modes (setup +24.5 ps, hold +0.6 ps), with every
+  boundary path inside the slice budgets.
+- The review of the clock structure by one reviewer given the requirements
+  and the change (design review, section *Clock and buffer recovery review*,
+  CR-06 to CR-16).
+
+What is open:
+
+- The entry's hold buffers in both grades (2.3 and 2.1 a bit, against two).
+- The fast top's latency on sign-off's parasitics (520.2 ps) and its hold at
+  FF; the fix that review finding CR-06 proposes (a spine fed from the row's
+  middle, or chains of the spine's own cells) was not tried.
+- The interface change is stated in the integration notes, but their
+  generated tables, the budget document and the hand-off views were not
+  written again from the new layouts, and no picture was made of them.
+- No DRC draw on the new tops, no clean release run, and the fast grade's
+  flat run on FT14 was not made.
+
+Release 1.2's hand-off is complete at commit f395b14: the fast grade's bus,
+clock latency, pin and power tables were written from FT9 and FS9 at a clean
+commit (cd60114), and the table scripts refuse a dirty tree. The union of the
+DRC draws on FT9 covers 879 of 2,058 windows (runs/drc_windows/top_FT9); the
+three further draws on T22 were stopped with their runs at 370 of 412 windows
+each and were started again.
+
+### Release 1.2 (declared)
+
 Release 1.2 is declared, with the design of commit 1259f1b: the fast grade beside the 1.06 GHz
 grade, the SRAMs' power counted once, and the fixes of the review of T15 at
 their causes. The design is that of commit 1259f1b; later commits add records
@@ -78,7 +145,6 @@ Known weaknesses, written out in the integration notes and the run records:
   describes. The clean run left survivors 0, 100 and 108 in the slice and 31,
   92 and 96 in the top of the 1.06 GHz grade.
 - Every figure that rests on the SRAMs' typical-only views is an estimate.
-- The fast grade's bus tables in `doc/generated/fast` are still those of FT4's flat run, and its clock latency and power tables were not written (`make handoff-tables GRADE=fast RUN=FT9 SLICE_RUN=FS9` was not run). The 1.06 GHz grade's tables are from T22 and S17.
 - CI (`make ci`) passed in a clean clone of 11d5188 with an empty HOME in
   1,486 s (15 steps); it was not run again on the later record and document
   commits.
