@@ -610,6 +610,66 @@ The first budgets were those of the 1.06 GHz grade, with ``up_taken`` at
 480 ps after its 424.3 ps there. Every budget now lies in
 ``constraints/grades.tcl`` under the grade's name, beside the period.
 
+Release 1.3
+-----------
+
+Release 1.3 keeps every budget. They count from the slice's own mean register
+arrival, to which the top balances its registers, so a lower insertion delay
+leaves them in place. The flat run of T30 on S21 (1.06 GHz grade) measured
+what the top delivers against each budget. The figures are the latest arrival
+at the slice's pins (the slice index in brackets) and the worst flat slack over
+the eight slices, at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Max in the slice's SDC
+     - Measured, T30 and S21
+     - Flat slack, T30 and S21
+   * - ``dn_beat_*``
+     - 670
+     - 534.3 (7)
+     - 181.2
+   * - ``dn_cmd_*``
+     - 670
+     - 548.8 (7)
+     - 166.1
+   * - ``rst``
+     - 670
+     - 529.4 (7)
+     - 209.4
+   * - ``up_hold``
+     - 670
+     - 453.5 (6)
+     - 306.5
+   * - ``up_taken``
+     - 490
+     - 434.4 (3)
+     - 147.6
+   * - ``scan_in``
+     - 670
+     - 560.4 (7)
+     - 147.9
+   * - ``up_valid``, ``up_kind``, ``up_tag``, ``up_data``
+     - 663
+     - 297.0 (0)
+     - 459.9
+   * - ``st_ready``, ``st_done``
+     - 603
+     - 586.9 (7)
+     - 171.2
+   * - ``scan_out``
+     - 685
+     - 595.5 (6)
+     - 166.5
+
+Every port lies inside its budget, ``up_taken`` included (434.4 ps against
+490 ps, where T15 and S9 had read 552.7 ps). The fast grade's flat run on
+FT14 and FS13 was not made, so its ``rst`` and ``scan_in``, which arrived
+19.8 and 22.4 ps after their budgets in the flat run of FT4 with FS9, were not
+checked again for Release 1.3.
+
 Static IR drop
 --------------
 
