@@ -340,4 +340,15 @@ What was not checked
 - The deck's self-aligned via rules (V5.M6.AUX.2, V6.M7.AUX.2) mark every via
   onto the 0.16 um spine, as they mark the grid's; sign-off does not judge
   those rules (CR-08).
-- No DRC draw was made on the new tops; three draws on S21 were started.
+- No DRC draw was made on the new tops. S21 got three further draws of the
+  DRC check alone (``--only drc --seed N``, N = 11 to 13), counted with its
+  whole run's by ``scripts/drc_windows.py`` (lists in
+  ``runs/drc_windows/slice_S21``):
+
+  .. code-block:: text
+
+     build/signoff/fsc_slice: PASS 3 of 3 items passed, 3047 s, 21115 stock markers in 8 rules; 47 windows, 47 not in an earlier draw
+     build/signoff/drc_fsc_slice_seed11: PASS 3 of 3 items passed, 3471 s, 20790 stock markers in 8 rules; 47 windows, 30 not in an earlier draw
+     build/signoff/drc_fsc_slice_seed12: PASS 3 of 3 items passed, 3475 s, 21083 stock markers in 8 rules; 47 windows, 17 not in an earlier draw
+     build/signoff/drc_fsc_slice_seed13: PASS 3 of 3 items passed, 3454 s, 21209 stock markers in 8 rules; 47 windows, 10 not in an earlier draw
+     union: 104 of 231 windows (45.0%)
