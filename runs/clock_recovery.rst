@@ -223,6 +223,15 @@ cell higher (FT11, on FS12) took 0.4 but led the port registers by 41.2 ps at
 SS, against 44.7. Neither grade reaches two a bit with a port skew margin
 that the release can keep.
 
+.. figure:: images/top_T30.png
+
+   Routed top of T30 after its ECO, wires hidden, drawn by ``make pictures``
+   from the build of commit 997da03's flow.
+
+.. figure:: images/top_FT14.png
+
+   Routed top of FT14 after its ECO, drawn the same way with ``GRADE=fast``.
+
 Hold buffers
 ------------
 
