@@ -77,12 +77,14 @@ What is open:
 - No DRC draw on the new tops, no clean release run, and the fast grade's
   flat run on FT14 was not made.
 
-Release 1.2's hand-off is complete at commit f395b14: the fast grade's bus,
+Release 1.2's hand-off tables are complete at commit f395b14: the fast grade's bus,
 clock latency, pin and power tables were written from FT9 and FS9 at a clean
 commit (cd60114), and the table scripts refuse a dirty tree. The union of the
 DRC draws on FT9 covers 879 of 2,058 windows (runs/drc_windows/top_FT9); the
-three further draws on T22 were stopped with their runs at 370 of 412 windows
-each and were started again.
+three further draws on T22 (seeds 11 to 13, DRC check alone) were ended at
+about 370 of their 412 windows, together with other runs of this work, and a
+second start was stopped unfinished, so T22's union is not counted
+and that item of Release 1.2's hand-off stays open.
 
 ### Release 1.2 (declared)
 
