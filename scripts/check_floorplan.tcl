@@ -196,9 +196,21 @@ if {$level eq "top"} {
   }
 }
 
-# pins: sides and layers
+# pins: sides and layers. the slice's clock pin stands inside the outline, in the logic column between the
+# macro columns, where its registers are
 set dx [$die xMax]
 set dy [$die yMax]
+set logic_west [$die xMin]
+set logic_east [$die xMax]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMax] < $dx / 2} {
+    set logic_west [expr {max($logic_west, [$box xMax])}]
+  } else {
+    set logic_east [expr {min($logic_east, [$box xMin])}]
+  }
+}
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
   set name [$bterm getName]
@@ -214,7 +226,11 @@ foreach bterm [$block getBTerms] {
       set xh [$box xMax]
       set yl [$box yMin]
       set yh [$box yMax]
-      if {$level eq "slice"} {
+      if {$level eq "slice" && $name eq "clk"} {
+        set side "logic column's inside"
+        set on_side [expr {$xl > $logic_west && $xh < $logic_east && $yl > 0 && $yh < $dy}]
+        set layers {M5}
+      } elseif {$level eq "slice"} {
         set side [expr {[$bterm getIoType] eq "INPUT" ? "north" : "south"}]
         set on_side [expr {$side eq "north" ? $yh == $dy : $yl == 0}]
         set layers {M5}
@@ -224,7 +240,7 @@ foreach bterm [$block getBTerms] {
         set layers {M4 M6}
       }
       if {!$on_side} {
-        fail "port $name is not on the $side edge"
+        fail "port $name is not on the $side[expr {[string match *inside $side] ? {} : { edge}}]"
       }
       if {$layer ni $layers} {
         fail "port $name is on $layer, not [join $layers { or }]"
