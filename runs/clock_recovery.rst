@@ -338,9 +338,10 @@ What was not checked
 --------------------
 
 - No whole sign-off run was made of T30, FT14 or FS13's own tops, and no
-  clean ``make signoff SIGNOFF_ARGS=--release`` of this design. S21's whole
-  run passed (29 checks less the record, which it wrote); FS13's whole run
-  was started after the others.
+  clean ``make signoff SIGNOFF_ARGS=--release`` of this design. The slices'
+  whole runs passed: ``SIGNOFF PASS fsc_slice: 28 passed`` (S21) and
+  ``SIGNOFF PASS fsc_slice_fast: 28 passed`` (FS13), each with the record
+  check not applicable since it wrote the figures.
 - FT14 misses hold at FF on four credit inputs of the pass-through exit, by
   up to 30.6 ps in sign-off's slack check (``signoff/pending``).
 - The spine is fed from the west pin, so its far taps slow less from SS to FF
