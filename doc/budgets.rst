@@ -665,10 +665,13 @@ the eight slices, at SS.
      - 166.5
 
 Every port lies inside its budget, ``up_taken`` included (434.4 ps against
-490 ps, where T15 and S9 had read 552.7 ps). The fast grade's flat run on
-FT14 and FS13 was not made, so its ``rst`` and ``scan_in``, which arrived
-19.8 and 22.4 ps after their budgets in the flat run of FT4 with FS9, were not
-checked again for Release 1.3.
+490 ps, where T15 and S9 had read 552.7 ps). In the fast grade's flat run on
+FT14 and FS13, ``rst`` arrives at 482.0 ps (slice 6) against its 545 ps and
+``scan_in`` at 516.2 ps (slice 6) against its 580 ps, with 194.2 and 137.4 ps
+of flat slack; in the flat run of FT4 with FS9 they had arrived 19.8 and
+22.4 ps after those budgets. That flat run meets setup (+14.8 ps at SS) but
+misses hold at FF by 30.6 ps on the pass-through exit's credit inputs, as
+FT14's own sign-off run does.
 
 Static IR drop
 --------------

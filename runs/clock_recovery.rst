@@ -334,6 +334,11 @@ every boundary path meets its slice budget. The status path from slice 7 keeps
 those parasitics the slices' registers spread from 445.5 ps (slice 0) to
 511.7 ps (slice 7) at SS.
 
+The fast grade's flat run on FT14 and FS13 meets setup at SS (+14.8 ps) and
+every boundary path, and misses hold at FF on the four credit inputs of the
+exit, by 30.6 ps, as FT14's sign-off run does. On sign-off's parasitics its
+slices' registers spread from 482.4 ps (slice 0) to 555.7 ps (slice 7) at SS.
+
 What was not checked
 --------------------
 

@@ -74,8 +74,10 @@ What is open:
 - The interface change is stated in the integration notes, but their
   generated tables, the budget document and the hand-off views were not
   written again from the new layouts, and no picture was made of them.
-- No DRC draw on the new tops, no clean release run, and the fast grade's
-  flat run on FT14 was not made.
+- No DRC draw on the new tops and no clean release run. The fast grade's
+  flat run on FT14 and FS13 meets setup (+14.8 ps at SS) and every slice
+  budget (`rst` and `scan_in` with 194.2 and 137.4 ps), and misses hold at FF
+  by 30.6 ps on the exit's credit inputs.
 
 Release 1.2's hand-off tables are complete at commit f395b14: the fast grade's bus,
 clock latency, pin and power tables were written from FT9 and FS9 at a clean
