@@ -133,8 +133,8 @@ utilization-slice: gds-slice
 
 include ci.mk
 
-# the routed top's last misses mended on its database: delay buffers on the shift mode's hold ends and the
-# setup repair, routed again, then the flow's finish and GDS as the variant eco
+# the routed top's last misses mended on its database: delay buffers on the hold ends of the shift mode and of the
+# functional mode at FF, and the setup repair, routed again, then the flow's finish and GDS as the variant eco
 .PHONY: eco-top
 eco-top: gds-top
 	$(MAKE) top-eco

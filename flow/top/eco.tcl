@@ -1,5 +1,6 @@
-# the last misses of the routed top, mended on its database and routed again: the shift mode's hold ends
-# that eco_hold.tcl lists get delay buffers before their pins, and the functional setup misses get the repair
+# the last misses of the routed top, mended on its database and routed again: the hold ends that eco_hold.tcl
+# (shift mode) and eco_hold_corner.tcl (functional mode at FF) list get delay buffers before their pins, and the
+# functional setup misses get the repair
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(FSC_ECO_IN)
@@ -23,15 +24,26 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# shift-mode hold: a buffer at the fast corner gives about 9 ps, and each end gets enough for its miss and margin
+# hold of the shift mode, and of the functional mode at FF in a session of that corner alone on each extraction
+# (eco_hold_corner.tcl): a buffer at the fast corner gives about 9 ps, and each end gets enough for its worst
+# miss and the margin
 set delay_cell $::env(FSC_ECO_DELAY_CELL)
 set step 9.0
 set margin $::env(FSC_ECO_HOLD_MARGIN)
-set channel [open $::env(FSC_ECO_HOLD_LIST)]
+set hold_ends {}
+foreach list [list $::env(FSC_ECO_HOLD_LIST) $::env(FSC_ECO_FUNC_HOLD_LIST)] {
+  set channel [open $list]
+  foreach line [split [read $channel] "\n"] {
+    if {[llength $line] != 2} continue
+    lassign $line pin slack
+    if {![dict exists $hold_ends $pin] || $slack < [dict get $hold_ends $pin]} {
+      dict set hold_ends $pin $slack
+    }
+  }
+  close $channel
+}
 set added 0
-foreach line [split [read $channel] "\n"] {
-  if {[llength $line] != 2} continue
-  lassign $line pin slack
+dict for {pin slack} $hold_ends {
   set count [expr {int(ceil(($margin - $slack) / $step))}]
   set iterm [$block findITerm $pin]
   if {$iterm eq "NULL"} {
@@ -45,8 +57,7 @@ foreach line [split [read $channel] "\n"] {
     incr added
   }
 }
-close $channel
-utl::info FLW 1013 "eco: $added hold buffers for shift mode"
+utl::info FLW 1013 "eco: $added hold buffers at [dict size $hold_ends] ends"
 
 # hold buffers on setup misses that neither mode needs. the hold repair before routing works on placement
 # estimates, and the routed fast top FT8 kept 29 ps more hold than its margin at FF on m_axi_rdata[35], behind six
