@@ -154,6 +154,7 @@ TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/fsc_top/eco
 TOP_ECO_LOGS    = $(TOP_WORK)/logs/asap7/fsc_top/eco
 TOP_ECO_ARGS    = FSC_ECO_IN=$(TOP_RESULTS)/6_final.odb FSC_ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
   FSC_ECO_HOLD_LIST=$(TOP_ECO_RESULTS)/hold.txt FSC_ECO_SHIFT_HOLD=$(TOP_ECO_RESULTS)/hold_buffers.txt \
+  FSC_ECO_FUNC_HOLD_LIST=$(TOP_ECO_RESULTS)/hold_func.txt \
   FSC_ECO_HOLD_MARGIN=10 FSC_ECO_SETUP_MARGIN=5 FSC_ECO_TRIM_SLACK=0 \
   FSC_ECO_DELAY_CELL=BUFx2_ASAP7_75t_R FSC_ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill.odb \
   FSC_ECO_DRC=$(TOP_WORK)/reports/asap7/fsc_top/eco/route_drc.rpt \
@@ -165,6 +166,12 @@ top-eco:
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/top/eco_hold.tcl) RUN_LOG_NAME_STEM=eco_hold $(TOP_ECO_ARGS) \
 	  > $(TOP_ECO_LOGS)/eco_hold.log 2>&1 || { tail -20 $(TOP_ECO_LOGS)/eco_hold.log; exit 1; }
 	grep -h 'FLW-101' $(TOP_ECO_LOGS)/eco_hold.log
+	libs="$$($(TOP_ORFS) print-BC_NLDM_LIB_FILES | sed 's/^[A-Z_]*: //') $(abspath $(TOP_VIEWS))/fsc_slice_FF.lib"; \
+	FSC_LIBS="$$libs" FSC_CORNER=FF FSC_ROOT=$(CURDIR) FSC_SDC=$(abspath constraints/top/func.sdc) \
+	  $(TOP_ECO_ARGS) \
+	  $(LAYPNR) -exit -no_init -threads 4 flow/top/eco_hold_corner.tcl > $(TOP_ECO_LOGS)/eco_hold_FF.log 2>&1 \
+	  || { tail -20 $(TOP_ECO_LOGS)/eco_hold_FF.log; exit 1; }
+	grep -h -E 'FLW-101[01]|FLW-1019' $(TOP_ECO_LOGS)/eco_hold_FF.log
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/top/eco.tcl) RUN_LOG_NAME_STEM=eco $(TOP_ECO_ARGS) \
 	  > $(TOP_ECO_LOGS)/eco.log 2>&1 || { tail -20 $(TOP_ECO_LOGS)/eco.log; exit 1; }
 	grep -h -E 'FLW-101|^worst slack|DRT-0199' $(TOP_ECO_LOGS)/eco.log | tail -8
