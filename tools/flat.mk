@@ -19,7 +19,7 @@ FLAT_TOP_DEF    = $(if $(filter 1,$(FLAT_TOP_ROUTED)),$(TOP_OUT)/final.def,$(TOP
 FLAT_TOP_SOURCE = $(or $(FLAT_TOP_DB),$(FLAT_TOP_DEF))
 FLAT_TOP_TREE   = $(if $(FLAT_TOP_DB),1,$(FLAT_TOP_ROUTED))
 
-.PHONY: flat-timing flat-layout port-skew port-skew-slice port-skew-top
+.PHONY: flat-timing flat-layout port-skew port-skew-slice port-skew-top port-skew-top-flow
 
 # a copy of the top's layout, its netlist, its wire estimate where needed, and the census of its repeaters
 flat-layout:
@@ -107,6 +107,22 @@ port-skew: port-skew-slice port-skew-top
 port-skew-slice:
 	mkdir -p $(FLAT_DIR)
 	$(call port_skew_run,slice,$(SLICE_OUT)/final.v,$(FLAT_RAMS),$(SLICE_OUT)/final.def)
+
+# the top's port skew on the flow's extraction. it stands in for sign-off's clocks check, whose extraction reads
+# the spine's 0.16 um wire as a least-width wire
+PORT_SKEW_FLOW_SPEF ?= $(TOP_ECO_RESULTS)/6_final.spef
+
+port-skew-top-flow:
+	mkdir -p $(FLAT_DIR)
+	@for pair in $(FLAT_CORNERS); do \
+	  corner=$${pair%%:*}; \
+	  libs="$$($(TOP_ORFS) print-$${pair#*:} | sed 's/^[A-Z_]*: //') $(SLICE_OUT)/fsc_slice_$$corner.lib"; \
+	  FSC_ROOT=$(CURDIR) FSC_LEVEL=top FSC_CORNER=$$corner FSC_LIBS="$$libs" FSC_NETLIST=$(TOP_OUT)/final.v \
+	    FSC_SPEF=$(abspath $(PORT_SKEW_FLOW_SPEF)) FSC_REPORT=$(FLAT_DIR)/port_skew_top_flow_$$corner.txt \
+	    $(LAYPNR) -exit -no_init -threads $(FLAT_THREADS) scripts/port_skew.tcl > $(FLAT_DIR)/port_skew_top_flow_$$corner.log 2>&1 \
+	    || { grep -E '^top |FAIL|Error' $(FLAT_DIR)/port_skew_top_flow_$$corner.log; exit 1; }; \
+	  grep -E '^top ' $(FLAT_DIR)/port_skew_top_flow_$$corner.log; \
+	done
 
 # the slices count as macros here, by their views of the same corner
 port-skew-top:

@@ -142,6 +142,22 @@ signoff-top:
 	  || { tail -60 $(SIGNOFF_TOP_OUT).log; exit 1; }
 	tail -20 $(SIGNOFF_TOP_OUT).log
 
+# functional hold at FF on the flow's extraction of the routed top, in a session of that corner alone. it stands
+# in for sign-off's hold at FF, whose extraction reads the spine's 0.16 um wire as a least-width wire
+TOP_HOLD_FF_SPEF ?= $(TOP_ECO_RESULTS)/6_final.spef
+TOP_HOLD_FF_LIST  = $(TOP_WORK)/hold_FF.txt
+
+.PHONY: hold-ff-top
+hold-ff-top:
+	libs="$$($(TOP_ORFS) print-BC_NLDM_LIB_FILES | sed 's/^[A-Z_]*: //') $(abspath $(TOP_VIEWS))/fsc_slice_FF.lib"; \
+	FSC_LIBS="$$libs" FSC_CORNER=FF FSC_ROOT=$(CURDIR) FSC_SDC=$(abspath constraints/top/func.sdc) \
+	  FSC_ECO_IN=$(TOP_ECO_RESULTS)/6_final.odb FSC_ECO_SPEF=$(abspath $(TOP_HOLD_FF_SPEF)) FSC_ECO_HOLD_MARGIN=0 \
+	  FSC_ECO_FUNC_HOLD_LIST=$(TOP_HOLD_FF_LIST) \
+	  $(LAYPNR) -exit -no_init -threads 4 flow/top/eco_hold_corner.tcl > $(TOP_HOLD_FF_LIST:.txt=.log) 2>&1 \
+	  || { tail -20 $(TOP_HOLD_FF_LIST:.txt=.log); echo "hold-ff-top: FAIL"; exit 1; }
+	grep -h -E 'FLW-101[01]|FLW-1019' $(TOP_HOLD_FF_LIST:.txt=.log)
+	@if [ -s $(TOP_HOLD_FF_LIST) ]; then echo "hold-ff-top: FAIL"; exit 1; fi; echo "hold-ff-top: PASS"
+
 # utilization of the routed top and its share of SLVT cells
 .PHONY: top-utilization
 top-utilization:
