@@ -237,7 +237,8 @@ pictures:
 # failures are the next work
 SIGNOFF_LAYOUT_STEPS = views-slice eco-top
 SIGNOFF_CHECK_STEPS = signoff-slice signoff-top \
-  latency-probe xcheck scan-slice scan-top utilization-slice check-floorplan-slice slvt-share flat-timing port-skew
+  latency-probe xcheck scan-slice scan-top utilization-slice check-floorplan-slice slvt-share flat-timing port-skew \
+  port-skew-top-flow hold-ff-top
 SIGNOFF_STEPS = $(SIGNOFF_LAYOUT_STEPS) $(SIGNOFF_CHECK_STEPS)
 SIGNOFF_GRADES = standard fast
 
