@@ -275,13 +275,17 @@ up to 8.2 ps. T30 takes one off ``out_credit[0]`` alone, whose setup missed by
 every corner. FT14 is FT13 with the same ECO and the east strip 40 ps early;
 it misses hold at FF on four credit inputs, by up to 30.6 ps.
 
-FT14's hold report at FF shows why. Sign-off's port reference at FF is
-``u_up_stage1.hold`` in channel 1, under 15 chain cells of 8.3 ps each, and it
-arrives at 317.4 ps, while the east strip's register arrives about 60 ps later
-behind four spine stages of about 62 ps each at FF. The flow's own session,
-with both corners loaded, takes another register as the reference and saw
-these paths meet. This is review finding CR-06: the chains shrink with the
-cells from SS to FF and the spine's stages do not.
+FT14's hold report at FF shows where the time goes. Sign-off's port reference
+at FF is ``u_up_stage1.hold`` in channel 1, under 15 chain cells of 8.3 ps
+each, and it arrives at 317.4 ps, while on sign-off's parasitics the east
+strip's register arrives about 60 ps later, behind four spine stages of about
+62 ps each at FF. The same timing in a session of FF alone, on the flow's
+extraction (``make hold-ff-top GRADE=fast``), holds these ends at +33.2 ps and
+the whole top at +10.2 ps. Given sign-off's FF parasitics instead, it lists
+the four credit inputs at -30.6 ps, as sign-off does. The miss therefore
+follows the spine's extraction (next section). The flow's session of both
+corners takes another register as the reference, and read these ends 4 ps
+lower than the session of FF alone.
 
 The pass-through entry's hold arithmetic at FF, for the worst bit before and
 after (T22 from the hold trace, ``pt_in_data[135]``):
@@ -325,8 +329,50 @@ parasitics the spine's far end is slower, and the port skew reports read:
    FT14, flow's extraction:    top SS clk: insertion mean 498.6; FF worst +34.7, limit 44.7: PASS
    FT14, sign-off's:           top SS clk: insertion mean 520.2; FF worst +99.8 from the mean, limit 44.7: MISS
 
-The item stands in ``signoff/pending`` with a reason that starts with
-``tool:``, and the port skew on the flow's extraction stands in for it. The
+The cause lies in the kit's rule set, which sign-off's extraction reads. It
+tabulates each layer at one width, M6 and M7 at their least width
+(0.032 um), so a wider wire is priced per micron as a least-width wire. Both
+extractions of T30's routed layout were made again on 24 December with
+signoff 1.6d, with the same figures for ``clock_spine_3_net`` (3,246 ohm and
+22.5 fF against 1,101 ohm and 44.0 fF). Sign-off can take a corner's rule set
+from the project, but none with the wider widths was written, since the kit
+gives data for the least widths alone.
+
+No setting of the design meets both readings. In FT14 the east strip's port
+registers stand between 39.4 ps before the mean at SS and 34.7 ps after it at
+FF on the flow's extraction, and up to 40.6 ps (SS) and 99.8 ps (FF) after it
+on sign-off's. Bringing sign-off's FF reading inside 44.7 ps would take about
+55 ps off the strip at FF. With chain cells of 17.1 ps at SS and 9.6 ps at FF,
+that is about 98 ps more lead at SS, which would put the flow's SS reading
+near -137 ps. On the data side, the ECO was tried once with its hold
+timed on both extractions (a third SPEF extracted by OpenROAD with the kit's
+rule set). On FT14's routed top before the ECO the credit inputs read
+-9.7 ps at FF there, and the delay buffers for the 10 ps margin took their
+worst setup at SS from +17.5 ps to -43.8 ps on the flow's extraction. The
+ECO therefore times hold on the flow's extraction alone.
+
+The three items stand in ``signoff/pending`` with reasons that start with
+``tool:``: the clocks check of both grades and the fast grade's slack. Two
+checks of the project stand in for them, each on the flow's extraction and in
+a session of one corner: ``make port-skew-top-flow`` and ``make hold-ff-top``.
+Both fail when given sign-off's parasitics of FT14:
+
+.. code-block:: text
+
+   make port-skew-top-flow GRADE=fast PORT_SKEW_FLOW_SPEF=<sign-off FF.spef>
+     top FF clk: port registers 295.5 to 436.0 over 1491, worst +99.8 from the mean at
+       u_pt_east.out_credit[1]$_DFF_P_/CLK (pt_out_credit[1]), limit 44.7: MISS
+     port_skew: FAIL top_port_skew missed at FF
+   make hold-ff-top GRADE=fast TOP_HOLD_FF_SPEF=<sign-off FF.spef>
+     [INFO FLW-1011] eco: functional hold at FF: worst -30.6 ps, 4 ends under 0 ps
+     hold-ff-top: FAIL
+   make hold-ff-top                    worst 10.5 ps, 0 ends under 0 ps: PASS
+   make hold-ff-top GRADE=fast         worst 10.2 ps, 0 ends under 0 ps: PASS
+
+The ECO stage now also times the functional mode's hold at FF in a session of
+that corner alone (commit 3bddcb2). On T30 and FT14 it listed the same ends
+as the shift mode's session, so the rebuilt tops are T30 and FT14 again:
+sign-off's export of the rebuilt top's DEF equals T30's line for line. The
 flat run of T30 on S21 (sign-off's parasitics at both levels) passes in both
 modes: setup +24.5 ps at SS, hold +0.6 ps at FF (``pt_out_credit[0]``), and
 every boundary path meets its slice budget. The status path from slice 7 keeps
