@@ -343,7 +343,8 @@ PYTHON_EXE ?= python3
 VIEWS_SLICES = 8
 
 # level, cell, mode, edges of the signal pins, layer of the supply pins, highest layer blocked whole,
-# macro LEF, macros with their count, libraries to link; the functional mode also reads the SPEF and the level's own views
+# macro LEF, macros with their count, libraries to link, pins inside the outline on that layer (the slice's
+# clock); the functional mode also reads the SPEF and the level's own views
 define views_check_level
 	FSC_ROOT=$(abspath $(VIEWS_DIR)) FSC_CHECK_CELL=$(2) FSC_CHECK_LEFS="$$(cat $(VIEWS_WORK)/lefs.txt)" \
 	  FSC_CHECK_MACRO_LEFS="$(7)" FSC_CHECK_MACROS="$(8)" FSC_CHECK_LIBS="$(9)" \
@@ -351,7 +352,7 @@ define views_check_level
 	  FSC_CHECK_SPEF=$(if $(filter func,$(3)),$(VIEWS_DIR)/$(1)/$(2).spef) \
 	  FSC_CHECK_LEF=$(if $(filter func,$(3)),$(VIEWS_DIR)/$(1)/$(2).lef) \
 	  FSC_CHECK_VIEW_LIBS="$(if $(filter func,$(3)),$(addprefix $(VIEWS_DIR)/$(1)/,$(call views_lib_names,$(2))))" \
-	  FSC_CHECK_EDGES="$(4)" FSC_CHECK_SUPPLY_LAYER=$(5) FSC_CHECK_OBS_TOP=$(6) \
+	  FSC_CHECK_EDGES="$(4)" FSC_CHECK_SUPPLY_LAYER=$(5) FSC_CHECK_OBS_TOP=$(6) FSC_CHECK_INSIDE="$(10)" \
 	  openroad -no_splash -exit -no_init -threads $(VIEWS_THREADS) scripts/check_views.tcl \
 	  > $(VIEWS_WORK)/check_$(1)_$(3).log 2>&1 \
 	  || { grep -E '^(FAIL|VIEWS)|ERROR|^Error' $(VIEWS_WORK)/check_$(1)_$(3).log; exit 1; }
@@ -366,7 +367,7 @@ views-check: views-platform
 	$(PYTHON_EXE) scripts/check_gds.py $(VIEWS_DIR)/slice/fsc_slice.gds --top fsc_slice --empty-ok '^fakeram_'
 	$(PYTHON_EXE) scripts/check_gds.py $(VIEWS_DIR)/top/fsc_top.gds --top fsc_top --empty-ok '^fakeram_' \
 	  --macro fsc_slice=$(VIEWS_SLICES) --same-as $(VIEWS_DIR)/slice/fsc_slice.gds
-	$(call views_check_level,slice,fsc_slice,func,north south,M5,M5,,,$(VIEWS_SLICE_LINK))
+	$(call views_check_level,slice,fsc_slice,func,north south,M5,M5,,,$(VIEWS_SLICE_LINK),clk)
 	$(call views_check_level,slice,fsc_slice,shift,,,,,,$(VIEWS_SLICE_LINK))
 	$(call views_check_level,top,fsc_top,func,west east,M9,M7,$(VIEWS_SLICE_LEF),fsc_slice=$(VIEWS_SLICES),$(VIEWS_TOP_LINK))
 	$(call views_check_level,top,fsc_top,shift,,,,$(VIEWS_SLICE_LEF),fsc_slice=$(VIEWS_SLICES),$(VIEWS_TOP_LINK))
@@ -380,10 +381,13 @@ views-check-fault:
 	rm $(VIEWS_FAULT_DIR)/slice/fsc_slice_TT.lib
 	head -c $$(($$(stat -c %s $(VIEWS_DIR)/slice/fsc_slice_TT.lib) / 2)) $(VIEWS_DIR)/slice/fsc_slice_TT.lib \
 	  > $(VIEWS_FAULT_DIR)/slice/fsc_slice_TT.lib
+	rm $(VIEWS_FAULT_DIR)/slice/fsc_slice.lef
+	sed '/^  PIN clk$$/,/^  END clk$$/s/LAYER M5 ;/LAYER M4 ;/' $(VIEWS_DIR)/slice/fsc_slice.lef > $(VIEWS_FAULT_DIR)/slice/fsc_slice.lef
 	if $(MAKE) --no-print-directory views-check VIEWS_DIR=$(VIEWS_FAULT_DIR); then \
-	  echo "views-check-fault: the cut Liberty view passed"; exit 1; fi
+	  echo "views-check-fault: the cut Liberty view and the buried clock pin passed"; exit 1; fi
 	grep -q 'fsc_slice_TT.lib' $(VIEWS_FAULT_DIR)/work/check_slice_func.log
-	echo "views-check-fault: the cut Liberty view was refused"
+	grep -q 'inside pin clk on M4' $(VIEWS_FAULT_DIR)/work/check_slice_func.log
+	echo "views-check-fault: the cut Liberty view and the buried clock pin were refused"
 
 # tables of the bus plan and the integration notes, from the flat run, the top's port skew run and the sign-off
 # runs of the layouts in build/. RUN and SLICE_RUN name the top's and the slice's run in the documents.

@@ -334,7 +334,7 @@ with the figures of its first build (T23).
      - serious
      - The east strip is balanced early at SS by a setting of the grade (40 ps in the fast grade, where FT12 missed). A spine fed from the row's middle,
        which would balance both corners, was not built.
-     - Port skew of T30 and FT14 at FF (+40.6 and +34.7 ps on the flow's extraction). FT14's sign-off hold at FF misses on the exit's credit inputs by 30.6 ps, which stays open.
+     - ``make port-skew-top-flow`` on T30 and FT14 (+40.6 and +34.7 ps at FF) and ``make hold-ff-top`` (+10.5 and +10.2 ps at FF), both on the flow's extraction. On sign-off's parasitics, whose rule set prices the spine's 0.16 um wire as a least-width wire, FT14 misses hold at FF by 30.6 ps on the exit's credit inputs and the east strip reads +99.8 ps; both stay open as tool items.
    * - CR-07
      - The top's registers arrive about 215 ps earlier at SS and 191 ps earlier at FF (T30 against T22), and 167 and 166 ps earlier in the fast grade (FT14 against FT9). Without a change at the SoC's clock the entry and the NPU's capture of ``pt_out_*`` lose that much hold.
      - serious

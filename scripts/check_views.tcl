@@ -99,6 +99,7 @@ if {[optional_env FSC_CHECK_LEF] ne ""} {
   } else {
     set width [$master getWidth]
     set height [$master getHeight]
+    set inside_pins [expr {[info exists ::env(FSC_CHECK_INSIDE)] ? $::env(FSC_CHECK_INSIDE) : ""}]
     set signal_pins {}
     set supply_pins {}
     set edges {}
@@ -129,7 +130,22 @@ if {[optional_env FSC_CHECK_LEF] ne ""} {
           }
         }
       }
-      dict incr edges [expr {$edge eq "" ? "inside" : $edge}]
+      if {$edge eq ""} {
+        # an inside pin is reached from the free layer above the blocked ones
+        set layers {}
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            dict set layers [[$box getTechLayer] getName] 1
+          }
+        }
+        if {$name ni $inside_pins} {
+          check_fail "lef: pin $name inside the outline"
+        } elseif {[dict keys $layers] ne [list $::env(FSC_CHECK_OBS_TOP)]} {
+          check_fail "lef: inside pin $name on [dict keys $layers], not on $::env(FSC_CHECK_OBS_TOP) alone"
+        }
+        set edge inside
+      }
+      dict incr edges $edge
     }
     puts "lef: [llength $signal_pins] signal pins ([join [lmap {edge count} $edges {string cat "$count " $edge}] {, }]),\
       supply [lsort $supply_pins]"
@@ -137,7 +153,7 @@ if {[optional_env FSC_CHECK_LEF] ne ""} {
       check_fail "lef: signal pins differ from the netlist's ports"
     }
     foreach edge [dict keys $edges] {
-      if {$edge ni $::env(FSC_CHECK_EDGES)} {
+      if {$edge ni $::env(FSC_CHECK_EDGES) && $edge ne "inside"} {
         check_fail "lef: [dict get $edges $edge] pins on the $edge, outside $::env(FSC_CHECK_EDGES)"
       }
     }
