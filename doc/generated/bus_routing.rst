@@ -1,6 +1,6 @@
-.. written by scripts/bus_tables.py at commit cd60114 from run T22 (top) and run S17 (slice), the flat run of the top's final.def of 2026-12-24 09:59 UTC at commit 1259f1b-dirty; make bus-tables rewrites it
+.. written by scripts/bus_tables.py at commit 3128546 from run T30 (top) and run S21 (slice), the flat run of the top's final.def of 2026-12-24 23:34 UTC at commit 8f31c38; make bus-tables rewrites it
 
-Wire lengths are read from the routes of run T22. A repeater height is the lower edge of the repeater's row. An M6 run height is that of a net's longest M6 segment, over the nets whose longest M6 segment is at least 100 um long.
+Wire lengths are read from the routes of run T30. A repeater height is the lower edge of the repeater's row. An M6 run height is that of a net's longest M6 segment, over the nets whose longest M6 segment is at least 100 um long.
 
 .. list-table::
    :header-rows: 1
@@ -14,73 +14,73 @@ Wire lengths are read from the routes of run T22. A repeater height is the lower
      - M6 run heights (um)
    * - Pass-through forward, data and sideband
      - 4,752
-     - 555.6
-     - M6 88%, M7 9%, M5 2%, M4 1%
-     - 38.3 to 133.4
-     - 9.8 to 133.7 (2,469 nets)
+     - 560.9
+     - M6 87%, M7 10%, M5 2%, M4 1%
+     - 38.1 to 133.1
+     - 13.2 to 133.3 (2,605 nets)
    * - Forward valid and stage-2 enable
      - 9
-     - 1.0
-     - M6 92%, M7 8%
-     - 45.4 to 45.6
-     - 45.4 to 45.7 (7 nets)
+     - 1.1
+     - M6 83%, M7 16%, M5 1%
+     - 46.4 to 46.4
+     - 46.4 to 46.7 (3 nets)
    * - Credit return
      - 40
      - 4.2
-     - M6 89%, M7 9%, M4 1%
-     - 135.0 to 135.8
-     - 97.9 to 136.0 (14 nets)
+     - M6 91%, M7 8%
+     - 134.7 to 135.5
+     - 98.3 to 135.8 (18 nets)
    * - Beat broadcast
-     - 1,126
-     - 103.2
-     - M6 69%, M7 22%, M5 6%, M3 2%, M4 1%
-     - 144.4 to 181.7
-     - 144.5 to 204.4 (171 nets)
+     - 1,118
+     - 101.6
+     - M6 69%, M7 19%, M5 6%, M3 4%, M4 2%
+     - 145.3 to 182.0
+     - 145.4 to 206.9 (209 nets)
    * - Commands
-     - 2,523
-     - 260.9
-     - M6 75%, M7 20%, M5 3%, M3 1%, M4 1%
-     - 136.1 to 181.4
-     - 136.1 to 202.6 (386 nets)
+     - 2,320
+     - 254.7
+     - M6 75%, M7 21%, M5 3%, M4 1%, M3 1%
+     - 135.8 to 181.4
+     - 135.9 to 201.2 (422 nets)
    * - Up chain, words
-     - 2,168
-     - 203.9
-     - M6 83%, M7 15%, M5 1%, M4 1%
-     - 149.3 to 149.3
-     - 1.7 to 149.5 (115 nets)
+     - 2,164
+     - 205.9
+     - M6 82%, M7 15%, M5 2%
+     - 144.7 to 144.7
+     - 1.7 to 144.9 (63 nets)
    * - ``up_taken``
      - 16
-     - 1.8
-     - M7 52%, M6 48%
+     - 1.9
+     - M7 55%, M6 45%
      - none
-     - 41.5 to 51.9 (4 nets)
+     - 93.5 to 93.5 (1 nets)
    * - ``up_hold``, stage to slice
-     - 17
-     - 1.8
-     - M6 54%, M7 41%, M5 4%
-     - 133.1 to 133.1
-     - 49.0 to 190.1 (2 nets)
+     - 16
+     - 2.0
+     - M7 53%, M6 45%, M5 2%
+     - 134.5 to 134.5
+     - 48.1 to 87.3 (2 nets)
    * - Hold of the up chain
      - 14
-     - 1.4
-     - M6 58%, M7 23%, M3 10%, M5 8%
-     - 134.7 to 134.7
-     - 50.5 to 134.7 (4 nets)
+     - 1.8
+     - M6 60%, M7 24%, M5 15%, M4 1%
+     - 134.5 to 144.2
+     - 92.1 to 134.7 (5 nets)
    * - Slice reset
-     - 14
-     - 1.1
-     - M6 83%, M7 17%
-     - 179.6 to 179.8
-     - 179.7 to 179.7 (3 nets)
+     - 15
+     - 1.9
+     - M6 78%, M7 22%
+     - 157.4 to 157.9
+     - 157.8 to 195.3 (3 nets)
    * - Status
      - 72
-     - 8.6
-     - M6 79%, M7 18%, M5 2%
-     - 36.5 to 38.9
-     - 37.2 to 94.6 (16 nets)
+     - 8.8
+     - M6 78%, M7 19%, M5 3%
+     - 36.5 to 39.1
+     - 37.3 to 93.2 (14 nets)
    * - Scan
-     - 586
-     - 66.1
-     - M6 80%, M7 14%, M5 3%, M4 2%, M3 1%
-     - 31.1 to 178.7
-     - 1.4 to 180.1 (120 nets)
+     - 598
+     - 69.6
+     - M6 78%, M7 16%, M5 3%, M4 2%, M3 1%
+     - 30.8 to 178.5
+     - 5.9 to 201.4 (162 nets)

@@ -1,6 +1,6 @@
-.. written by scripts/integration_tables.py at commit cd60114 from run T22 (top) and run S17 (slice); make integration-tables rewrites it
+.. written by scripts/integration_tables.py at commit 3128546 from run T30 (top) and run S21 (slice); make integration-tables rewrites it
 
-The latencies are from the clock pin to the registers on each interface's ports, in the routed top of run T22 with the parasitics of its sign-off run. Each register's arrival is the midpoint of its early and late arrival under the 5% derate. Ports counts the ports with a register on their paths.
+The latencies are from the clock pin to the registers on each interface's ports, in the routed top of run T30 with the parasitics of its sign-off run. Each register's arrival is the midpoint of its early and late arrival under the 5% derate. Ports counts the ports with a register on their paths.
 
 .. list-table::
    :header-rows: 1
@@ -18,39 +18,39 @@ The latencies are from the clock pin to the registers on each interface's ports,
      - ``clk``
      - 68
      - 91
-     - 664.2
-     - 662.4 to 668.5
-     - 481.8
-     - 480.1 to 483.8
+     - 450.0
+     - 449.1 to 451.4
+     - 292.5
+     - 291.8 to 293.6
    * - Registers, AHB-Lite (``ahb_*``, ``irq``)
      - ``hclk``
      - 84
      - 538
-     - 89.5
-     - 87.3 to 90.7
-     - 55.4
-     - 53.0 to 57.1
+     - 87.1
+     - 85.1 to 90.1
+     - 54.2
+     - 52.2 to 56.9
    * - Memory master, AXI4 (``m_axi_*``)
      - ``clk``
      - 335
      - 331
-     - 665.3
-     - 656.2 to 670.5
-     - 481.3
-     - 476.4 to 487.2
+     - 448.1
+     - 444.6 to 450.6
+     - 290.3
+     - 287.9 to 292.6
    * - Pass-through entry, west edge (``pt_in_*``)
      - ``clk``
      - 533
      - 533
-     - 625.4
-     - 623.7 to 661.6
-     - 450.7
-     - 448.7 to 482.2
+     - 437.8
+     - 436.0 to 449.5
+     - 282.0
+     - 279.8 to 293.5
    * - Pass-through exit, east edge (``pt_out_*``)
      - ``clk``
      - 533
      - 533
-     - 666.3
-     - 662.8 to 669.7
-     - 487.4
-     - 484.8 to 492.0
+     - 538.6
+     - 534.9 to 542.5
+     - 407.3
+     - 402.2 to 413.5

@@ -1,6 +1,6 @@
-.. written by scripts/integration_tables.py at commit cd60114 from run T22 (top) and run S17 (slice); make integration-tables rewrites it
+.. written by scripts/integration_tables.py at commit 3128546 from run T30 (top) and run S21 (slice); make integration-tables rewrites it
 
-The top's IR run of run T22 draws 319 mW at 0.70 V, of which the top's own cells take 25.2 mW. The slice's own run S17 draws 36.7 mW (52 mA) in each slice. A rail's current is its run's power over the supply, and the current per bump is that current spread evenly over the rail's bumps.
+The top's IR run of run T30 draws 317 mW at 0.70 V, of which the top's own cells take 22.5 mW. The slice's own run S21 draws 36.8 mW (53 mA) in each slice. A rail's current is its run's power over the supply, and the current per bump is that current spread evenly over the rail's bumps.
 
 .. list-table::
    :header-rows: 1
@@ -17,16 +17,16 @@ The top's IR run of run T22 draws 319 mW at 0.70 V, of which the top's own cells
      - 60 (3 rows of 20)
      - 345
      - 54.1, 104.1, 154.1
-     - 456
-     - 7.6
-     - 12.3 (1.75%)
+     - 453
+     - 7.5
+     - 12.3 (1.76%)
    * - VSS
      - 57 (3 rows of 19)
      - 315
      - 54.1, 104.1, 154.1
-     - 456
-     - 8.0
-     - 11.0 (1.57%)
+     - 453
+     - 7.9
+     - 11.0 (1.58%)
 
 .. list-table::
    :header-rows: 1
@@ -37,10 +37,10 @@ The top's IR run of run T22 draws 319 mW at 0.70 V, of which the top's own cells
      - Measured
    * - Inside a slice
      - 0.3%
-     - 0.17% VDD, 0.15% VSS
+     - 0.21% VDD, 0.21% VSS
    * - Top, bumps to the slices' pins
      - 2.7%
-     - 1.75% VDD, 1.57% VSS
+     - 1.76% VDD, 1.58% VSS
    * - Bump to any cell
      - 3.0%
-     - 1.92% (worst of each level added)
+     - 1.97% (worst of each level added)
