@@ -119,6 +119,7 @@ port-skew-top-flow:
 	  libs="$$($(TOP_ORFS) print-$${pair#*:} | sed 's/^[A-Z_]*: //') $(SLICE_OUT)/fsc_slice_$$corner.lib"; \
 	  FSC_ROOT=$(CURDIR) FSC_LEVEL=top FSC_CORNER=$$corner FSC_LIBS="$$libs" FSC_NETLIST=$(TOP_OUT)/final.v \
 	    FSC_SPEF=$(abspath $(PORT_SKEW_FLOW_SPEF)) FSC_REPORT=$(FLAT_DIR)/port_skew_top_flow_$$corner.txt \
+	    FSC_INTERFACES=$(FLAT_DIR)/port_latency_top_flow_$$corner.txt \
 	    $(LAYPNR) -exit -no_init -threads $(FLAT_THREADS) scripts/port_skew.tcl > $(FLAT_DIR)/port_skew_top_flow_$$corner.log 2>&1 \
 	    || { grep -E '^top |FAIL|Error' $(FLAT_DIR)/port_skew_top_flow_$$corner.log; exit 1; }; \
 	  grep -E '^top ' $(FLAT_DIR)/port_skew_top_flow_$$corner.log; \
