@@ -185,13 +185,52 @@ registers of the 1.06 GHz grade's top arrive about 215 ps earlier at SS and
 about 190 ps earlier at FF than in Release 1.2 (445.2 and 285.2 ps in T30
 against 660.4 and 476.4 ps in T22), and those of the fast grade about 167 ps
 and 166 ps earlier (498.6 and 311.0 ps in FT14 against 666.0 and 477.0 ps in
-FT9). These figures come from the flow's extraction of T30 and FT14. Sign-off's
-extraction prices the clock spine's wide wires as least-width wires and reads
-463.4 and 520.2 ps at SS. A chip built to Release 1.2's tables must move the neighbours' clocks by
-the same amounts: with Release 1.2's latencies at the ISP and the NPU, the
+FT9). A chip built to Release 1.2's tables must move the neighbours' clocks
+by the same amounts: with Release 1.2's latencies at the ISP and the NPU, the
 entry register captures that much before the ISP launches, and the NPU's hold
-on ``pt_out_*`` loses it. ``hclk`` is unchanged. The tables below are still those of Release 1.2's
-flat runs, since they have not been written again from T30 and FT14.
+on ``pt_out_*`` loses it. ``hclk`` is unchanged.
+
+The generated tables below come from the flat runs with sign-off's parasitics
+(T30 on S21, and FT14 on FS13). Sign-off's extraction prices the clock
+spine's 0.16 um M6 wire as a least-width wire, so it places the east edge's
+registers later than the layout flow's extraction does. The flow's figures
+(``make port-skew-top-flow``) are the ones the block's own hold and port skew
+checks stand on, and the SoC's clock should follow them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - T30, SS
+     - T30, FF
+     - FT14, SS
+     - FT14, FF
+   * - Depth stream
+     - 443.1
+     - 282.2
+     - 506.9
+     - 310.9
+   * - Memory master
+     - 441.8
+     - 280.4
+     - 510.3
+     - 312.8
+   * - Pass-through entry, west edge
+     - 430.4
+     - 271.3
+     - 468.8
+     - 284.2
+   * - Pass-through exit, east edge
+     - 461.4
+     - 321.3
+     - 463.4
+     - 325.7
+
+These are mean latencies in picoseconds from the ``clk`` pin to each
+interface's port registers. On sign-off's parasitics the exit reads 538.6 and
+407.3 ps in T30, 77 ps later at SS, while the west edge's interfaces differ by
+about 7 ps. The exit sits behind the spine's last stage, and sign-off's clocks
+check stays open on that difference.
 
 .. include:: generated/clock_latency.rst
 
