@@ -518,7 +518,7 @@ at 893 ps. Records of the runs that decided something follow the table.
      - 
    * - T30
      - top
-     - sign-off slack, power and layout checks
+     - whole sign-off run: SIGNOFF OPEN, clocks open on the spine's extraction (tool item)
      - +41.0
      - 0
      - +0.6
