@@ -62,7 +62,7 @@ fsc_top_fast,exceptions,14
 fsc_top_fast,hold_slack_ns,-0.030551
 fsc_top_fast,max_delays_ns,0.893
 fsc_top_fast,period_ns,0.893
-fsc_top_fast,power_mw,25.1928
+fsc_top_fast,power_mw,337.428
 fsc_top_fast,setup_slack_ns,0.039138
 fsc_top_fast,synth_cells,21598
 fsc_top_fast,timed_endpoints,34382
