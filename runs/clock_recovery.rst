@@ -385,26 +385,40 @@ every boundary path, and misses hold at FF on the four credit inputs of the
 exit, by 30.6 ps, as FT14's sign-off run does. On sign-off's parasitics its
 slices' registers spread from 482.4 ps (slice 0) to 555.7 ps (slice 7) at SS.
 
+Whole sign-off runs
+-------------------
+
+Both tops had a whole sign-off run on 24 and 25 December, with their
+``clocks`` and slack items open on the spine's extraction:
+
+.. code-block:: text
+
+   T30:  fail port_skew/func/SS/clk: 0.079033 ns (at most 0.04715), u_pt_east.out_data[386]$_DFF_P_/CLK
+         fail port_skew/func/FF/clk: 0.10542 ns (at most 0.04715), u_pt_east.out_valid$_DFF_P_/CLK
+         SIGNOFF OPEN fsc_top (not signed off): 30 passed; open: clocks
+   FT14: fail hold/func/FF: -0.030551 ns (at least 0), pt_out_credit[3] to u_pt_east.out_credit[3]$_DFF_P_/D
+         fail port_skew/func/FF/clk: 0.099865 ns (at most 0.04465), u_pt_east.out_credit[1]$_DFF_P_/CLK
+         SIGNOFF OPEN fsc_top_fast (not signed off): 28 passed; open: slack, clocks
+
+Every other check passed, DRC in each run's window draw included, and T30's
+figures matched the record. FT14's run wrote its figures, 337.43 mW with
+each slice at its own run's 39.03 mW.
+
 What was not checked
 --------------------
 
-- No whole sign-off run was made of T30, FT14 or FS13's own tops, and no
-  clean ``make signoff SIGNOFF_ARGS=--release`` of this design. The slices'
-  whole runs passed: ``SIGNOFF PASS fsc_slice: 28 passed`` (S21) and
-  ``SIGNOFF PASS fsc_slice_fast: 28 passed`` (FS13), each with the record
-  check not applicable since it wrote the figures.
-- FT14 misses hold at FF on four credit inputs of the pass-through exit, by
-  up to 30.6 ps in sign-off's slack check (``signoff/pending``).
+- No clean ``make signoff SIGNOFF_ARGS=--release`` of this design was run.
+  It would fail on the items in ``signoff/pending``.
 - The spine is fed from the west pin, so its far taps slow less from SS to FF
   than the chains (review finding CR-06). A spine fed from the row's middle,
   or chains built of the spine's own cells, was not tried.
 - The deck's self-aligned via rules (V5.M6.AUX.2, V6.M7.AUX.2) mark every via
   onto the 0.16 um spine, as they mark the grid's; sign-off does not judge
   those rules (CR-08).
-- No DRC draw was made on the new tops. S21 got three further draws of the
-  DRC check alone (``--only drc --seed N``, N = 11 to 13), counted with its
-  whole run's by ``scripts/drc_windows.py`` (lists in
-  ``runs/drc_windows/slice_S21``):
+- The new tops have @TOPDRAWS@ S21 and FS13 got three further draws each of the
+  DRC check alone (``--only drc --seed N``, N = 11 to 13), counted with their
+  whole runs' by ``scripts/drc_windows.py`` (lists in
+  ``runs/drc_windows/slice_S21`` and ``slice_FS13``):
 
   .. code-block:: text
 
@@ -412,4 +426,10 @@ What was not checked
      build/signoff/drc_fsc_slice_seed11: PASS 3 of 3 items passed, 3471 s, 20790 stock markers in 8 rules; 47 windows, 30 not in an earlier draw
      build/signoff/drc_fsc_slice_seed12: PASS 3 of 3 items passed, 3475 s, 21083 stock markers in 8 rules; 47 windows, 17 not in an earlier draw
      build/signoff/drc_fsc_slice_seed13: PASS 3 of 3 items passed, 3454 s, 21209 stock markers in 8 rules; 47 windows, 10 not in an earlier draw
+     union: 104 of 231 windows (45.0%)
+
+     build/signoff/fsc_slice_fast: PASS 3 of 3 items passed, 3808 s, 21169 stock markers in 9 rules; 47 windows, 47 not in an earlier draw
+     build/signoff/drc_fsc_slice_fast_seed11: PASS 3 of 3 items passed, 1425 s, 20912 stock markers in 9 rules; 47 windows, 27 not in an earlier draw
+     build/signoff/drc_fsc_slice_fast_seed12: PASS 3 of 3 items passed, 1144 s, 20943 stock markers in 8 rules; 47 windows, 18 not in an earlier draw
+     build/signoff/drc_fsc_slice_fast_seed13: PASS 3 of 3 items passed, 1300 s, 21013 stock markers in 9 rules; 47 windows, 12 not in an earlier draw
      union: 104 of 231 windows (45.0%)

@@ -1,6 +1,6 @@
-.. written by scripts/bus_tables.py at commit cd60114 from run FT9 (top) and run FS9 (slice), the flat run of the top's final.def of 2026-12-24 11:57 UTC at commit 1259f1b-dirty; make bus-tables rewrites it
+.. written by scripts/bus_tables.py at commit 64e1f28 from run FT14 (top) and run FS13 (slice), the flat run of the top's final.def of 2026-12-25 01:38 UTC at commit 64e1f28; make bus-tables rewrites it
 
-The census of the routed top of run FT9 holds 6,301 repeaters and 1,595 taps on the buses below.
+The census of the routed top of run FT14 holds 6,301 repeaters and 1,577 taps on the buses below.
 
 .. list-table::
    :header-rows: 1
@@ -32,20 +32,20 @@ The census of the routed top of run FT9 holds 6,301 repeaters and 1,595 taps on 
      - 4 4 4 4 4 4 4
    * - Beat broadcast
      - 75
-     - 542 ``INVx13_ASAP7_75t_SL``
-     - 201 INVx6, 133 BUFx6f, 49 BUFx2, 136 of 8 other sizes; SL, L and R
-     - 48
+     - 551 ``INVx13_ASAP7_75t_SL``
+     - 206 INVx2, 168 BUFx2, 49 BUFx3, 86 of 6 other sizes; SL, L and R
+     - 57
      - 75 75 75 75 75 75 44
    * - Commands
      - 145
-     - 1,045 ``INVx13_ASAP7_75t_SL``
-     - 160 BUFx6f, 155 INVx6, 119 INVx8, 580 of 14 other sizes; SL, L and R
-     - 30
+     - 1,038 ``INVx13_ASAP7_75t_SL``
+     - 193 BUFx3, 186 INVx3, 145 INVx8, 491 of 14 other sizes; SL, L and R
+     - 23
      - 145 145 145 145 145 145 145
    * - Up chain, words
      - 1
      - 6 ``INVx13_ASAP7_75t_SL``
-     - 1 BUFx16f, 1 CKINVDCx20, 1 INVx4, 1 INVx5; SL and R
+     - 3 INVx2, 1 BUFx2; SL and L
      - 0
      - 1 1 1 1 1 1 0
    * - ``up_hold``, stage to slice
@@ -55,26 +55,26 @@ The census of the routed top of run FT9 holds 6,301 repeaters and 1,595 taps on 
      - 0
      - 0 0 0 0 0 0 1
    * - Hold of the up chain
-     - 2
-     - 7 ``INVx13_ASAP7_75t_SL``
-     - 2 INVx6, 1 BUFx2, 1 BUFx6f, 2 of 2 other sizes; SL, L and R
      - 1
+     - 6 ``INVx13_ASAP7_75t_SL``
+     - 2 INVx2, 1 BUFx2, 1 BUFx3, 1 INVx4; SL, L and R
+     - 0
      - 1 1 1 1 1 1 0
    * - Slice reset
      - 1
-     - 8 ``INVx13_ASAP7_75t_SL``
-     - 4 INVx6, 3 BUFx6f; SL and R
-     - 1
+     - 7 ``INVx13_ASAP7_75t_SL``
+     - 2 INVx5, 1 BUFx4, 1 BUFx4f, 3 of 3 other sizes; SL, L and R
+     - 0
      - 1 1 1 1 1 1 1
    * - Status
      - 14
      - 56 ``INVx13_ASAP7_75t_SL``
-     - 6 INVx13, 2 INVx11; L and R
+     - none
      - 0
      - 14 12 10 8 6 4 2
    * - Scan
-     - 73
+     - 74
      - 372 ``INVx13_ASAP7_75t_SL``
-     - 18 INVx6, 7 INVx3, 4 INVx5, 7 of 4 other sizes; SL, L and R
-     - 64
-     - 68 60 52 44 36 28 20
+     - 11 INVx2, 11 INVx3, 5 INVx4, 9 of 4 other sizes; SL, L and R
+     - 65
+     - 68 60 52 44 36 27 20

@@ -1,6 +1,6 @@
-.. written by scripts/integration_tables.py at commit cd60114 from run FT9 (top) and run FS9 (slice); make integration-tables rewrites it
+.. written by scripts/integration_tables.py at commit 64e1f28 from run FT14 (top) and run FS13 (slice); make integration-tables rewrites it
 
-The top's IR run of run FT9 draws 339 mW at 0.70 V, of which the top's own cells take 28.2 mW. The slice's own run FS9 draws 38.9 mW (56 mA) in each slice. A rail's current is its run's power over the supply, and the current per bump is that current spread evenly over the rail's bumps.
+The top's IR run of run FT14 draws 337 mW at 0.70 V, of which the top's own cells take 25.2 mW. The slice's own run FS13 draws 39.0 mW (56 mA) in each slice. A rail's current is its run's power over the supply, and the current per bump is that current spread evenly over the rail's bumps.
 
 .. list-table::
    :header-rows: 1
@@ -17,16 +17,16 @@ The top's IR run of run FT9 draws 339 mW at 0.70 V, of which the top's own cells
      - 60 (3 rows of 20)
      - 345
      - 54.1, 104.1, 154.1
-     - 484
-     - 8.1
-     - 14.0 (2.00%)
+     - 481
+     - 8.0
+     - 13.1 (1.87%)
    * - VSS
      - 57 (3 rows of 19)
      - 315
      - 54.1, 104.1, 154.1
-     - 484
-     - 8.5
-     - 11.7 (1.67%)
+     - 481
+     - 8.4
+     - 11.7 (1.68%)
 
 .. list-table::
    :header-rows: 1
@@ -37,10 +37,10 @@ The top's IR run of run FT9 draws 339 mW at 0.70 V, of which the top's own cells
      - Measured
    * - Inside a slice
      - 0.3%
-     - 0.13% VDD, 0.14% VSS
+     - 0.18% VDD, 0.16% VSS
    * - Top, bumps to the slices' pins
      - 2.7%
-     - 2.00% VDD, 1.67% VSS
+     - 1.87% VDD, 1.68% VSS
    * - Bump to any cell
      - 3.0%
-     - 2.14% (worst of each level added)
+     - 2.05% (worst of each level added)
