@@ -21,72 +21,115 @@ clean `make signoff` of commit 1259f1b.
 
 ### Release 1.3, clock and buffer recovery: not declared
 
-The flow of commit 997da03 carries Release 1.3's clock structure in both
-grades (run record `runs/clock_recovery.rst`). Each slice's clock pin stands
-inside its outline at the registers' centre, and the top's trunk is a designed
-spine on 0.16 um M6 with a delay chain ahead of each region's tap. Its layouts
-are S21 and T30 (1.06 GHz grade) and FS13 and FT14 (fast grade), built from
-that flow. Release 1.3 is not declared. No clean
-`make signoff SIGNOFF_ARGS=--release` of this design was run, and two items
-stand in `signoff/pending`:
+Release 1.3's clock structure is built in both grades (run record *Clock and
+buffer recovery*). Each slice's clock pin stands inside its outline
+at the registers' centre, and the top's trunk is a designed spine on 0.16 um
+M6 with a delay chain ahead of each region's tap. The layouts are S21 and T30
+(1.06 GHz grade) and FS13 and FT14 (fast grade). They were built by the flow
+of commit 997da03, and the ECO stage of commit 3bddcb2 rebuilds the same tops.
+The figures below come from those layouts, from their whole sign-off runs of
+24 and 25 December 2026, and from the project's checks run on them at
+commits 96b7fa2 to 644eda9.
 
-- `fsc_top:clocks` and `fsc_top_fast:clocks` (reason starting with `tool:`):
-  sign-off's extraction prices the spine's 0.16 um wires as least-width wires,
-  while the GDS holds the wide wire, and on its parasitics the east strip's
-  port registers stand 79.1 ps (T30, SS) and 99.8 ps (FT14, FF) after the
-  registers' mean. The project's port skew on the flow's extraction stands in
-  (20.0 and 40.6 ps for T30 at SS and FF, 39.4 and 34.7 ps for FT14).
-- `fsc_top_fast:slack`: FT14 misses hold at FF by up to 30.6 ps on four credit
-  inputs of the pass-through exit (review finding CR-06).
+Release 1.3 is not declared, and the tops are not signed off. Sign-off
+extracts with the kit's rule set, which tabulates M6 and M7 at their least
+width alone, so it prices the spine's 0.16 um wire as a least-width wire
+(three times the flow's resistance and half its capacitance on one stage),
+while the GDS holds the wide wire. On those parasitics the east strip's port
+registers stand 79.0 ps (T30, SS) and up to 105.4 ps (T30, FF) after the
+registers' mean, and FT14's exit credit inputs miss hold at FF by 30.6 ps.
+Four items stand in `signoff/pending` with reasons that start with `tool:`,
+and two checks of the project, on the flow's extraction in sessions of one
+corner, stand in for them:
 
-| Figure | Release 1.2 (T22 / FT9) | Target | Release 1.3 layouts (T30 / FT14) |
+| Pending item | On sign-off's parasitics | Stand-in check | On the flow's extraction |
 | --- | --- | --- | --- |
-| Mean `clk` latency at the top's registers, SS | 660.4 / 666.0 ps | at most 500 ps | 445.2 / 498.6 ps on the flow's extraction; 463.4 / 520.2 ps on sign-off's |
-| Port skew at SS and FF (flow's extraction) | 36.7, 27.7 / 30.1, 25.1 ps | 47.2 / 44.7 ps | 20.0, 40.6 / 39.4, 34.7 ps |
-| Slice: mean `clk` latency from the clock pin, SS, slice's own report | 232.4 / 226.2 ps (S17 / FS9) | at most 180 ps | 160.0 / 171.3 ps (S21 / FS13) |
-| The top's hold buffers | 6,749 / 7,308 | at most 4,049 / 4,349 | 2,791 / 2,391 |
-| Hold buffers ahead of the pass-through entry | 2,891 / 2,806 (5.4 / 5.3 a bit) | at most two a bit | 1,231 / 1,116 (2.3 / 2.1 a bit): missed |
-| The top's own power and its clock network's | 25.23 / 28.24 mW; clock 5.10 / 5.69 mW | recorded | 22.53 / 25.19 mW; clock 3.46 / 3.84 mW |
-| Sign-off slack | T22 +16.2, +9.7 ps / FT9 +22.1, +6.2 ps | met | T30 +41.0, +0.6 ps / FT14 hold -30.6 ps at FF |
+| `fsc_top:clocks` | port skew 79.0 ps at SS, limit 47.2 ps | `make port-skew-top-flow` | 20.0 ps at SS, 40.6 ps at FF: pass |
+| `fsc_top_fast:clocks` | 99.8 ps at FF, limit 44.7 ps | `make port-skew-top-flow GRADE=fast` | 39.4 ps at SS, 34.7 ps at FF: pass |
+| `fsc_top_fast:slack` | hold -30.6 ps at FF on `pt_out_credit` | `make hold-ff-top GRADE=fast` | hold +10.2 ps at FF: pass |
+| `top_port_skew` (own check on sign-off's parasitics) | as the first two rows | `make port-skew-top-flow` | as above |
 
-What is closed in this work, for each grade:
+Both stand-ins fail when given sign-off's parasitics (-30.6 ps and +99.8 ps
+on FT14), and no lead of the east strip or delay on the credit inputs meets
+both readings (run record, *Sign-off's parasitics and the flat runs*). A clean
+`make signoff SIGNOFF_ARGS=--release` would fail on these items, and none was
+run.
 
-- The slice target: the whole sign-off runs of S21 (setup +26.7 ps, hold
-  +11.2 ps, 36.77 mW) and FS13 (setup +3.3 ps, hold +11.9 ps, 39.03 mW) gave
-  SIGNOFF PASS. Three tree attempts are in
-  the run record; the pin inside the outline took the latency under 180 ps.
-- The top's latency and hold-buffer targets in the 1.06 GHz grade (T30), and
-  the hold-buffer target in the fast grade. The hold buffers were traced by
-  cause first (`runs/hold_buffers.rst`). T30 passes sign-off's slack, power,
-  placement, routing, size, exception and SDC checks, and its flat run on S21
-  meets every path in both modes (setup +24.5 ps, hold +0.6 ps), with every
-  boundary path inside the slice budgets.
-- The review of the clock structure by one reviewer given the requirements
-  and the change (design review, section *Clock and buffer recovery review*,
-  CR-06 to CR-16).
+#### 1.06 GHz grade
 
-What is open:
+| Figure | Release 1.2 (S17, T22) | Target | Release 1.3 (S21, T30) |
+| --- | --- | --- | --- |
+| Mean `clk` latency at the top's registers, SS | 660.4 ps | at most 500 ps | 445.2 ps on the flow's extraction, 463.4 ps on sign-off's: met |
+| Port skew at the top's port registers, SS and FF | 36.7, 27.7 ps | 47.2 ps | 20.0, 40.6 ps on the flow's extraction: met; 79.0, 105.4 ps on sign-off's (tool item) |
+| Slice: mean `clk` latency from the clock pin, SS | 232.4 ps | at most 180 ps | 160.0 ps: met |
+| The top's hold buffers | 6,749 | at most 4,049 | 2,791: met |
+| Hold buffers ahead of the pass-through entry | 2,891 (5.4 a bit) | at most two a bit | 1,231 (2.3 a bit): missed |
+| The top's own power, and its clock network's | 25.23 mW, clock 5.10 mW | recorded | 22.53 mW, clock 3.46 mW |
+| Sign-off slack of the top, setup and hold | +16.2, +9.7 ps | met | +41.0, +0.6 ps: met |
+| Flat timing, both modes | setup +13.4, hold +9.8 ps | met | setup +24.5, hold +0.6 ps: met |
 
-- The entry's hold buffers in both grades (2.3 and 2.1 a bit, against two).
-- The fast top's latency on sign-off's parasitics (520.2 ps) and its hold at
-  FF; the fix that review finding CR-06 proposes (a spine fed from the row's
-  middle, or chains of the spine's own cells) was not tried.
-- The interface change is stated in the integration notes, but their
-  generated tables, the budget document and the hand-off views were not
-  written again from the new layouts, and no picture was made of them.
-- No DRC draw on the new tops and no clean release run. The fast grade's
-  flat run on FT14 and FS13 meets setup (+14.8 ps at SS) and every slice
-  budget (`rst` and `scan_in` with 194.2 and 137.4 ps), and misses hold at FF
-  by 30.6 ps on the exit's credit inputs.
+- S21's whole sign-off run: SIGNOFF PASS (28 checks; setup +26.7 ps, hold
+  +11.2 ps, 36.77 mW).
+- T30's whole sign-off run: SIGNOFF OPEN, 30 checks passed and `clocks` open
+  on the tool item; the record check passed against `runs/signoff.csv`
+  (316.70 mW). Its DRC window draw is clean.
+- The flat run of T30 on S21 meets every path in both modes, and every
+  boundary path lies inside the slice budgets. The hand-off tables were
+  written from it at commit 3128546, and the hand-off views of S21 and T30
+  were read back (GDS PASS and VIEWS PASS at both levels).
+- DRC: S21's union of four draws is 104 of 231 windows, clean. T30 has its
+  whole run's draw alone (412 of 2,058 windows, clean); its further draws were
+  not run.
 
-Release 1.2's hand-off tables are complete at commit f395b14: the fast grade's bus,
-clock latency, pin and power tables were written from FT9 and FS9 at a clean
-commit (cd60114), and the table scripts refuse a dirty tree. The union of the
-DRC draws on FT9 covers 879 of 2,058 windows (runs/drc_windows/top_FT9); the
-three further draws on T22 (seeds 11 to 13, DRC check alone) were ended at
-about 370 of their 412 windows, together with other runs of this work, and a
-second start was stopped unfinished, so T22's union is not counted
-and that item of Release 1.2's hand-off stays open.
+#### Fast grade
+
+| Figure | Release 1.2 (FS9, FT9) | Target | Release 1.3 (FS13, FT14) |
+| --- | --- | --- | --- |
+| Mean `clk` latency at the top's registers, SS | 666.0 ps | at most 500 ps | 498.6 ps on the flow's extraction: met; 520.2 ps on sign-off's |
+| Port skew at the top's port registers, SS and FF | 30.1, 25.1 ps | 44.7 ps | 39.4, 34.7 ps on the flow's extraction: met; 99.8 ps at FF on sign-off's (tool item) |
+| Slice: mean `clk` latency from the clock pin, SS | 226.2 ps | at most 180 ps | 171.3 ps: met |
+| The top's hold buffers | 7,308 | at most 4,349 | 2,391: met |
+| Hold buffers ahead of the pass-through entry | 2,806 (5.3 a bit) | at most two a bit | 1,116 (2.1 a bit): missed |
+| The top's own power, and its clock network's | 28.24 mW, clock 5.69 mW | recorded | 25.19 mW, clock 3.84 mW |
+| Sign-off slack of the top, setup and hold | +22.1, +6.2 ps | met | +39.1 ps; hold -30.6 ps at FF on sign-off's parasitics (tool item), +10.2 ps on the flow's extraction |
+| Flat timing, both modes | setup +13.0, hold +5.7 ps | met | setup +14.8 ps; hold -30.6 ps at FF on the exit's credit inputs (tool item) |
+
+- FS13's whole sign-off run: SIGNOFF PASS (28 checks; setup +3.3 ps, hold
+  +11.9 ps, 39.03 mW).
+- FT14's whole sign-off run: SIGNOFF OPEN, 28 checks passed, and `slack`
+  and `clocks` open on the tool items; its figures were recorded
+  (337.43 mW). Its DRC window draw is clean.
+- The flat run of FT14 on FS13 meets setup (+14.8 ps at SS) and every slice
+  budget, `rst` and `scan_in` included, and misses hold at FF on the exit's
+  credit inputs on sign-off's parasitics. The hand-off tables were written
+  from it at commit 64e1f28, and the hand-off views of FS13 and FT14 were
+  read back (GDS PASS and VIEWS PASS at both levels).
+- DRC: FS13's union of four draws is 104 of 231 windows, clean. FT14 has its
+  whole run's draw alone (412 of 2,058 windows, clean).
+
+The entry's hold buffers miss their target in both grades. Three placements
+of the entry's clock gate were tried: on the west tap's output (2.3 a bit),
+on its input (3.8), and one chain cell higher (0.4, but with the port
+registers led by 41.2 ps at SS against the 44.7 ps limit, a margin that the
+release can't keep). The run record gives the arithmetic.
+
+The project's own checks pass on both grades' layouts: latency probe,
+four-state check, scan shift at both levels, slice utilization (53.8% and
+54.0%), floorplan check, SLVT share (top 21.9% and 27.9%, within 28%), and
+the two stand-ins above. `make port-skew-top` and `make flat-timing
+GRADE=fast`, which read sign-off's parasitics, miss on the tool cause and are
+listed in `signoff/pending`. CI passed last on a clean clone of 23bdf31;
+later commits change the ECO stage, the views check and the own checks, and
+were not run through CI before landing.
+
+#### Release 1.2's hand-off
+
+Release 1.2's hand-off tables are complete at commit f395b14, and the table
+scripts refuse a dirty tree. The union of the DRC draws on FT9 covers 879 of
+2,058 windows. Two of T22's three further draws are done (seeds 11 and 13,
+DRC check alone, clean), and with the clean run's draw they cover 755 of
+2,058 windows. Seed 12 was stopped to give the machine to the fast top's whole run, so that item
+of Release 1.2's hand-off stays open.
 
 ### Release 1.2 (declared)
 
