@@ -272,6 +272,7 @@ Release 1.1's, which the release record keeps.
 | `make signoff` | Both grades, the 1.06 GHz grade and the fast grade: first both grades' layouts side by side (each level from the RTL to GDS, the top's ECO stage; logs in `build/layouts_GRADE.log`), then for each grade in turn its whole sign-off runs, one at a time, and the project's own checks; `SIGNOFF_ARGS=--release` applies the release bars. `make signoff-grade GRADE=fast` runs all of one grade in turn |
 | `make views VIEWS_RUN=NAME` | Hand-off views of both levels in `build/views` (`build/fast/views` with `GRADE=fast`): GDS, LEF, Liberty by corner, netlists, SPEF and the sign-off SDC, with a manifest that names the run |
 | `make views-check` | Reads the hand-off views back: the GDS in KLayout, and each level's netlist with its SPEF, SDC, LEF and Liberty in OpenROAD; `make views-check-fault` shows it refusing a cut Liberty file |
+| `make port-skew-top-flow`, `make hold-ff-top` | The top's port skew and its functional hold at FF on the flow's extraction, in sessions of one corner; they stand in for the sign-off items whose extraction misprices the clock spine |
 | `make handoff-tables RUN=T15 SLICE_RUN=S9` | The flat timing and port skew of the layouts in `build/`, and the bus plan's and integration notes' tables in `doc/generated`, named after the given runs |
 
 The checkout needs the installed `signoff` command, which is the project's
