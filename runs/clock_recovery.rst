@@ -415,7 +415,11 @@ What was not checked
 - The deck's self-aligned via rules (V5.M6.AUX.2, V6.M7.AUX.2) mark every via
   onto the 0.16 um spine, as they mark the grid's; sign-off does not judge
   those rules (CR-08).
-- The new tops have @TOPDRAWS@ S21 and FS13 got three further draws each of the
+- The new tops have their whole runs' draws, clean, and T30 one further draw
+  (seed 11, clean): T30's two cover 611 of 2,058 windows (lists in
+  ``runs/drc_windows/top_T30`` and ``top_FT14``). Seeds 12 and 13 on T30 and
+  11 to 13 on FT14 were not run, since a top's draw took about two hours on a
+  shared machine. S21 and FS13 got three further draws each of the
   DRC check alone (``--only drc --seed N``, N = 11 to 13), counted with their
   whole runs' by ``scripts/drc_windows.py`` (lists in
   ``runs/drc_windows/slice_S21`` and ``slice_FS13``):

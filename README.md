@@ -78,8 +78,8 @@ run.
   written from it at commit 3128546, and the hand-off views of S21 and T30
   were read back (GDS PASS and VIEWS PASS at both levels).
 - DRC: S21's union of four draws is 104 of 231 windows, clean. T30 has its
-  whole run's draw alone (412 of 2,058 windows, clean); its further draws were
-  not run.
+  whole run's draw and one further draw (seed 11), both clean, which cover
+  611 of 2,058 windows; seeds 12 and 13 were not run.
 
 #### Fast grade
 
@@ -105,7 +105,8 @@ run.
   from it at commit 64e1f28, and the hand-off views of FS13 and FT14 were
   read back (GDS PASS and VIEWS PASS at both levels).
 - DRC: FS13's union of four draws is 104 of 231 windows, clean. FT14 has its
-  whole run's draw alone (412 of 2,058 windows, clean).
+  whole run's draw alone (412 of 2,058 windows, clean); seeds 11 to 13 were
+  not run.
 
 The entry's hold buffers miss their target in both grades. Three placements
 of the entry's clock gate were tried: on the west tap's output (2.3 a bit),
