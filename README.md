@@ -119,9 +119,10 @@ four-state check, scan shift at both levels, slice utilization (53.8% and
 54.0%), floorplan check, SLVT share (top 21.9% and 27.9%, within 28%), and
 the two stand-ins above. `make port-skew-top` and `make flat-timing
 GRADE=fast`, which read sign-off's parasitics, miss on the tool cause and are
-listed in `signoff/pending`. CI passed last on a clean clone of 23bdf31;
-later commits change the ECO stage, the views check and the own checks, and
-were not run through CI before landing.
+listed in `signoff/pending`. CI (`.ci/run`, with an empty HOME) passed in a
+clean clone of 4142588, all 16 steps, in 41 minutes with `CI_JOBS=4` while
+DRC draws shared the machine. Later commits change records and documents
+only.
 
 #### Release 1.2's hand-off
 
