@@ -75,6 +75,7 @@ module fsc_axi_memory
   int error_fill_at = -1;
   int stray_b_id = -1;
   int stray_r_id = -1;
+  bit [7:0] fill_offset = 8'h00;
 
   // counters and figures
   longint cycle = 0;
@@ -143,11 +144,21 @@ module fsc_axi_memory
     errors++;
   endtask
 
+  // awready and wready low for the next cycles
+  function automatic void stall(int cycles);
+    stall_aw_left = cycles + 1;
+    stall_w_left = cycles + 1;
+  endfunction
+
+  function automatic bit crosses_4k(bit [31:0] addr, int len);
+    return 32'(addr[11:0]) + 32'(16 * (len + 1)) > 32'h1000;
+  endfunction
+
   // inputs change on the falling edge, and a handshake found there takes place
   // at the next rising edge and is applied one falling edge later
   initial begin
     bit aw_hs, w_hs, b_hs, ar_hs, r_hs, live;
-    bit aw_wait, w_wait, ar_wait;
+    bit aw_wait, w_wait, ar_wait, split;
     logic [3:0] p_awid, p_arid;
     logic [31:0] p_awaddr, p_araddr;
     logic [7:0] p_awlen, p_arlen;
@@ -206,6 +217,8 @@ module fsc_axi_memory
 
       // handshakes of the last rising edge
       if (aw_hs) begin
+        if (crosses_4k(p_awaddr, int'(p_awlen)))
+          fail($sformatf("write burst at 0x%08h of %0d beats crosses a 4 KB boundary", p_awaddr, p_awlen + 1));
         aw_queue.push_back('{int'(p_awid), p_awaddr, int'(p_awlen)});
         outstanding++;
         if (outstanding > max_outstanding) max_outstanding = outstanding;
@@ -253,9 +266,16 @@ module fsc_axi_memory
         b_on_bus = 0;
       end
       if (ar_hs) begin
+        if (crosses_4k(p_araddr, int'(p_arlen)))
+          fail($sformatf("read burst at 0x%08h of %0d beats crosses a 4 KB boundary", p_araddr, p_arlen + 1));
         if (p_arid != 2) fail($sformatf("read with id %0d", p_arid));
-        if (p_arlen != 15) fail($sformatf("read burst of %0d beats", p_arlen + 1));
-        if (p_araddr[7:0] != 0) fail($sformatf("read address 0x%08h not on a tile burst", p_araddr));
+        // a tile burst off the 256-byte grid may be split where it meets a 4 KB line
+        split = fill_offset != 0 &&
+                (p_araddr[11:0] == 0 || 32'(p_araddr[11:0]) + 32'(16 * (p_arlen + 1)) == 32'h1000);
+        if (p_arlen != 15 && !split) fail($sformatf("read burst of %0d beats", p_arlen + 1));
+        if (p_araddr[3:0] != 0) fail($sformatf("read address 0x%08h not aligned", p_araddr));
+        if (p_araddr[7:0] != fill_offset && p_araddr[11:0] != 0)
+          fail($sformatf("read address 0x%08h not on a tile burst", p_araddr));
         r_queue.push_back('{int'(p_arid), p_araddr, int'(p_arlen), 0,
                             cycle + latency_draw(r_latency_min, r_latency_max)});
         rlog.push_back('{int'(p_arid), p_araddr, int'(p_arlen), cycle});

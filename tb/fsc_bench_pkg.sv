@@ -96,9 +96,9 @@ package fsc_bench_pkg;
 
     function void check_scrolls(fsc_scroll_rec scrolls [$], axi_write_t writes [$], axi_read_t reads [$],
                                 string what);
-      bit [31:0] evict, fill;
+      bit [31:0] evict, fill, addr;
       bit seen [64];
-      int index, count;
+      int index, count, beats;
       foreach (scrolls[k]) begin
         evict = scrolls[k].snap[S_EVICT] & 32'hFFFF_FFF0;
         fill = scrolls[k].snap[S_FILL] & 32'hFFFF_FFF0;
@@ -120,10 +120,21 @@ package fsc_bench_pkg;
         tiles++;
         if (!scrolls[k].snap[S_SCROLL][3]) begin
           for (int b = 0; b < 4; b++) begin
-            index = -1;
-            foreach (reads[i]) if (index < 0 && reads[i].addr == fill + 32'(256 * b)) index = i;
-            if (index < 0) fail($sformatf("%s: fill burst %0d at 0x%08h not read", what, b, fill + 32'(256 * b)));
-            else reads.delete(index);
+            addr = fill + 32'(256 * b);
+            beats = 0;
+            // pieces of a burst split at a 4 KB line
+            while (beats < 16) begin
+              index = -1;
+              foreach (reads[i]) if (index < 0 && reads[i].addr == addr) index = i;
+              if (index < 0) break;
+              beats += reads[index].len + 1;
+              addr += 32'(16 * (reads[index].len + 1));
+              reads.delete(index);
+              if (addr[11:0] != 0) break;
+            end
+            if (beats == 0) fail($sformatf("%s: fill burst %0d at 0x%08h not read", what, b, fill + 32'(256 * b)));
+            else if (beats != 16)
+              fail($sformatf("%s: fill burst %0d at 0x%08h read as %0d beats", what, b, fill + 32'(256 * b), beats));
           end
         end
       end

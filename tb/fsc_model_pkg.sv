@@ -76,7 +76,8 @@ package fsc_model_pkg;
       A_VOXEL_SIZE:  return 32'h0000_00FF;
       A_MARGIN:      return 32'h0000_FFFF;
       A_THRESHOLD:   return 32'h0000_0777;
-      A_LIST_ADDR, A_EVICT_ADDR, A_FILL_ADDR: return 32'hFFFF_FFF0;
+      A_LIST_ADDR, A_EVICT_ADDR: return 32'hFFFF_FFF0;
+      A_FILL_ADDR:   return 32'hFFFF_FF00;
       A_SCROLL:      return 32'h0000_000F;
       A_STATUS:      return 32'h0000_001F;
       A_ORIGIN:      return 32'h0000_3F3F;
@@ -88,7 +89,7 @@ package fsc_model_pkg;
   endfunction
 
   function automatic bit [31:0] reg_reset(bit [11:0] addr);
-    if (addr == A_THRESHOLD) return 32'h0000_0233;
+    if (addr == A_THRESHOLD) return 32'h0000_0432;
     return 32'h0;
   endfunction
 

@@ -238,6 +238,7 @@ module fsc_tb;
   int               max_carve, max_done;
   int               frames_checked;
   int               irq_timed;
+  int               first_waits;
   realtime          watchdog_ns;
   ahb_result_t      last_write;
   longint           batch_tickets [$];
@@ -323,6 +324,18 @@ module fsc_tb;
         rec.last_cycle = cyc;
         rec.last_time = $realtime;
         carved.push_back(rec);
+      end
+    end
+  end
+
+  // an open frame takes every beat offered, and first beats that wait are counted
+  initial begin
+    forever begin
+      @(negedge clk);
+      #(RESET_DELAY);
+      if (rst_n === 1'b1 && depth_tvalid === 1'b1 && depth_tready !== 1'b1) begin
+        if (ingress.open) fail($sformatf("depth_tready low while beat %0d of an open frame is offered", ingress.count));
+        else if (depth_tuser === 1'b1) first_waits++;
       end
     end
   end
@@ -1204,16 +1217,18 @@ module fsc_tb;
       if (u_mem.max_aw_stall < 100) fail("the awready stall did not hold any write address");
       check_budget("axi_stall");
 
-      // a stall far over the budget's fills the slice's queue until the lanes wait; eight free
-      // voxels lie below eight occupied ones, so each column's slot in the queue is returned by
-      // its record only after eight voxels without one
+      // a stall far over the budget's fills the record buffer, the chain and the slice's queue
+      // until the lanes wait; each of the 240 columns gives a record of two indices, so that the
+      // list stays below 1,024 indices and no record is dropped instead of held
       carve_before = max_carve;
-      fill_plane(s, '{9, 26, 44, 63}, {{8{8'h40}}, 64'h0});
       s[S_LIST] = LIST_BASE + 32'h2000;
-      idle_commit(s, "plane 61 filled");
-      u_mem.stall_w_len = 1200;
+      for (int k = 0; k < 4; k++) begin
+        fill_plane(s, '{9, 26, 44, 63}, {{2{8'h40}}, 112'h0});
+        idle_commit(s, $sformatf("plane %0d filled", 61 - k));
+      end
+      u_mem.stall_w_len = 3000;
       u_mem.max_w_stall = 0;
-      run_frame(flat_frame(65535), "480 voxels of slice 7 under a 1,200-cycle wready stall");
+      run_frame(flat_frame(65535), "480 voxels of slice 7 under a 3,000-cycle wready stall");
       reg_read(A_PERF_CARVE, value);
       $display("longest wready stall with data waiting: %0d cycles, carve %0d cycles", u_mem.max_w_stall, value);
       if (u_mem.max_w_stall < 1000) fail("the long wready stall did not hold any write data");
@@ -1667,6 +1682,330 @@ module fsc_tb;
       expect_checked(8, 20, 64);
     endtask
 
+    // fill tiles just below a 4 KB line, each evicted again by the next scroll
+    task test_fill_boundary();
+      snap_t s;
+      bit [31:0] fill [2] = '{32'h2566_2FD0, 32'h7FFF_FE40};
+      bit [31:0] base;
+      bit [127:0] word;
+      reg_write(A_IRQ_ENABLE, 32'hF);
+      churn_snapshot(s, LIST_BASE);
+      idle_commit(s, "fill_boundary setup");
+      run_frame(churn_frame(), "frame before the fills");
+      for (int k = 0; k < 3; k++) begin
+        s = model.applied;
+        s[S_SCROLL] = {28'h0, 1'(k == 2), 1'(k == 1), 1'b0, 1'b1};
+        s[S_EVICT] = alloc_evict();
+        if (k < 2) s[S_FILL] = fill[k];
+        write_snapshot(s);
+
+        // the tile lies where FILL_ADDR reads back, with or without its low address bits
+        if (k < 2) begin
+          reg_read(A_FILL_ADDR, base);
+          if (base[31:8] != fill[k][31:8] || (base[7:0] != fill[k][7:0] && base[7:0] != 8'h00))
+            fail($sformatf("FILL_ADDR written with 0x%08h reads 0x%08h", fill[k], base));
+          work[S_FILL] = base;
+          for (int i = 0; i < 64; i++) begin
+            for (int z = 0; z < 16; z++) word[8 * z +: 8] = random_voxel();
+            u_mem.poke(base + 32'(16 * i), word);
+          end
+          u_mem.fill_offset = base[7:0];
+        end
+
+        commit();
+        wait_applied($sformatf("fill scroll %0d", k));
+        model_apply();
+        check_scrolls($sformatf("fill scroll %0d", k));
+      end
+      run_frame(churn_frame(), "frame after the fills");
+      reg_expect(A_ORIGIN, {18'h0, 6'(model.origin_y), 2'b00, 6'(model.origin_x)}, "origin after the fills");
+      expect_checked(2, 50, 3);
+    endtask
+
+    // a scroll committed at points in the run of another scroll
+    task test_scroll_overlap();
+      snap_t a;
+      bit [31:0] origin, expected;
+      int offsets [4] = '{28, 0, 90, 160};
+      int overlapped, count;
+      string what;
+      reg_write(A_IRQ_ENABLE, 32'hF);
+      churn_snapshot(a, LIST_BASE);
+      idle_commit(a, "scroll_overlap setup");
+      run_frame(churn_frame(), "frame before the scrolls");
+      overlapped = 0;
+      for (int r = 0; r < 4; r++) begin
+        what = $sformatf("-y scroll committed %0d cycles into a -x scroll", offsets[r]);
+        a = model.applied;
+        set_scroll(a, 1'b0, 1'b1, 1'b0);
+        write_snapshot(a);
+        commit();
+
+        // the first scroll is under way once depth_tready falls
+        count = 0;
+        while (depth_tready === 1'b1 && count < 200) begin
+          @(negedge clk);
+          count++;
+        end
+        if (depth_tready === 1'b1) fail($sformatf("%s: depth_tready never fell for the first scroll", what));
+        repeat (offsets[r]) @(posedge clk);
+        model_apply();
+        reg_write(A_LIST_ADDR, LIST_BASE + 32'((r + 1) * 'h1000));
+        reg_write(A_EVICT_ADDR, alloc_evict());
+        reg_write(A_SCROLL, 32'hF);
+        commit();
+        if (depth_tready !== 1'b1) overlapped++;
+
+        wait_applied(what);
+        expected = {18'h0, 6'(model_origin_y_after()), 2'b00, 6'(model_origin_x_after())};
+        reg_read(A_ORIGIN, origin);
+        if (origin != expected)
+          fail($sformatf("%s: ORIGIN reads x %0d y %0d, expected x %0d y %0d", what, origin[5:0], origin[13:8],
+                         expected[5:0], expected[13:8]));
+        model_apply();
+        check_scrolls(what);
+        if (r == 0 || r == 3) run_frame(churn_frame(), {"frame after a ", what});
+      end
+      $display("scroll_overlap: %0d of 4 second commits while the first scroll ran", overlapped);
+      if (overlapped == 0) fail("scroll_overlap: no second commit arrived while the first scroll ran");
+      expect_checked(3, 100, 8);
+    endtask
+
+    // two scrolls committed during a carve, with STATUS[2] read low between the commits
+    task test_scroll_pair();
+      snap_t s;
+      fsc_frame_rec rec;
+      bit [15:0] list [$];
+      bit [31:0] status, origin, expected, list_base;
+      int polls;
+      string what;
+      reg_write(A_IRQ_ENABLE, 32'hF);
+      churn_snapshot(s, LIST_BASE);
+      idle_commit(s, "scroll_pair setup");
+      for (int r = 0; r < 6; r++) begin
+        what = $sformatf("scroll pair %0d", r);
+        clear_irq();
+        send_frame(churn_frame());
+        next_carved(rec, what);
+        list_base = model.applied[S_LIST] & 32'hFFFF_FFF0;
+        repeat (300 + 517 * r) @(posedge clk);
+
+        // +x with zero fill, then +y once STATUS reads neither busy nor pending
+        s = model.applied;
+        set_scroll(s, 1'b0, 1'b0, 1'b1);
+        write_snapshot(s);
+        commit();
+        repeat (r % 3) @(posedge hclk);
+        polls = 0;
+        do begin
+          reg_read(A_STATUS, status);
+          polls++;
+        end while ((status[0] || status[2]) && polls < 5000);
+        if (polls >= 5000) fail($sformatf("%s: STATUS 0x%02h after %0d reads", what, status, polls));
+        model_carve(rec, list);
+        model_apply();
+        reg_write(A_EVICT_ADDR, alloc_evict());
+        reg_write(A_SCROLL, 32'hB);
+        commit();
+
+        frame_done(rec, list, list_base, what);
+        wait_applied(what);
+        expected = {18'h0, 6'(model_origin_y_after()), 2'b00, 6'(model_origin_x_after())};
+        reg_read(A_ORIGIN, origin);
+        $display("%s: STATUS[2] low after %0d reads, ORIGIN x %0d y %0d", what, polls, origin[5:0], origin[13:8]);
+        if (origin != expected)
+          fail($sformatf("%s: STATUS[2] read low between the commits, ORIGIN reads x %0d y %0d, expected x %0d y %0d",
+                         what, origin[5:0], origin[13:8], expected[5:0], expected[13:8]));
+        model_apply();
+        check_scrolls(what);
+      end
+      run_frame(churn_frame(), "frame after the scroll pairs");
+      expect_checked(7, 200, 12);
+    endtask
+
+    // THRESHOLD never written: a box 1.5 m ahead for Ts frames, then gone until its voxels clear
+    task test_threshold_reset();
+      snap_t s;
+      fsc_scene scene;
+      fsc_pose pose;
+      fsc_frame_rec frame;
+      bit [31:0] threshold;
+      int box_frames, frames, occupied, listed;
+      bit [127:0] word;
+      reg_write(A_IRQ_ENABLE, 32'hF);
+      reg_read(A_THRESHOLD, threshold);
+      work[S_THRESHOLD] = threshold;
+      box_frames = threshold[2:0] > 0 ? int'(threshold[2:0]) : 1;
+      frames = box_frames + int'(threshold[6:4]) + 1;
+      $display("THRESHOLD resets to 0x%03h, box for %0d of %0d frames", threshold, box_frames, frames);
+      pose = make_pose(4.0, 32.0, 8.0, 0.0, 0.0, 0.0, 40.0, 40);
+      make_snapshot(s, pose, 60, threshold, LIST_BASE);
+      idle_commit(s, "threshold_reset setup");
+
+      scene = new();
+      occupied = 0;
+      listed = 0;
+      for (int f = 0; f < frames; f++) begin
+        scene.clear();
+        scene.add_box(80.0, -200.0, -100.0, 82.0, 264.0, 200.0);
+        if (f < box_frames) scene.add_box(41.5, 29.0, 4.0, 44.5, 35.0, 12.0);
+        frame = new();
+        scene.render(pose, 0, 0, frame);
+        run_frame(frame, $sformatf("threshold_reset frame %0d", f));
+        if (f == box_frames - 1) begin
+          for (int xw = 40; xw <= 45; xw++)
+            for (int yw = 28; yw <= 35; yw++) begin
+              word = model.window_column(xw, yw);
+              for (int z = 0; z < 16; z++) if (word[8 * z + 6]) occupied++;
+            end
+        end
+        if (f >= box_frames) listed += model.stat_rose;
+      end
+      $display("threshold_reset: %0d box voxels occupied, %0d voxels listed after the box left", occupied, listed);
+      if (occupied == 0) fail("threshold_reset: the box made no voxel occupied");
+      else if (listed == 0)
+        fail($sformatf("THRESHOLD at its reset value 0x%03h: none of %0d occupied box voxels listed after the box left",
+                       threshold, occupied));
+      expect_checked(frames, 1, 0);
+    endtask
+
+    // the envelope pose with records from every slice and one 300-cycle write stall
+    task test_list_budget();
+      snap_t s;
+      fsc_frame_rec frame, rec;
+      bit [15:0] list [$];
+      bit [31:0] rotation [9] = '{32'h2d49, 32'h02a5, 32'h2d25, 32'h2d38, 32'hfc62, 32'hd2db, 32'h00af,
+                                  32'h3fd8, 32'hfb92};
+      bit [31:0] perf_carve, perf_done;
+      int in_view [4096][$];
+      int per_slice [8];
+      int u, v, w, depth, count, best, delay;
+      reg_write(A_IRQ_ENABLE, 32'hF);
+      u_mem.b_latency_min = 1;
+      u_mem.b_latency_max = 4;
+      snap_clear(s);
+      foreach (rotation[i]) s[i] = rotation[i];
+      s[S_T0] = 32'h00ff_f8b7;
+      s[S_T0 + 1] = 32'h00ff_fe70;
+      s[S_T0 + 2] = 32'h00ff_fbd6;
+      s[S_FX] = 32'h0a03;
+      s[S_FY] = 32'h0a03;
+      s[S_CX] = 32'h0782;
+      s[S_CY] = 32'h0808;
+      s[S_VOXEL] = 80;
+      s[S_MARGIN] = 300;
+      s[S_THRESHOLD] = 32'h710;
+      s[S_LIST] = LIST_BASE;
+      idle_commit(s, "list_budget setup");
+
+      // each pixel's depth hits the most voxels that it can, the farthest such depth on a tie
+      model.cfg.setup(model.applied, model.origin_x, model.origin_y);
+      for (int xw = 0; xw < 64; xw++)
+        for (int yw = 0; yw < 64; yw++)
+          for (int z = 0; z < 16; z++)
+            if (model.cfg.project(xw, yw, z, u, v, w)) in_view[64 * v + u].push_back(w);
+      frame = new();
+      for (int pixel = 0; pixel < 4096; pixel++) begin
+        best = 0;
+        frame.depth[pixel] = 16'd0;
+        foreach (in_view[pixel][i]) begin
+          for (int side = 0; side < 2; side++) begin
+            depth = side == 0 ? (in_view[pixel][i] + 128) / 256 : (in_view[pixel][i] + 300 * 256 + 255) / 256;
+            count = 0;
+            foreach (in_view[pixel][j])
+              if (in_view[pixel][j] >= 256 * (depth - 300) && in_view[pixel][j] <= 256 * (depth + 300)) count++;
+            if (count > best || (count == best && depth > int'(frame.depth[pixel]))) begin
+              best = count;
+              frame.depth[pixel] = 16'(depth);
+            end
+          end
+        end
+      end
+      run_frame(frame, "one hit under each pixel");
+
+      // every hit voxel missed, with the stall 150 to 250 cycles after the last beat
+      clear_irq();
+      send_frame(flat_frame(60000));
+      next_carved(rec, "every slice listing");
+      delay = int'($urandom_range(250, 150));
+      while (cyc < rec.last_cycle + delay) @(posedge clk);
+      u_mem.max_w_stall = 0;
+      u_mem.max_aw_stall = 0;
+      u_mem.stall(300);
+      model_carve(rec, list);
+      foreach (per_slice[i]) per_slice[i] = 0;
+      foreach (list[i]) per_slice[((int'(list[i][15:10]) + model.origin_x) & 63) / 8]++;
+      $display("list_budget: dynamic voxels in slices 0 to 7: %0d %0d %0d %0d %0d %0d %0d %0d", per_slice[0],
+               per_slice[1], per_slice[2], per_slice[3], per_slice[4], per_slice[5], per_slice[6], per_slice[7]);
+      foreach (per_slice[i])
+        if (per_slice[i] <= 1024)
+          fail($sformatf("list_budget scene: slice %0d has %0d dynamic voxels", i, per_slice[i]));
+      frame_done(rec, list, LIST_BASE, "every slice listing");
+      reg_read(A_PERF_CARVE, perf_carve);
+      reg_read(A_PERF_DONE, perf_done);
+      $display("write stall from cycle %0d after the last beat, longest with data waiting %0d, address waiting %0d",
+               delay, u_mem.max_w_stall, u_mem.max_aw_stall);
+      $display("carve_cycles %0d", perf_carve);
+      $display("frame_done_cycles %0d", perf_done);
+      if (perf_carve > 4600)
+        fail($sformatf("every slice listing under a 300-cycle write stall: PERF_CARVE %0d over 4600", perf_carve));
+      if (perf_done > 5000)
+        fail($sformatf("every slice listing under a 300-cycle write stall: PERF_DONE %0d over 5000", perf_done));
+      if (u_mem.max_w_stall < 100 && u_mem.max_aw_stall < 100) fail("list_budget: the write stall held no list write");
+      check_budget("list_budget");
+      expect_checked(2, 1024, 0);
+    endtask
+
+    // first beats swept across a commit, and a frame right behind one dropped with a snapshot pending
+    task test_ready_in_frame();
+      snap_t s;
+      fsc_frame_rec frame, rec;
+      bit [15:0] list [$];
+      longint target;
+      int waited, taken, held;
+      reg_write(A_IRQ_ENABLE, 32'hF);
+      churn_snapshot(s, LIST_BASE);
+      idle_commit(s, "ready_in_frame setup");
+      run_frame(churn_frame(), "frame before the commits");
+
+      // 16-beat frames cut by tlast, each starting k quarter cycles after a commit
+      waited = 0;
+      taken = 0;
+      for (int k = 0; k <= 48; k++) begin
+        held = first_waits;
+        commit();
+        #(real'(k) * period_ns / 4.0);
+        for (int n = 0; n < 16; n++) u_src.push({$urandom, $urandom}, n == 0, n == 15, 0);
+        while (u_src.pending() != 0) @(negedge clk);
+        if (first_waits > held) waited++;
+        else taken++;
+        wait_applied($sformatf("commit %0d quarter cycles before a first beat", k));
+        model_apply();
+      end
+      $display("ready_in_frame: first beat taken at once %0d times, held %0d times", taken, waited);
+      if (waited == 0 || taken == 0) fail("ready_in_frame: the first beats did not straddle the snapshot apply");
+      reg_expect(A_DROP_COUNT, 32'(exp_drops), "frames cut after a commit");
+
+      // tlast on beat 40 with a snapshot pending, and the next frame's first beat in the next cycle
+      clear_irq();
+      frame = churn_frame();
+      target = accepted_beats + 10;
+      for (int n = 0; n < 10; n++) u_src.push(frame.beat(n), n == 0, 1'b0, 0);
+      wait_beats(target);
+      commit();
+      wait_commit_done("commit inside a frame");
+      repeat (8) @(posedge clk);
+      for (int n = 10; n <= 40; n++) u_src.push(frame.beat(n), 1'b0, n == 40, 0);
+      send_frame(churn_frame());
+      next_carved(rec, "frame right behind a dropped frame");
+      model_apply();
+      model_carve(rec, list);
+      frame_done(rec, list, model.applied[S_LIST] & 32'hFFFF_FFF0, "frame right behind a dropped frame");
+      reg_expect(A_DROP_COUNT, 32'(exp_drops), "frame dropped at beat 40");
+      if (exp_drops != 50) fail($sformatf("ready_in_frame counted %0d drops, expected 50", exp_drops));
+      expect_checked(2, 50, 0);
+    endtask
+
   endclass
 
   fsc_bench bench;
@@ -1700,6 +2039,7 @@ module fsc_tb;
     frames_checked = 0;
     watchdog_ns = 150000.0;
     irq_timed = 0;
+    first_waits = 0;
     rst_n = 1'b0;
     hresetn = 1'b0;
     if (!$value$plusargs("test=%s", test)) test = "workload";
@@ -1710,19 +2050,25 @@ module fsc_tb;
     bench = new();
     bench.power_on();
     case (test)
-      "workload":     bench.test_workload();
-      "reset_clk":    bench.test_reset_clk();
-      "reset_hclk":   bench.test_reset_hclk();
-      "reset_commit": bench.test_reset_commit();
-      "framing":      bench.test_framing();
-      "axi_stall":    bench.test_axi_stall();
-      "axi_error":    bench.test_axi_error();
-      "overflow":     bench.test_overflow();
-      "registers":    bench.test_registers();
-      "scroll":       bench.test_scroll();
-      "rules":        bench.test_rules();
-      "readout":      bench.test_readout();
-      default:        fail($sformatf("unknown test %s", test));
+      "workload":        bench.test_workload();
+      "reset_clk":       bench.test_reset_clk();
+      "reset_hclk":      bench.test_reset_hclk();
+      "reset_commit":    bench.test_reset_commit();
+      "framing":         bench.test_framing();
+      "axi_stall":       bench.test_axi_stall();
+      "axi_error":       bench.test_axi_error();
+      "overflow":        bench.test_overflow();
+      "registers":       bench.test_registers();
+      "scroll":          bench.test_scroll();
+      "rules":           bench.test_rules();
+      "readout":         bench.test_readout();
+      "fill_boundary":   bench.test_fill_boundary();
+      "scroll_overlap":  bench.test_scroll_overlap();
+      "scroll_pair":     bench.test_scroll_pair();
+      "threshold_reset": bench.test_threshold_reset();
+      "list_budget":     bench.test_list_budget();
+      "ready_in_frame":  bench.test_ready_in_frame();
+      default:           fail($sformatf("unknown test %s", test));
     endcase
     bench.drain_passthrough();
     finish_run();
