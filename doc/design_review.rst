@@ -121,7 +121,7 @@ First review
        every lane.
      - minor
      - Superseded by R2-1: records are held, never dropped, below 1,024
-       indices, and the top buffers 32 records.
+       indices, and the top buffers 128 records.
      - ``+test=axi_stall``: write back-pressure during a carve, carve cycles
        within budget, nothing lost.
    * - DR-14
@@ -160,10 +160,12 @@ Second review
        when full lost about 340 voxels, and a voxel is listed only once.
      - serious
      - No record is dropped below the frame's 1,024th index. A lane waits when
-       its queue is full, and the top buffers 32 records, which covers a
-       300-cycle stall at the highest rate of one slice.
+       its queue is full. The top buffers 128 records and places one record's
+       indices a cycle, which bounds the lanes' wait under a 300-cycle stall
+       with all eight slices listing (specification, section *Throughput*).
      - ``+test=axi_stall``: the 300-cycle stall lists all 960 voxels, and
-       frame-done stays within 5,000 cycles.
+       frame-done stays within 5,000 cycles. ``+test=list_budget``: every
+       slice lists, under one 300-cycle stall, within both budgets.
    * - R2-2
      - The pose was applied at a frame start and the scroll after the next
        frame-done, so one frame was carved with the new pose on the old
@@ -177,14 +179,14 @@ Second review
      - The pass-through exit cannot meet 424 ps against the ``clk`` pin, and
        no other clock reference was specified.
      - serious
-     - East-edge ports are timed against the mean clock arrival at the exit
-       registers, and the integration notes give the latency that the NPU's
-       clock must have.
+     - Every ``clk`` port, the east edge's included, is timed against the
+       ``clk`` register nearest the mean clock arrival of the top's own
+       ``clk`` registers. Every neighbour, the NPU included, receives its
+       clock with that register's latency (integration notes, section
+       *Clocks*).
      - Top sign-off run of T15 with extracted parasitics: the exit ports pass
        their 424 ps budgets (output setup slack +80.7 ps at SS, on
-       ``pt_out_data[27]``), and the integration notes give the exit
-       registers' clock latency at SS and FF, written from the flat run on
-       the same layout.
+       ``pt_out_data[27]``).
    * - R2-4
      - Isolated noisy hits among misses added up, made a free voxel occupied
        and then dynamic.

@@ -172,76 +172,46 @@ chip level, because the only crossings are the two handshakes and the reset
 indications inside the block, which the block's own constraints bound to one
 ``clk`` period.
 
-Every interface is timed against the mean clock arrival at the registers on
-its own ports, not against the clock pin. Each neighbour must therefore
-receive its clock with the latency given below, at every corner, so that its
-registers and the block's stand at the same clock edge. This matters most for
-the NPU, whose registers face the east-edge stage about 890 um from the
-``clk`` pin, later than every other interface. The interface budgets of the
-port budget document (section *Top*) hold only with these latencies.
+Every ``clk`` port is timed against the ``clk`` register nearest the mean
+clock arrival of the top's own ``clk`` registers, and the AHB-Lite port
+against the ``hclk`` register nearest the mean of the ``hclk`` registers.
+Each neighbour receives its clock with that register's latency. The one
+``clk`` reference serves the depth stream, the memory master and both edges
+of the pass-through, so the NPU takes the same latency as the ISP, although
+its registers face the east-edge stage about 890 um from the ``clk`` pin.
+The interface budgets of the port budget document (section *Top*) hold only
+with this latency, at every corner.
 
-Release 1.3 changes these latencies, and so the interface. The ``clk``
+Release 1.3 changes this latency, and so the interface. The ``clk``
 registers of the 1.06 GHz grade's top arrive about 215 ps earlier at SS and
 about 190 ps earlier at FF than in Release 1.2 (445.2 and 285.2 ps in T30
 against 660.4 and 476.4 ps in T22), and those of the fast grade about 167 ps
 and 166 ps earlier (498.6 and 311.0 ps in FT14 against 666.0 and 477.0 ps in
-FT9). A chip built to Release 1.2's tables must move the neighbours' clocks
-by the same amounts: with Release 1.2's latencies at the ISP and the NPU, the
-entry register captures that much before the ISP launches, and the NPU's hold
-on ``pt_out_*`` loses it. ``hclk`` is unchanged.
+FT9). A chip built to Release 1.2's tables must give every neighbour the
+reference register's latency instead: with Release 1.2's latencies at the ISP
+and the NPU, the entry register captures that much before the ISP launches,
+and the NPU's hold on ``pt_out_*`` loses it. ``hclk`` is unchanged.
 
-The generated tables below come from the flat runs with sign-off's parasitics
-(T30 on S21, and FT14 on FS13). Sign-off's extraction prices the clock
-spine's 0.16 um M6 wire as a least-width wire, so it places the east edge's
-registers later than the layout flow's extraction does. The flow's figures
-(``make port-skew-top-flow``) are the ones the block's own hold and port skew
-checks stand on, and the SoC's clock should follow them:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Interface
-     - T30, SS
-     - T30, FF
-     - FT14, SS
-     - FT14, FF
-   * - Depth stream
-     - 443.1
-     - 282.2
-     - 506.9
-     - 310.9
-   * - Memory master
-     - 441.8
-     - 280.4
-     - 510.3
-     - 312.8
-   * - Pass-through entry, west edge
-     - 430.4
-     - 271.3
-     - 468.8
-     - 284.2
-   * - Pass-through exit, east edge
-     - 461.4
-     - 321.3
-     - 463.4
-     - 325.7
-
-These are mean latencies in picoseconds from the ``clk`` pin to each
-interface's port registers. On sign-off's parasitics the exit reads 538.6 and
-407.3 ps in T30, 77 ps later at SS, while the west edge's interfaces differ by
-about 7 ps. The exit sits behind the spine's last stage, and sign-off's clocks
-check stays open on that difference.
+The tables below give the clock arrival at each interface's own port
+registers in the flat runs with sign-off's parasitics (T30 on S21, and FT14 on
+FS13). They describe the layouts and are not latencies for the neighbours.
+Sign-off's extraction prices the clock spine's 0.16 um M6 wire as a
+least-width wire, so it places the east edge's registers later than the layout
+flow's extraction does, and sign-off's clocks check stays open on that
+difference. The block's own hold and port skew checks stand on the flow's
+extraction (``make port-skew-top-flow``).
 
 .. include:: generated/clock_latency.rst
 
-The fast grade's latencies come from its own final flat run in the same way.
+The fast grade's table comes from its own final flat run in the same way.
 
 .. include:: generated/fast/clock_latency.rst
 
-The range of each interface lies within the sign-off rule for skew at the
-port registers, which allows each of them 5% of the period or 30 ps from the
-mean of the top's registers, whichever is wider. For ``clk`` that is 47.2 ps
-in the 1.06 GHz grade and 44.7 ps in the fast grade.
+On the flow's extraction the port registers of every interface lie within the
+sign-off rule for skew at the port registers, which allows each of them 5% of
+the period or 30 ps from the mean of the top's registers, whichever is wider.
+For ``clk`` that is 47.2 ps in the 1.06 GHz grade and 44.7 ps in the fast
+grade.
 
 Pins
 ----
@@ -277,8 +247,9 @@ synchronizers.
        an open frame is lost, and ``depth_tready`` and the AXI valids are low
        from the third ``clk`` edge after the pin falls.
      - The registers keep their values and ``STATUS[1]`` is high. A commit
-       completes at once. When ``rst_n`` ends the shadow is sent again,
-       without its scroll request, and is applied before the first frame.
+       completes at once. When ``rst_n`` ends the shadow of the last commit
+       since ``hresetn``, if there is one, is sent again, without its scroll
+       request, and is applied before the first frame.
    * - ``hresetn``
      - 20 ``hclk`` cycles
      - The registers and ``IRQ_STATUS`` return to their reset values and
@@ -413,8 +384,8 @@ Known weaknesses and open items
   proved for them. Mutant 31 (the gather's depth select) changes the ports
   only in a four-state simulator, and the sign-off check runs the bench in
   Verilator, which like every two-state run reads the mutant as the design.
-- The reference model leaves one case of the voxel rule open, a miss that
-  clears an occupied voxel whose dynamic flag is already set and whose hit
-  count is at least ``Td``. No run depends on it.
+- The router's crosstalk repairs are off on the nets into and over the
+  slices, and coupling on the long buses and the unshielded clock spine was
+  not analysed.
 - The bench samples every output on the falling edge of its clock, which
   assumes that the unit's outputs come from registers.

@@ -104,6 +104,8 @@ snapshot has been applied since ``rst_n`` ended, and from the last beat of
 a carved frame until its frame-done and any scroll have finished. It is also
 low while a committed register snapshot is being applied (see `Clock
 crossing`_). Between frames it is high, so a frame may start in any cycle.
+It stays high throughout an open frame, from the cycle that accepts the
+frame's first beat to its last beat, even when a snapshot arrives meanwhile.
 
 Edges are counted from edge 0, which starts the cycle in which a beat is
 accepted at the pins. The ingress register takes the beat at edge 1, and the
@@ -149,9 +151,12 @@ gets the two-cycle ERROR response and has no effect. ``ahb_hburst`` and
 ``ahb_hprot`` are not used. Every register is a 32-bit word at
 ``ahb_haddr[11:2]``. An unmapped address reads 0 and ignores writes, with an
 OKAY response. Writes to read-only registers are ignored. Reads have no wait
-state. A write to ``COMMIT`` while an earlier commit is still in its handshake
-gets wait states until that handshake ends, which takes at most 4 ``hclk`` and
-4 ``clk`` cycles. No other transfer gets wait states, except in reset.
+state. A write to ``COMMIT`` while an earlier commit, or the re-send after
+``rst_n``, is in its handshake gets wait states until that handshake ends.
+The handshake takes at most 4 ``hclk`` and 4 ``clk`` cycles, or, when it
+starts while the ``clk`` side applies a snapshot, until that apply and its
+scroll have ended (see `Clock crossing`_). No other transfer gets wait
+states, except in reset.
 
 The address phase is registered without reset. While ``hresetn`` is low
 ``ahb_hreadyout`` is high. A transfer whose address phase falls in the cycles
@@ -166,7 +171,7 @@ Register map
 Snapshot registers are working copies. A write to ``COMMIT`` copies all of them
 at once into a shadow, which is sent to the ``clk`` side and applied there
 before the next frame (see `Clock crossing`_). Fields marked signed are two's
-complement.
+complement. Bits outside a register's fields read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -185,9 +190,11 @@ complement.
      - ``STATUS``
      - R
      - 0
-     - [0] commit handshake busy, [1] ``clk`` domain in reset, [2] snapshot
-       pending on the ``clk`` side, [3] frame in progress, [4] list overflow
-       in the last frame
+     - [0] commit handshake busy, also while the shadow is sent again after
+       ``rst_n``, [1] ``clk`` domain in reset, not the clear of the voxel
+       banks that follows, [2] snapshot not yet applied (see `Clock
+       crossing`_), [3] frame in progress, from its first beat to its
+       frame-done or its drop, [4] list overflow in the last frame
    * - 0x008
      - ``IRQ_STATUS``
      - R/W1C
@@ -238,8 +245,11 @@ complement.
    * - 0x068
      - ``THRESHOLD``
      - R/W, snapshot
-     - 0x233
-     - [2:0] set, [6:4] clear, [10:8] dynamic
+     - 0x432
+     - [2:0] set ``Ts``, [6:4] clear ``Tc``, [10:8] dynamic ``Td``. Marking
+       a voxel dynamic needs ``Td > Ts``, because an occupied voxel has
+       ``h >= Ts``, ``h`` does not fall while the voxel is occupied, and a
+       cleared voxel becomes dynamic only if ``h < Td``.
    * - 0x06C
      - ``LIST_ADDR``
      - R/W, snapshot
@@ -260,7 +270,7 @@ complement.
      - ``FILL_ADDR``
      - R/W, snapshot
      - 0
-     - [31:4] base of the entering tile
+     - [31:8] base of the entering tile, 256-byte aligned
    * - 0x080
      - ``ORIGIN``
      - R
@@ -285,32 +295,40 @@ complement.
      - ``PERF_CARVE``
      - R
      - 0
-     - [15:0] cycles from the last beat to the latest slice done, last frame
+     - [15:0] ``clk`` cycles from edge 0 of the last beat (see `Depth
+       stream (AXI4-Stream slave, clk)`_) to the latest slice done, last
+       frame. Saturates at 65,535.
    * - 0x094
      - ``PERF_DONE``
      - R
      - 0
-     - [15:0] cycles from the last beat to frame-done, last frame
+     - [15:0] ``clk`` cycles from edge 0 of the last beat to frame-done,
+       last frame. Saturates at 65,535.
    * - 0x098
      - ``AXI_ERRORS``
      - R
      - 0
-     - [15:0] AXI responses other than OKAY since ``rst_n``
+     - [15:0] write responses and read beats that are not OKAY or whose ID
+       is not in flight, one count each, since ``rst_n``
 
 Bit 0 of ``SCROLL`` is cleared in the working register when a commit copies it
 into the shadow, so a scroll runs once per commit that carries it, and a scroll
 written during a handshake waits for the next commit.
 
 The read-only registers from ``ORIGIN`` to ``AXI_ERRORS``, and ``STATUS``
-bits 2 to 4, are copies of ``clk``-side state returned through the status
+bits 3 and 4, are copies of ``clk``-side state returned through the status
 crossing. They are updated within 12 ``hclk`` cycles of a change and read their
-reset values while ``rst_n`` is in reset.
+reset values while ``rst_n`` is in reset. They are updated together from one
+status return, so at the frame-done interrupt they all describe that frame.
+``STATUS[2]`` is derived from the same returns (see `Clock crossing`_).
 
 ``irq`` is a registered level in the ``hclk`` domain, high while any bit of
-``IRQ_STATUS`` is set with its ``IRQ_ENABLE`` bit. A ``IRQ_STATUS`` bit is set
-when the matching counter (``FRAME_COUNT``, ``DROP_COUNT``, ``AXI_ERRORS``) or
-the overflow flag of a newly carved frame arrives from the ``clk`` side.
-Setting and a write-one-to-clear in the same cycle leave the bit set.
+``IRQ_STATUS`` is set with its ``IRQ_ENABLE`` bit. A bit is set when a status
+return brings a counter (``FRAME_COUNT``, ``DROP_COUNT``, ``AXI_ERRORS``) that
+differs from the previous return, or the overflow flag of a newly carved
+frame. The counters' return to 0 at ``rst_n`` and the first return after
+``hresetn`` set no bit. Setting and a write-one-to-clear in the same cycle
+leave the bit set.
 
 Memory master (AXI4, ``clk``)
 -----------------------------
@@ -361,6 +379,9 @@ width, INCR, normal access, every byte written.
      - four 16-beat reads (``arlen`` 15)
      - ``FILL_ADDR + 256 k``, burst ``k``
 
+``FILL_ADDR`` is 256-byte aligned, so no fill burst crosses a 4 KB boundary.
+Addresses wrap modulo 2^32 only between bursts, never within one.
+
 The master keeps at most eight writes outstanding. Write data follows the order
 of the write addresses. Responses with other IDs than those in flight are an
 error of the slave and are counted in ``AXI_ERRORS``. A response other than OKAY
@@ -372,7 +393,7 @@ share ``rst_n``.
 
 List writes and scroll transfers never overlap, because a scroll starts only
 after frame-done, which waits for the response of the last list write. Fill
-reads start only after the responses of all four eviction bursts, so
+reads start only after the responses of all 64 eviction writes, so
 ``EVICT_ADDR`` and ``FILL_ADDR`` may name the same buffer.
 
 Dynamic-voxel list
@@ -382,10 +403,11 @@ Each voxel whose dynamic flag rises in a frame is listed once, as a 16-bit
 index ``{x[5:0], y[5:0], z[3:0]}`` in window coordinates under the origin that
 the frame was carved with. Eight indices form a 128-bit beat, index ``k`` of
 the beat in bits ``16k+15:16k``. The unused indices of the last beat read
-0xFFFF. A frame lists at most 1,024 indices. Later ones are dropped, the
-frame's overflow flag is set and ``LIST_COUNT`` reads 1024. The order of the
-indices in the list is free, except that indices of one z-column are listed in
-ascending z. A frame with no dynamic voxel writes nothing.
+0xFFFF. 0xFFFF is also the index of voxel (63, 63, 15), so the length of the
+list is ``LIST_COUNT``. A frame lists at most 1,024 indices. Later ones are
+dropped, the frame's overflow flag is set and ``LIST_COUNT`` reads 1024. The
+order of the indices in the list is free, except that indices of one z-column
+are listed in ascending z. A frame with no dynamic voxel writes nothing.
 
 Pass-through link (``clk``)
 ---------------------------
@@ -437,9 +459,11 @@ hold valid and credit low while in reset, which flushes both stages within two
 cycles. Data and sideband are held, not cleared, in cycles without valid, so
 they must be qualified by ``pt_out_valid``.
 
-The east-edge ports are timed against the mean clock arrival at the exit
-registers, not against the ``clk`` pin. The NPU must receive its clock with the
-latency given for the east edge in the integration notes.
+The east-edge ports are timed against the same reference as every other
+``clk`` port, the ``clk`` register nearest the mean clock arrival of the top's
+own ``clk`` registers, not against the ``clk`` pin or the exit registers. The
+NPU must receive its clock with that register's latency, as the ISP does
+(integration notes, section *Clocks*).
 
 Test
 ----
@@ -484,9 +508,10 @@ Reset behaviour
        counters and the applied configuration return to reset values. An open
        frame is lost. ``depth_tready`` and the AXI valids are low.
      - Registers keep their values. ``STATUS[1]`` is high. A commit completes
-       at once, without a handshake. When ``rst_n`` ends, the shadow is sent
-       again, with its scroll request cleared, and it is applied before the
-       first frame is accepted.
+       at once, without a handshake. When ``rst_n`` ends, the shadow of the
+       last commit since ``hresetn``, if there is one, is sent again, with its
+       scroll request cleared, and it is applied before the first frame is
+       accepted.
    * - ``hresetn`` alone
      - Carving and frames go on with the applied configuration. A pending
        snapshot stays pending. Status returns are held until ``hresetn`` ends
@@ -506,21 +531,35 @@ Clock crossing
 A commit copies every snapshot register into the ``hclk`` shadow and toggles a
 request. The shadow is held until the ``clk`` side acknowledges. The ``clk``
 side takes the request through a two-flop synchronizer, copies the shadow into
-its pending snapshot at once and toggles the acknowledge. A second commit
-before the pending snapshot is applied replaces it, and a scroll that the
-replaced snapshot carried is not run. Software that issues two scrolls must see
-``STATUS[2]`` low between their commits.
+its pending snapshot and toggles the acknowledge. It does so at once, unless
+it is applying a snapshot, scroll included. A request that arrives then waits,
+unacknowledged, until that apply has ended, so ``STATUS[0]`` stays high for
+that time. A second commit before the pending snapshot is applied replaces
+it, and a scroll that the replaced snapshot carried is not run. Every snapshot
+that is applied runs the scroll that it carries.
 
 The ``clk`` side applies a pending snapshot only between frames: when no frame
 is open and the previous frame, if any, has reached frame-done. It lowers
 ``depth_tready``, runs the scroll if one is requested, moves the origin, and
 then makes the snapshot's other fields the applied configuration. The first
 frame whose first beat is accepted after that uses the new configuration and
-the new origin together. A snapshot that arrives after a frame's first beat is
-accepted waits for that frame's frame-done.
+the new origin together. A commit that reaches the ``clk`` side while an
+earlier snapshot is being applied, including during its scroll, is captured
+when that apply ends and is applied next, with its scroll, before the next
+frame is accepted. Between frames, ``depth_tready`` is low from the cycle in
+which a request reaches the ``clk`` side until its snapshot is applied. The
+beat that opens a frame counts as an open frame in the cycle in which it is
+accepted, so a snapshot captured in that cycle or later waits for that frame's
+frame-done.
 
 Status returns the other way through the same kind of handshake. Each side
-ignores the other's toggle while it sees the other domain in reset.
+ignores the other's toggle while it sees the other domain in reset. The status
+word carries the ``clk`` side's acknowledge toggle and its pending flag.
+``STATUS[2]`` is high while the returned toggle differs from the request, or
+while the ``clk`` side reports a pending snapshot. It therefore reads 1 from a
+commit until the ``clk`` side has applied or replaced that snapshot, so
+software that waits for ``STATUS[2]`` low between two scroll commits gets both
+scrolls.
 
 Order where requests meet
 -------------------------

@@ -29,12 +29,14 @@ Frame sequence
    list write has its response. ``IRQ_STATUS[0]`` is then set through the
    status crossing.
 6. A pending register snapshot is applied after frame-done. If it carries a
-   scroll, the scroll runs first.
+   scroll, the scroll runs first. A snapshot that arrives while another is
+   being applied is applied next, with its scroll, before the next frame.
 7. ``depth_tready`` stays low from the last beat to the end of step 6.
 
 After ``rst_n`` ends, each slice clears its voxel banks (256 cycles) and the
-``hclk`` side sends its shadow again. The first frame is accepted once both
-have happened.
+``hclk`` side sends the shadow of its last commit since ``hresetn`` again, if
+there is one. The first frame is accepted once both have happened, or,
+without such a commit, once the next commit has been applied.
 
 Coordinates
 -----------
@@ -180,7 +182,8 @@ With thresholds ``Ts``, ``Tc`` and ``Td`` from ``THRESHOLD``:
    * - miss
      - occupied
      - ``m = min(m + 1, 7)``. If the new ``m >= Tc``: occupied = 0,
-       dynamic = 1 if ``h < Td``, then ``h = 0`` and ``m = 0``.
+       dynamic = 1 if ``h < Td`` and unchanged otherwise, then ``h = 0`` and
+       ``m = 0``.
    * - none
      - any
      - no change
@@ -269,7 +272,7 @@ The budget holds over this envelope of camera poses and optics:
    * - Focal length ``FX = FY``
      - 40 to 80 pixels
    * - Principal point
-     - within 2 pixels of (32, 32)
+     - at most 2 pixels from (32, 32)
    * - Voxel size
      - 40 to 80 mm
    * - Camera position
@@ -279,12 +282,41 @@ The budget holds over this envelope of camera poses and optics:
    * - Roll about the optical axis
      - any
    * - Memory write stall
-     - at most 300 consecutive cycles of ``m_axi_awready`` or
-       ``m_axi_wready`` low in a carve
+     - at most one period of up to 300 consecutive cycles of
+       ``m_axi_awready`` or ``m_axi_wready`` low in a carve
+   * - Memory write response
+     - within 3 cycles after both its address and its data have been
+       accepted
 
-The top's record buffer holds 32 records and each slice queue 16 words, so a
-write stall of 300 cycles at the highest record rate of one slice (two records
-in 16 cycles) holds no lane.
+Records from all eight slices must fit this budget. The up chain moves one
+word a cycle into the top, and eight slices at their highest record rate (two
+records in 16 cycles each) bring one record a cycle, so the list writer takes
+a record every cycle into a buffer of 128 records. It moves the indices of one
+record a cycle from the buffer into a pack of 16 index slots. A record that
+finds too few free slots leaves its lowest indices and places the rest in the
+next cycle. Full beats of eight indices leave the pack for two beat registers,
+and the AXI master issues a list write every second cycle, so the list drains
+four indices a cycle.
+
+The buffer therefore fills only while the writes stall, or while the records
+carry more than four indices a cycle, and in both cases only until the
+frame's 1,024th index, after which records are dropped at the chain's rate.
+Without a stall, records of 16 indices arriving every cycle reach the 1,024th
+index after 64 records and 256 cycles of writes. Of the 256 records that the
+chain could bring in that time, 64 are placed and 128 wait in the buffer, so
+the chain stops for at most 64 cycles. A slice makes
+at most 8 records in that time, which its queue (16 words, 14 of them
+reserved for records) takes without holding a lane.
+
+A write stall of 300 cycles is taken by the pack and beat registers (32
+indices), the buffer (128 records) and the chain's eight stages. The chain
+then stops for at most 164 cycles, in which a slice at its highest rate makes
+21 records. Its queue takes 14, so its lanes wait for at most the other
+7 records, 56 cycles. The allowance of 504 cycles above covers these waits
+with the frame-bank conflicts, pipeline fill and write-back. The throughput
+run with records from all eight slices and a 300-cycle stall
+(``+test=list_budget``) gives the carve and frame-done figures that the
+verification plan lists.
 
 Top
 ---
@@ -315,7 +347,7 @@ Top
        one, else slice ``k``'s word, and tells the slice by ``up_taken``.
        ``up_hold`` stops every stage and every slice output.
    * - Record buffer and list writer
-     - 32 records. Expands records to window indices, packs eight to a beat
+     - 128 records. Expands records to window indices, packs eight to a beat
        and writes the list. Holds the chain with ``up_hold`` until the frame's
        1,024th index, and drops and flags records after it.
    * - Scroll engine
@@ -465,14 +497,15 @@ runs in the south of the row and the broadcast and command runs in the north.
    region holds the top's logic, each channel its repeaters and up-chain
    stage, and the east strip the pass-through exit.
 
-The plan estimated the top's own logic at about 12,000 cells. Synthesis of run
-T15 gives 21,581 cells besides the eight slices, 7,268 of them registers. The
-top's sign-off run on T15 reports the same figure as its size (21,542 cells
-without buffers and ties), against the 24,000 cells that the specification's
-limits plan for it. The table counts these cells by unit (``make units-top``,
-run T15). The count comes from a synthesis of the same RTL with the units kept
-as modules, in which logic is still optimised over their borders, and it
-holds the same cells, type by type, as the netlist of run T15.
+The plan estimated the top's own logic at about 12,000 cells. Synthesis of
+the RTL of runs T31 and FT15 gives 28,777 cells besides the eight slices,
+10,273 of them registers, against the 24,000 cells that the specification's
+limits plan for it and the 36,000 (1.5 times the plan) that sign-off accepts.
+The record buffer of 128 records and its list writer take 9,932 of them. The
+table counts these cells by unit (``make units-top``). The count comes from a
+synthesis of the same RTL with the units kept as modules, in which logic is
+still optimised over their borders, and it holds the same cells, type by
+type, as the netlist that is laid out.
 
 .. list-table::
    :header-rows: 1
@@ -487,31 +520,31 @@ holds the same cells, type by type, as the netlist of run T15.
      - 4
    * - Ingress
      - ``u_ingress``
-     - 395
+     - 398
      - 166
    * - Registers
      - ``u_register_file``
-     - 2,666
-     - 996
+     - 2,662
+     - 989
    * - Clock crossing, shadow
      - ``u_snapshot_rx``
-     - 837
-     - 407
+     - 829
+     - 403
    * - Clock crossing, status
      - ``u_status_tx``
-     - 373
-     - 115
+     - 396
+     - 116
    * - Frame control
      - ``u_frame_control``
-     - 854
+     - 879
      - 491
    * - Frame setup
      - ``u_frame_setup``
-     - 4,136
+     - 4,155
      - 862
    * - Command launch
      - ``u_command_launch``
-     - 615
+     - 606
      - 145
    * - Up chain
      - ``u_up_stage0`` to ``u_up_stage7``, 431 cells each, and 146 in
@@ -520,15 +553,15 @@ holds the same cells, type by type, as the netlist of run T15.
      - 1,152
    * - Record buffer and list writer
      - ``u_list_writer``
-     - 2,757
-     - 1,251
+     - 9,932
+     - 4,270
    * - Scroll engine
      - ``u_scroll_engine``
-     - 710
-     - 250
+     - 746
+     - 246
    * - AXI master
      - ``u_axi_master``
-     - 802
+     - 777
      - 362
    * - Pass-through, stage 1 and credit stage 2
      - ``u_pt_west``
@@ -540,27 +573,28 @@ holds the same cells, type by type, as the netlist of run T15.
      - 533
    * - Between the units
      - the top module
-     - 2,666
+     - 2,619
      - 1
    * - Total
      - 
-     - 21,581
-     - 7,268
+     - 28,769
+     - 10,273
 
 The cells between the units are those that synthesis left in the top module.
-Most of them (2,240) are inverters at the units' borders, and the register is
+Most of them (2,187) are inverters at the units' borders, and the register is
 the one that drives the slices' ``rst``.
 
 The estimate fell short of what the registers alone take. Every register of
 the top is a DFFHQN flop, whose only output is inverted (DFFHQx4 has no scan
-twin and is not used), and 5,227 of the netlist's 5,865 inverters are driven
-directly by a register. The registers and these inverters come to 12,495
+twin and is not used), and 5,500 of the netlist's 6,721 inverters are driven
+directly by a register. The registers and these inverters come to 15,773
 cells, more than the whole estimate. Most registers hold wide words that the
 function needs: two pass-through stages of 533 bits, eight up-chain stages of
-144 bits, the 32 records of the list writer, the registers themselves with
-their 403-bit shadow held again on the ``clk`` side, and the matrix and the
-multiplier's partial sums in frame setup. The top's own logic is therefore
-planned at the 21,581 cells of run T15, 2,419 below the 24,000 of the limits.
+144 bits, the 128 records of the list writer, the registers themselves with
+their 399-bit shadow held again on the ``clk`` side, and the matrix and the
+multiplier's partial sums in frame setup. The top's own logic therefore comes
+to 28,777 cells, 4,777 over the plan of the limits and within sign-off's
+bound on size.
 
 Power
 -----

@@ -102,11 +102,6 @@ frame and one +x scroll show the configuration that carved it. The ``readout``
 run evicts all 64 planes after its frames, which compares every voxel of both
 lanes in all eight slices.
 
-The interface document leaves one case of the voxel rule open: a miss that
-clears an occupied voxel whose dynamic flag is already set and whose hit count
-is at least ``Td``. The model leaves the flag unchanged. Fill tiles never hold
-a voxel with both flags set, so no run depends on this.
-
 Runs
 ----
 
@@ -166,11 +161,12 @@ Runs
        ``m_axi_wready`` is held low for 300 cycles from the first list write.
        The same on plane 62 with ``m_axi_awready`` low. The list read at
        ``irq`` must be complete, and carve and frame-done must stay within
-       budget. Then 60 columns of plane 61 with z 8 to 15 occupied and z 0
-       to 7 free, carved under a 1,200-cycle ``m_axi_wready`` stall. The
-       slice's queue fills and the lanes wait, so ``PERF_CARVE`` must exceed
-       the carve of the first two frames by at least 500 cycles, and all 480
-       voxels must be listed.
+       budget. Then 60 columns in each of planes 61 to 58 with two occupied
+       voxels, 240 records of two indices, carved under a 3,000-cycle
+       ``m_axi_wready`` stall. The record buffer, the chain and the slice's
+       queue fill and the lanes wait, so ``PERF_CARVE`` must exceed the carve
+       of the first two frames by at least 500 cycles, and all 480 voxels
+       must be listed.
      - DR-01, DR-13, R2-1
    * - ``+test=axi_error +seed=7``
      - SLVERR on the second list write of a frame and on beat 37 of a fill
@@ -232,6 +228,45 @@ Runs
        zero fill evict every plane of the window, and each tile is compared
        bit for bit.
      - DR-03, DR-04
+   * - ``+test=fill_boundary +seed=13``
+     - Fills from ``FILL_ADDR`` 0x25662FD0 (+x) and 0x7FFFFE40 (-x), based
+       on the value read back, each tile evicted again by the next scroll.
+       The memory model fails every run in which a read or write burst
+       crosses a 4 KB boundary.
+     -
+   * - ``+test=scroll_overlap +seed=14``
+     - A -x scroll committed between frames, then, 0, 28, 90 or 160 cycles
+       after ``depth_tready`` falls, a new ``LIST_ADDR``, ``EVICT_ADDR`` and a
+       -y zero-fill scroll committed while the first runs. Both scrolls must
+       run, in order, and the next frame's list must go to the new address.
+     -
+   * - ``+test=scroll_pair +seed=15``
+     - Six rounds during a carve: a +x scroll committed, ``STATUS`` polled
+       until bits 0 and 2 read 0, then a +y scroll committed. Both scrolls
+       must run in every round.
+     -
+   * - ``+test=threshold_reset +seed=16``
+     - ``THRESHOLD`` left at its reset value. A box 1.5 m ahead for ``Ts``
+       frames, then ``Tc + 1`` frames without it, with a wall behind. The
+       box's voxels must be listed.
+     -
+   * - ``+test=list_budget +seed=17``
+     - A pose inside the envelope (80 mm voxels, 40 px, principal point
+       1.98 px off centre, camera 12 voxels high, pitch -4 degrees), a frame
+       that puts at each pixel the depth that hits the most voxels, then a
+       frame at 60,000 mm, so that over 1,024 voxels of every slice turn
+       dynamic. One 300-cycle stall of ``m_axi_awready`` and ``m_axi_wready``
+       starts 150 to 250 cycles after the last beat, and write responses come
+       1 to 4 cycles after their data. Carve and frame-done must stay within
+       4,600 and 5,000 cycles.
+     -
+   * - ``+test=ready_in_frame +seed=18``
+     - 49 commits, each followed by a frame whose first beat comes 0 to 12
+       cycles later in quarter-cycle steps, then a frame cut at beat 40 with
+       a snapshot pending, followed at once by a full frame. A monitor in
+       every run fails when ``depth_tready`` is low while a beat of an open
+       frame is offered.
+     -
 
 Running
 -------
@@ -254,10 +289,11 @@ The same file lists run in the four-state simulator named in ``tools/``.
 In Verilator, the first ``$error`` ends the run, so ``BENCH FAIL`` is printed
 before it there and after it in the four-state simulator.
 
-The twelve runs must take less than 40 s of Verilator wall time one after
-another, because the sign-off mutant and gate-level checks repeat them many
-times. ``make bench`` builds the bench and runs them all. They take about 33 s,
-of which ``readout`` takes about 8 s and ``workload`` about 5 s.
+The runs are kept short, because the sign-off mutant and gate-level checks
+repeat them many times. ``make bench`` builds the bench and runs all eighteen.
+With three mutant benches running beside it, the runs took about 100 s one
+after another, of which ``readout`` took about 13 s and ``workload`` and
+``scroll_pair`` about 8 s each.
 
 Scan shift
 ----------
@@ -325,7 +361,7 @@ slice instances of the top bench, and in the top's run each mutant lies in the
 one instance that its text names. ``scripts/mutants.py NAME --out DIR`` writes a
 copy of ``rtl/`` with one survivor written back into the source, gated to its
 instance by ``slice_id`` and ``lane``, and ``make mutant-bench-NAME`` runs the
-twelve runs on that copy in Verilator. The target passes only when a run fails,
+eighteen runs on that copy in Verilator. The target passes only when a run fails,
 so it fails on a copy whose mutant survives, as it does on ``config_load``.
 
 Four draws were run, the default draw of runs S8 and T11 and a second draw of
@@ -449,7 +485,7 @@ Caught by the bench
 Not caught
 ~~~~~~~~~~
 
-Every copy named below passes all twelve runs of its ``make mutant-bench-NAME``,
+Every copy named below passes all eighteen runs of its ``make mutant-bench-NAME``,
 as its mutant does in the sign-off check. A mutant counts as settled when a
 proof shows its copy equal to the RTL at some scope of the design, with a
 control found at the same scope (section *Mutant proofs*), or when a test now

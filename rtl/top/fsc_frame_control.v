@@ -10,7 +10,9 @@ module fsc_frame_control (
   input  wire [7:0]   st_ready,
   input  wire [7:0]   st_done,
   input  wire         snapshot_pending,
-  input  wire [402:0] snapshot,
+  input  wire         snapshot_arriving,
+  output wire         applying,
+  input  wire [398:0] snapshot,
   output wire         apply,
   output wire         setup_start,
   output wire         setup_abort,
@@ -67,11 +69,13 @@ module fsc_frame_control (
   end
 
   wire slices_ready = &ready_flags;
-  wire idle_ready   = (state == IDLE | state == OPEN) & slices_ready & applied_once & ~snapshot_pending;
+  wire idle_ready   = (state == IDLE | state == OPEN) & slices_ready & applied_once & ~snapshot_pending &
+                      ~snapshot_arriving;
   wire scroll_asked = snapshot[343];
 
   assign allow        = frame_open | idle_ready;
   assign apply        = state == APPLY;
+  assign applying     = state == QUIESCE | state == SCROLL | state == APPLY;
   assign setup_start  = frame_start;
   assign setup_abort  = frame_drops != 2'd0 & ~frame_start;
   assign carve_valid  = state == CARVE & setup_done;

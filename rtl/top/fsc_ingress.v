@@ -43,7 +43,8 @@ module fsc_ingress (
       frame_drops  <= 2'd0;
       beat_valid   <= 1'b0;
     end else begin
-      depth_tready <= allow & ~carved_end & ~frame_end;
+      // the beat that opens a frame keeps the stream ready, whatever the snapshot does in that cycle
+      depth_tready <= (allow | (first_beat & ~depth_tlast)) & ~carved_end & ~frame_end;
       frame_start  <= first_beat & ~depth_tlast;
       frame_end    <= carved_end;
       frame_drops  <= {1'b0, open_dropped} + {1'b0, new_dropped | frame_dropped};

@@ -15,10 +15,10 @@ module fsc_register_file #(
   output wire         ahb_hreadyout,
   output wire         ahb_hresp,
   output wire         irq,
-  output wire [402:0] shadow,
+  output wire [398:0] shadow,
   output wire         shadow_req,
   input  wire         shadow_ack,
-  input  wire [105:0] status,
+  input  wire [106:0] status,
   input  wire         status_req,
   input  wire         clk_rst,
   output wire         hclk_rst_out);
@@ -175,7 +175,7 @@ module fsc_register_file #(
   reg [27:0]  list_base;
   reg [3:0]   scroll;
   reg [27:0]  evict_base;
-  reg [27:0]  fill_base;
+  reg [23:0]  fill_base;
 
   integer write_index;
 
@@ -203,12 +203,12 @@ module fsc_register_file #(
       center_y <= 16'd0;
       voxel_size <= 8'd0;
       margin <= 16'd0;
-      threshold_set <= 3'd3;
+      threshold_set <= 3'd2;
       threshold_clear <= 3'd3;
-      threshold_dynamic <= 3'd2;
+      threshold_dynamic <= 3'd4;
       list_base <= 28'd0;
       evict_base <= 28'd0;
-      fill_base <= 28'd0;
+      fill_base <= 24'd0;
     end else begin
       if (write_fx)
         focal_x <= ahb_hwdata[15:0];
@@ -232,7 +232,7 @@ module fsc_register_file #(
       if (write_evict_addr)
         evict_base <= ahb_hwdata[31:4];
       if (write_fill_addr)
-        fill_base <= ahb_hwdata[31:4];
+        fill_base <= ahb_hwdata[31:8];
     end
   end
 
@@ -247,7 +247,7 @@ module fsc_register_file #(
 
   wire [10:0] threshold_word = {threshold_dynamic, 1'b0, threshold_clear, 1'b0, threshold_set};
 
-  wire [402:0] commit_word = {fill_base, evict_base, scroll, list_base,
+  wire [398:0] commit_word = {fill_base, evict_base, scroll, list_base,
                               threshold_word, margin, voxel_size, center_y, center_x,
                               focal_y, focal_x, translation, rotation};
 
@@ -256,13 +256,13 @@ module fsc_register_file #(
 
   // the shadow is kept in three parts around the unused threshold bits 307
   // and 311, so that no register holds a constant
-  reg [90:0]  shadow_high;
+  reg [86:0]  shadow_high;
   reg [2:0]   shadow_middle;
   reg [306:0] shadow_low;
 
   always @(posedge hclk) begin
     if (commit) begin
-      shadow_high <= commit_word[402:312];
+      shadow_high <= commit_word[398:312];
       shadow_middle <= commit_word[310:308];
       shadow_low <= commit_word[306:0];
     end else if (resend) begin
@@ -297,7 +297,7 @@ module fsc_register_file #(
   reg         status_req_q;
   reg         status_seen;
   reg         status_check;
-  reg [105:0] status_copy;
+  reg [106:0] status_copy;
   reg [15:0]  frame_before;
   reg [15:0]  drop_before;
   reg [15:0]  errors_before;
@@ -310,7 +310,7 @@ module fsc_register_file #(
 
   always @(posedge hclk) begin
     if (clk_rst_sync)
-      status_copy <= 106'd0;
+      status_copy <= 107'd0;
     else if (status_take)
       status_copy <= status;
   end
@@ -366,7 +366,9 @@ module fsc_register_file #(
   assign irq = irq_q;
 
   // read data
-  wire [4:0] status_bits = {status_copy[23], status_copy[105], status_copy[104], clk_rst_sync, busy};
+  // the returned acknowledge shows whether the returned pending bit already covers the last request
+  wire snapshot_open = ~clk_rst_sync & (status_copy[104] | (status_copy[106] != request));
+  wire [4:0] status_bits = {status_copy[23], status_copy[105], snapshot_open, clk_rst_sync, busy};
 
   reg [31:0] read_value;
 
@@ -389,7 +391,7 @@ module fsc_register_file #(
       ADDR_LIST_ADDR:   read_value[31:4] = list_base;
       ADDR_SCROLL:      read_value[3:0] = scroll;
       ADDR_EVICT_ADDR:  read_value[31:4] = evict_base;
-      ADDR_FILL_ADDR:   read_value[31:4] = fill_base;
+      ADDR_FILL_ADDR:   read_value[31:8] = fill_base;
       ADDR_ORIGIN:      read_value[13:0] = {status_copy[11:6], 2'b00, status_copy[5:0]};
       ADDR_LIST_COUNT:  read_value[10:0] = status_copy[22:12];
       ADDR_FRAME_COUNT: read_value[15:0] = status_copy[39:24];

@@ -4,7 +4,7 @@ module fsc_scroll_engine (
   input  wire         start,
   input  wire [2:0]   scroll_mode,
   input  wire [27:0]  evict_base,
-  input  wire [27:0]  fill_base,
+  input  wire [23:0]  fill_base,
   input  wire [5:0]   origin_x,
   input  wire [5:0]   origin_y,
   output reg          done,
@@ -45,7 +45,7 @@ module fsc_scroll_engine (
   reg        minus;
   reg        zero_fill;
   reg [27:0] evict_start;
-  reg [27:0] fill_start;
+  reg [23:0] fill_next;
   reg [6:0]  issued;
   reg [3:0]  outstanding;
   reg [6:0]  responses;
@@ -59,8 +59,15 @@ module fsc_scroll_engine (
       minus       <= scroll_mode[1];
       zero_fill   <= scroll_mode[2];
       evict_start <= evict_base;
-      fill_start  <= fill_base;
     end
+  end
+
+  // fill bursts of sixteen beats, each 256 bytes above the last
+  always @(posedge clk) begin
+    if (start)
+      fill_next <= fill_base;
+    else if (fill_valid & fill_ready)
+      fill_next <= fill_next + 24'd1;
   end
 
   // leaving plane or row
@@ -107,9 +114,8 @@ module fsc_scroll_engine (
     end
   end
 
-  // fill bursts of sixteen beats
   assign fill_valid = state == FILL_READ & bursts != 3'd4;
-  assign fill_addr  = fill_start + {22'd0, bursts[1:0], 4'd0};
+  assign fill_addr  = {fill_next, 4'd0};
 
   always @(posedge clk) begin
     if (rst) begin

@@ -1,12 +1,14 @@
 module fsc_snapshot_rx (
   input  wire         clk,
   input  wire         rst,
-  input  wire [402:0] shadow,
+  input  wire [398:0] shadow,
   input  wire         shadow_req,
   input  wire         hclk_rst,
   output wire         shadow_ack,
   output wire         pending,
-  output wire [402:0] snapshot,
+  output wire         arriving,
+  input  wire         applying,
+  output wire [398:0] snapshot,
   input  wire         apply);
 
   wire request_sync;
@@ -14,7 +16,7 @@ module fsc_snapshot_rx (
 
   reg         acknowledge;
   reg         pending_q;
-  reg [402:0] snapshot_q;
+  reg [398:0] snapshot_q;
 
   // crossing from hclk
   fsc_sync2 #(.WIDTH(1)) u_request_sync (
@@ -27,7 +29,9 @@ module fsc_snapshot_rx (
     .d   (hclk_rst),
     .q   (hclk_rst_sync));
 
-  wire capture = ~rst & ~hclk_rst_sync & (request_sync != acknowledge);
+  // a commit that arrives while a snapshot is applied waits for the apply to end, so that its own scroll runs
+  wire waiting = ~hclk_rst_sync & (request_sync != acknowledge);
+  wire capture = ~rst & waiting & ~applying;
 
   // acknowledge
   always @(posedge clk) begin
@@ -54,6 +58,7 @@ module fsc_snapshot_rx (
 
   assign shadow_ack = acknowledge;
   assign pending = pending_q;
+  assign arriving = waiting;
   assign snapshot = snapshot_q;
 
 endmodule

@@ -1,14 +1,14 @@
 module fsc_status_tx (
   input  wire         clk,
   input  wire         rst,
-  input  wire [105:0] status_in,
+  input  wire [106:0] status_in,
   input  wire         hclk_rst,
-  output wire [105:0] status,
+  output wire [106:0] status,
   output wire         status_req);
 
   wire hclk_rst_sync;
 
-  reg [105:0] status_q;
+  reg [106:0] status_q;
   reg         toggle;
   reg [3:0]   hold;
   reg         resend;

@@ -82,14 +82,16 @@ module fsc_top (
     slice_rst <= rst;
 
   // registers and clock crossing
-  wire [402:0] shadow;
+  wire [398:0] shadow;
   wire         shadow_req;
   wire         shadow_ack;
   wire         snapshot_pending;
-  wire [402:0] snapshot;
+  wire         snapshot_arriving;
+  wire         applying;
+  wire [398:0] snapshot;
   wire         apply;
   wire [105:0] status_live;
-  wire [105:0] status;
+  wire [106:0] status;
   wire         status_req;
 
   fsc_register_file #(.LANES(LANES)) u_register_file (
@@ -124,13 +126,15 @@ module fsc_top (
     .hclk_rst   (hclk_rst),
     .shadow_ack (shadow_ack),
     .pending    (snapshot_pending),
+    .arriving   (snapshot_arriving),
+    .applying   (applying),
     .snapshot   (snapshot),
     .apply      (apply));
 
   fsc_status_tx u_status_tx (
     .clk        (clk),
     .rst        (rst),
-    .status_in  (status_live),
+    .status_in  ({shadow_ack, status_live}),
     .hclk_rst   (hclk_rst),
     .status     (status),
     .status_req (status_req));
@@ -195,6 +199,8 @@ module fsc_top (
     .st_ready         (st_ready),
     .st_done          (st_done),
     .snapshot_pending (snapshot_pending),
+    .snapshot_arriving (snapshot_arriving),
+    .applying         (applying),
     .snapshot         (snapshot),
     .apply            (apply),
     .setup_start      (setup_start),
@@ -716,7 +722,7 @@ module fsc_top (
     .start           (scroll_start),
     .scroll_mode     (snapshot[346:344]),
     .evict_base      (snapshot[374:347]),
-    .fill_base       (snapshot[402:375]),
+    .fill_base       (snapshot[398:375]),
     .origin_x        (origin_x),
     .origin_y        (origin_y),
     .done            (scroll_done),

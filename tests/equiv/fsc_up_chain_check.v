@@ -13,7 +13,7 @@ module fsc_up_chain_check (
   input  wire          scroll_start,
   input  wire [2:0]    scroll_mode,
   input  wire [27:0]   evict_base,
-  input  wire [27:0]   fill_base,
+  input  wire [23:0]   fill_base,
   input  wire          cmd_grant,
   input  wire          m_axi_awready,
   input  wire          m_axi_wready,
@@ -251,12 +251,12 @@ module fsc_up_chain_check (
   // that the proof holds them equal then. Stage 0's valid counts out of reset, the first record
   // entry once a record was pushed after reset, and the eviction word while it waits.
   wire [27:0] tap_record;
-  wire [4:0]  tap_record_pointer;
-  wire [5:0]  tap_record_fill;
+  wire [6:0]  tap_record_pointer;
+  wire [7:0]  tap_record_fill;
   wire        tap_evict_waiting;
 
   assign stage_valid_run = stage_valid[0] & ~rst;
-  assign record_live     = tap_record & {28{tap_record_pointer != 5'd0 || tap_record_fill != 6'd0}};
+  assign record_live     = tap_record & {28{tap_record_pointer != 7'd0 || tap_record_fill != 8'd0}};
   assign evict_live      = {evict_addr, evict_data} & {156{tap_evict_waiting}};
 
 endmodule

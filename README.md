@@ -193,6 +193,9 @@ Known weaknesses, written out in the integration notes and the run records:
   describes. The clean run left survivors 0, 100 and 108 in the slice and 31,
   92 and 96 in the top of the 1.06 GHz grade.
 - Every figure that rests on the SRAMs' typical-only views is an estimate.
+- The router's crosstalk repairs are off on the nets into and over the
+  slices, and coupling on the long buses and the unshielded clock spine was
+  not analysed.
 - CI (`make ci`) passed in a clean clone of 23bdf31 with an empty HOME, all
   16 steps, in 2,091 s while sign-off runs shared the machine; at ad8791e it
   had failed the floorplan check on the slice's moved clock pin, whose rule
