@@ -57,6 +57,34 @@ ci-flow: synth-slice
 	$(MAKE) slice-global-place
 	$(MAKE) slice-check-placed
 
+# the layout flow's bound on the resets against the functional one, on the routed top at the slow corner:
+# with the same wires under both SDCs, the flow's slack must not exceed the functional slack
+RESET_BOUND_DIR      = $(BUILD)/reset_bound
+RESET_BOUND_FLOW_SDC ?= $(TOP_FLOW_SDC)
+
+.PHONY: reset-bound reset-bound-fault
+reset-bound:
+	test -f $(TOP_OUT)/final.def || { echo "reset-bound: no routed top; run make eco-top"; exit 1; }
+	mkdir -p $(RESET_BOUND_DIR)
+	lefs="$$($(TOP_ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')"; \
+	libs="$$($(TOP_ORFS) print-WC_NLDM_LIB_FILES | sed 's/^[A-Z_]*: //') $(abspath $(SLICE_SS_LIB))"; \
+	for pair in func:$(abspath $(TOP_SDC)) flow:$(abspath $(RESET_BOUND_FLOW_SDC)); do \
+	  FSC_ROOT=$(CURDIR) FSC_LEFS="$$lefs" FSC_LIBS="$$libs" FSC_DEF=$(abspath $(TOP_OUT))/final.def FSC_SDC=$${pair#*:} \
+	    openroad -no_splash -exit scripts/reset_bound.tcl > $(RESET_BOUND_DIR)/$${pair%%:*}.log 2>&1 \
+	    || { tail -20 $(RESET_BOUND_DIR)/$${pair%%:*}.log; exit 1; }; \
+	done
+	python3 scripts/reset_bound.py $(RESET_BOUND_DIR)/func.log $(RESET_BOUND_DIR)/flow.log
+
+# the bound of two periods that the flow once set must fail
+reset-bound-fault:
+	mkdir -p $(RESET_BOUND_DIR)
+	sed 's/^set_max_delay -ignore_clock_latency $$clk_period -from/set_max_delay -ignore_clock_latency [expr {2 * $$clk_period}] -from/' \
+	  $(TOP_FLOW_SDC) > $(RESET_BOUND_DIR)/two_periods.sdc
+	! cmp -s $(TOP_FLOW_SDC) $(RESET_BOUND_DIR)/two_periods.sdc
+	if $(MAKE) --no-print-directory reset-bound RESET_BOUND_FLOW_SDC=$(RESET_BOUND_DIR)/two_periods.sdc \
+	  RESET_BOUND_DIR=$(RESET_BOUND_DIR)/fault; then echo "reset-bound-fault: two periods passed"; exit 1; fi
+	echo "reset-bound-fault: the bound of two periods was caught"
+
 # own checks
 XCHECK_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.v)) $(sort $(wildcard rtl/top/*.v))
 include tools/checks.mk
@@ -238,7 +266,7 @@ pictures:
 SIGNOFF_LAYOUT_STEPS = views-slice eco-top
 SIGNOFF_CHECK_STEPS = signoff-slice signoff-top \
   latency-probe xcheck scan-slice scan-top utilization-slice check-floorplan-slice slvt-share flat-timing port-skew \
-  port-skew-top-flow hold-ff-top
+  port-skew-top-flow hold-ff-top reset-bound
 SIGNOFF_STEPS = $(SIGNOFF_LAYOUT_STEPS) $(SIGNOFF_CHECK_STEPS)
 SIGNOFF_GRADES = standard fast
 

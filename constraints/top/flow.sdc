@@ -8,10 +8,10 @@ unset_input_delay -clock clk [get_ports rst_n]
 unset_input_delay -clock hclk [get_ports hresetn]
 set_input_delay {*}$clk_outside 0 [get_ports rst_n]
 set_input_delay {*}$hclk_outside 0 [get_ports hresetn]
-# the layout bounds the resets to two clk periods from that mean arrival, which holds the functional bound
-# of one period from the edge while the tree's latency stays under a period. one period from the mean
-# arrival stopped the fast grade's top (FT3, 868 ps of latency) 47 ps short at its route gate
-set_max_delay -ignore_clock_latency [expr {2 * $clk_period}] -from [get_ports {rst_n hresetn}]
+# the bound of one clk period counts from that mean arrival, which the timer adds to the reset's own, so
+# the wire from the port to the synchronizers gets a period less the arrival. that is stricter than the
+# functional bound, which gives the wire the whole period from the clock's edge
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n hresetn}]
 
 # the layout flow leaves scan_en free, so that its tree is repaired for slew and the shift paths for hold.
 # held by case analysis, it carried no slew in the flow, and reached 38 enable pins at 337 ps in the sign-off
