@@ -197,9 +197,11 @@ clock_tree_synthesis {*}$tree_args -clk_nets [lmap item $taps {[lindex $item 1] 
 
 # the entry stage of the pass-through is clocked ahead of the west region's other registers, by up to the
 # skew that the port registers may have. its input delay counts from a register whose clock path parts
-# from the entry's near the root, so 5% OCV fell on both paths whole and took nine hold buffers a bit
+# from the entry's near the root, so 5% OCV fell on both paths whole and took nine hold buffers a bit.
+# the lead is judged here on placement estimates, and the routed top adds to it: with the list writer's 128
+# gated record entries under the west tap, an aim of 30 ps here ended 54 ps ahead of the registers' mean at SS
 set entry_gates {u_pt_west.u_data_gate.u_icg}
-set entry_lead 30.0
+set entry_lead 10.0
 # and never by more than this: FT8's step from about 15 to 50 ps put its entry 45.7 ps ahead of the port registers'
 # mean at sign-off, over the fast grade's 44.7 ps of port skew
 set entry_lead_max 40.0
