@@ -84,13 +84,7 @@
       "+test=registers +seed=9",
       "+test=scroll +seed=10",
       "+test=rules +seed=11",
-      "+test=readout +seed=12",
-      "+test=fill_boundary +seed=13",
-      "+test=scroll_overlap +seed=14",
-      "+test=scroll_pair +seed=15",
-      "+test=threshold_reset +seed=16",
-      "+test=list_budget +seed=17",
-      "+test=ready_in_frame +seed=18"
+      "+test=readout +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -164,8 +164,9 @@ Second review
        indices a cycle, which bounds the lanes' wait under a 300-cycle stall
        with all eight slices listing (specification, section *Throughput*).
      - ``+test=axi_stall``: the 300-cycle stall lists all 960 voxels, and
-       frame-done stays within 5,000 cycles. ``+test=list_budget``: every
-       slice lists, under one 300-cycle stall, within both budgets.
+       frame-done stays within 5,000 cycles. The same run's throughput
+       scene, in which every slice lists under one 300-cycle stall, stays
+       within both budgets.
    * - R2-2
      - The pose was applied at a frame start and the scroll after the next
        frame-done, so one frame was carved with the new pose on the old

@@ -314,8 +314,8 @@ then stops for at most 164 cycles, in which a slice at its highest rate makes
 21 records. Its queue takes 14, so its lanes wait for at most the other
 7 records, 56 cycles. The allowance of 504 cycles above covers these waits
 with the frame-bank conflicts, pipeline fill and write-back. The throughput
-run with records from all eight slices and a 300-cycle stall
-(``+test=list_budget``) gives the carve and frame-done figures that the
+scene with records from all eight slices and a 300-cycle stall (in
+``+test=axi_stall``) gives the carve and frame-done figures that the
 verification plan lists.
 
 Top

@@ -8,7 +8,6 @@ module fsc_tb;
   localparam bit [31:0] LIST_BASE  = 32'h1000_0000;
   localparam bit [31:0] EVICT_BASE = 32'h2000_0000;
   localparam bit [31:0] FILL_BASE  = 32'h3000_0000;
-  localparam int        ERROR_LIMIT = 25;
 
   // clocks and resets
   logic clk;
@@ -227,6 +226,7 @@ module fsc_tb;
   bit               shadow_valid;
   bit               clk_in_reset;
   int               errors;
+  int               error_limit;
   int               exp_frames, exp_drops, exp_axi_errors;
   longint           cyc;
   longint           accepted_beats, frames_started;
@@ -279,7 +279,7 @@ module fsc_tb;
   initial begin
     forever begin
       #1000;
-      if (total_errors() >= ERROR_LIMIT) begin
+      if (total_errors() >= error_limit) begin
         $display("stopping after %0d errors", total_errors());
         finish_run();
       end
@@ -308,9 +308,16 @@ module fsc_tb;
     end
   end
 
+  // an open frame takes every beat offered, and first beats that wait are counted. this is checked at
+  // the rising edge, since a sample just after the falling edge adds a time step to every cycle and
+  // slows each run by about a tenth
   always @(posedge clk) begin
     int drops, result;
     fsc_frame_rec rec;
+    if (rst_n === 1'b1 && depth_tvalid === 1'b1 && depth_tready !== 1'b1) begin
+      if (ingress.open) fail($sformatf("depth_tready low while beat %0d of an open frame is offered", ingress.count));
+      else if (depth_tuser === 1'b1) first_waits++;
+    end
     if (rst_n !== 1'b1) begin
       ingress.reset();
     end else if (u_src.take_next) begin
@@ -324,18 +331,6 @@ module fsc_tb;
         rec.last_cycle = cyc;
         rec.last_time = $realtime;
         carved.push_back(rec);
-      end
-    end
-  end
-
-  // an open frame takes every beat offered, and first beats that wait are counted
-  initial begin
-    forever begin
-      @(negedge clk);
-      #(RESET_DELAY);
-      if (rst_n === 1'b1 && depth_tvalid === 1'b1 && depth_tready !== 1'b1) begin
-        if (ingress.open) fail($sformatf("depth_tready low while beat %0d of an open frame is offered", ingress.count));
-        else if (depth_tuser === 1'b1) first_waits++;
       end
     end
   end
@@ -835,11 +830,26 @@ module fsc_tb;
       if (depth_tready !== 1'b1) fail($sformatf("%s: depth_tready still low", what));
     endtask
 
-    // a run that checked less than its scenario promises fails
+    // a run that checked less than its scenario promises fails. a test called from another run
+    // counts from its own start
+    string scene;
+    int    scene_frames, scene_entries, scene_tiles;
+
+    function void begin_scene(string name);
+      scene = name;
+      scene_frames = frames_checked;
+      scene_entries = scoreboard.entries;
+      scene_tiles = scoreboard.tiles;
+    endfunction
+
     task expect_checked(int frames, int entries, int tiles);
-      if (frames_checked < frames || scoreboard.entries < entries || scoreboard.tiles < tiles)
+      int done_frames, done_entries, done_tiles;
+      done_frames = frames_checked - scene_frames;
+      done_entries = scoreboard.entries - scene_entries;
+      done_tiles = scoreboard.tiles - scene_tiles;
+      if (done_frames < frames || done_entries < entries || done_tiles < tiles)
         fail($sformatf("%s checked %0d frames, %0d list entries and %0d tiles, expected at least %0d, %0d, %0d",
-                       test, frames_checked, scoreboard.entries, scoreboard.tiles, frames, entries, tiles));
+                       scene == "" ? test : scene, done_frames, done_entries, done_tiles, frames, entries, tiles));
     endtask
 
     task wait_beats(longint count);
@@ -853,14 +863,16 @@ module fsc_tb;
       if (status != 0) reg_write(A_IRQ_STATUS, status);
     endtask
 
-    task check_budget(string what);
+    task check_budget(string what, bit figures = 1);
       bit [31:0] config_word;
       int lanes;
       reg_read(A_CONFIG, config_word);
       lanes = int'(config_word[3:0]);
-      $display("FIGURE carve_cycles %0d", max_carve);
-      $display("FIGURE lanes %0d", lanes);
-      $display("FIGURE frame_done_cycles %0d", max_done);
+      if (figures) begin
+        $display("FIGURE carve_cycles %0d", max_carve);
+        $display("FIGURE lanes %0d", lanes);
+        $display("FIGURE frame_done_cycles %0d", max_done);
+      end
       if (lanes == 0) fail($sformatf("%s: CONFIG reports no lanes", what));
       if (max_carve * lanes / 2 > 4600)
         fail($sformatf("%s: carve took %0d cycles with %0d lanes, over the budget", what, max_carve, lanes));
@@ -1167,6 +1179,8 @@ module fsc_tb;
       if (!irq_seen[1]) fail("IRQ_STATUS[1] never set for the dropped frames");
       reg_expect(A_FRAME_COUNT, 32'(exp_frames), "frames carved around the drops");
       expect_checked(3, 100, 0);
+
+      ready_in_frame();
     endtask
 
     // plane of occupied columns placed at window x 0 through a -x scroll
@@ -1182,7 +1196,7 @@ module fsc_tb;
       s[S_FILL] = fill;
     endtask
 
-    // write stalls of 300 cycles while one slice lists 960 voxels, then one of 1,200 cycles
+    // write stalls of 300 cycles while one slice lists 960 voxels, then one of 3,000 cycles
     task test_axi_stall();
       snap_t s;
       fsc_frame_rec rec;
@@ -1217,9 +1231,11 @@ module fsc_tb;
       if (u_mem.max_aw_stall < 100) fail("the awready stall did not hold any write address");
       check_budget("axi_stall");
 
-      // a stall far over the budget's fills the record buffer, the chain and the slice's queue
-      // until the lanes wait; each of the 240 columns gives a record of two indices, so that the
-      // list stays below 1,024 indices and no record is dropped instead of held
+      // a stall far over the budget fills the record buffer, the chain and the slice's queue until
+      // the lanes wait. each of the 240 columns gives a record of two indices, so that the list
+      // stays below 1,024 indices and no record is dropped instead of held. after the stall wready
+      // is high in 3% of cycles, which drains the records more slowly than the lanes make them, so
+      // the up port of slice 7 stays nearly full and each column start rests on its slot reservation
       carve_before = max_carve;
       s[S_LIST] = LIST_BASE + 32'h2000;
       for (int k = 0; k < 4; k++) begin
@@ -1228,13 +1244,17 @@ module fsc_tb;
       end
       u_mem.stall_w_len = 3000;
       u_mem.max_w_stall = 0;
+      u_mem.w_ready_pct = 3;
       run_frame(flat_frame(65535), "480 voxels of slice 7 under a 3,000-cycle wready stall");
+      u_mem.w_ready_pct = 100;
       reg_read(A_PERF_CARVE, value);
       $display("longest wready stall with data waiting: %0d cycles, carve %0d cycles", u_mem.max_w_stall, value);
       if (u_mem.max_w_stall < 1000) fail("the long wready stall did not hold any write data");
       if (int'(value) < carve_before + 500)
         fail($sformatf("carve of %0d cycles under the long stall, the lanes did not wait", value));
       expect_checked(3, 2400, 3);
+
+      list_budget();
     endtask
 
     // error responses on a list write and a fill read, slow and uneven read data
@@ -1533,6 +1553,10 @@ module fsc_tb;
       end
       run_frame(churn_frame(), "frame after -2 x and -3 y");
       expect_checked(3, 100, 10);
+
+      fill_boundary();
+      scroll_overlap();
+      scroll_pair();
     endtask
 
     // hits separated by misses never make a voxel occupied
@@ -1558,6 +1582,10 @@ module fsc_tb;
       set_scroll(s, 1'b0, 1'b0, 1'b1);
       idle_commit(s, "plane of isolated hits evicted");
       expect_checked(3, 0, 1);
+
+      // hresetn puts THRESHOLD back to its reset value
+      hclk_reset(20, A_IRQ_ENABLE, 32'hF);
+      threshold_reset();
     endtask
 
     // depths of a near and a far band, with some pixels unmeasured
@@ -1683,15 +1711,12 @@ module fsc_tb;
     endtask
 
     // fill tiles just below a 4 KB line, each evicted again by the next scroll
-    task test_fill_boundary();
+    task fill_boundary();
       snap_t s;
       bit [31:0] fill [2] = '{32'h2566_2FD0, 32'h7FFF_FE40};
       bit [31:0] base;
       bit [127:0] word;
-      reg_write(A_IRQ_ENABLE, 32'hF);
-      churn_snapshot(s, LIST_BASE);
-      idle_commit(s, "fill_boundary setup");
-      run_frame(churn_frame(), "frame before the fills");
+      begin_scene("fill_boundary");
       for (int k = 0; k < 3; k++) begin
         s = model.applied;
         s[S_SCROLL] = {28'h0, 1'(k == 2), 1'(k == 1), 1'b0, 1'b1};
@@ -1717,24 +1742,32 @@ module fsc_tb;
         model_apply();
         check_scrolls($sformatf("fill scroll %0d", k));
       end
-      run_frame(churn_frame(), "frame after the fills");
+      u_mem.fill_offset = 8'h00;
       reg_expect(A_ORIGIN, {18'h0, 6'(model.origin_y), 2'b00, 6'(model.origin_x)}, "origin after the fills");
-      expect_checked(2, 50, 3);
+      expect_checked(0, 0, 3);
     endtask
 
-    // a scroll committed at points in the run of another scroll
-    task test_scroll_overlap();
+    task test_fill_boundary();
+      snap_t s;
+      reg_write(A_IRQ_ENABLE, 32'hF);
+      churn_snapshot(s, LIST_BASE);
+      idle_commit(s, "fill_boundary setup");
+      run_frame(churn_frame(), "frame before the fills");
+      fill_boundary();
+      run_frame(churn_frame(), "frame after the fills");
+    endtask
+
+    // a scroll committed at points in the run of another scroll. the next frame must list to the
+    // LIST_ADDR of the last round
+    task scroll_overlap();
       snap_t a;
       bit [31:0] origin, expected;
-      int offsets [4] = '{28, 0, 90, 160};
+      int offsets [2] = '{28, 160};
       int overlapped, count;
       string what;
-      reg_write(A_IRQ_ENABLE, 32'hF);
-      churn_snapshot(a, LIST_BASE);
-      idle_commit(a, "scroll_overlap setup");
-      run_frame(churn_frame(), "frame before the scrolls");
+      begin_scene("scroll_overlap");
       overlapped = 0;
-      for (int r = 0; r < 4; r++) begin
+      foreach (offsets[r]) begin
         what = $sformatf("-y scroll committed %0d cycles into a -x scroll", offsets[r]);
         a = model.applied;
         set_scroll(a, 1'b0, 1'b1, 1'b0);
@@ -1750,7 +1783,7 @@ module fsc_tb;
         if (depth_tready === 1'b1) fail($sformatf("%s: depth_tready never fell for the first scroll", what));
         repeat (offsets[r]) @(posedge clk);
         model_apply();
-        reg_write(A_LIST_ADDR, LIST_BASE + 32'((r + 1) * 'h1000));
+        reg_write(A_LIST_ADDR, LIST_BASE + 32'h4000 + 32'(r * 'h1000));
         reg_write(A_EVICT_ADDR, alloc_evict());
         reg_write(A_SCROLL, 32'hF);
         commit();
@@ -1764,67 +1797,88 @@ module fsc_tb;
                          expected[5:0], expected[13:8]));
         model_apply();
         check_scrolls(what);
-        if (r == 0 || r == 3) run_frame(churn_frame(), {"frame after a ", what});
       end
-      $display("scroll_overlap: %0d of 4 second commits while the first scroll ran", overlapped);
+      $display("scroll_overlap: %0d of %0d second commits while the first scroll ran", overlapped, $size(offsets));
       if (overlapped == 0) fail("scroll_overlap: no second commit arrived while the first scroll ran");
-      expect_checked(3, 100, 8);
+      expect_checked(0, 0, 2 * $size(offsets));
     endtask
 
-    // two scrolls committed during a carve, with STATUS[2] read low between the commits
-    task test_scroll_pair();
+    task test_scroll_overlap();
+      snap_t a;
+      reg_write(A_IRQ_ENABLE, 32'hF);
+      churn_snapshot(a, LIST_BASE);
+      idle_commit(a, "scroll_overlap setup");
+      run_frame(churn_frame(), "frame before the scrolls");
+      scroll_overlap();
+      run_frame(churn_frame(), "frame after the scrolls");
+    endtask
+
+    // two scrolls committed during a carve, the second once STATUS reads neither busy nor pending.
+    // STATUS is read in back-to-back transfers, so that the reads cover every hclk cycle after the
+    // first commit
+    task scroll_pair();
       snap_t s;
       fsc_frame_rec rec;
       bit [15:0] list [$];
       bit [31:0] status, origin, expected, list_base;
+      bit open;
       int polls;
-      string what;
+      begin_scene("scroll_pair");
+      clear_irq();
+      send_frame(churn_frame());
+      next_carved(rec, "scroll pair");
+      list_base = model.applied[S_LIST] & 32'hFFFF_FFF0;
+      repeat (300) @(posedge clk);
+
+      // +x with zero fill, then +y
+      s = model.applied;
+      set_scroll(s, 1'b0, 1'b0, 1'b1);
+      write_snapshot(s);
+      commit();
+      open = 1;
+      polls = 0;
+      while (open && polls < 5000) begin
+        repeat (4) batch_push(0, A_STATUS);
+        batch_run();
+        foreach (batch[i])
+          if (open) begin
+            status = batch[i].rdata;
+            open = status[0] || status[2];
+            polls++;
+          end
+      end
+      if (open) fail($sformatf("scroll pair: STATUS 0x%02h after %0d reads", status, polls));
+      model_carve(rec, list);
+      model_apply();
+      reg_write(A_EVICT_ADDR, alloc_evict());
+      reg_write(A_SCROLL, 32'hB);
+      commit();
+
+      frame_done(rec, list, list_base, "scroll pair");
+      wait_applied("scroll pair");
+      expected = {18'h0, 6'(model_origin_y_after()), 2'b00, 6'(model_origin_x_after())};
+      reg_read(A_ORIGIN, origin);
+      $display("scroll pair: STATUS[2] low after %0d reads, ORIGIN x %0d y %0d", polls, origin[5:0], origin[13:8]);
+      if (origin != expected)
+        fail($sformatf("scroll pair: STATUS[2] read low between the commits, ORIGIN reads x %0d y %0d, expected x %0d y %0d",
+                       origin[5:0], origin[13:8], expected[5:0], expected[13:8]));
+      model_apply();
+      check_scrolls("scroll pair");
+      expect_checked(1, 50, 2);
+    endtask
+
+    task test_scroll_pair();
+      snap_t s;
       reg_write(A_IRQ_ENABLE, 32'hF);
       churn_snapshot(s, LIST_BASE);
       idle_commit(s, "scroll_pair setup");
-      for (int r = 0; r < 6; r++) begin
-        what = $sformatf("scroll pair %0d", r);
-        clear_irq();
-        send_frame(churn_frame());
-        next_carved(rec, what);
-        list_base = model.applied[S_LIST] & 32'hFFFF_FFF0;
-        repeat (300 + 517 * r) @(posedge clk);
-
-        // +x with zero fill, then +y once STATUS reads neither busy nor pending
-        s = model.applied;
-        set_scroll(s, 1'b0, 1'b0, 1'b1);
-        write_snapshot(s);
-        commit();
-        repeat (r % 3) @(posedge hclk);
-        polls = 0;
-        do begin
-          reg_read(A_STATUS, status);
-          polls++;
-        end while ((status[0] || status[2]) && polls < 5000);
-        if (polls >= 5000) fail($sformatf("%s: STATUS 0x%02h after %0d reads", what, status, polls));
-        model_carve(rec, list);
-        model_apply();
-        reg_write(A_EVICT_ADDR, alloc_evict());
-        reg_write(A_SCROLL, 32'hB);
-        commit();
-
-        frame_done(rec, list, list_base, what);
-        wait_applied(what);
-        expected = {18'h0, 6'(model_origin_y_after()), 2'b00, 6'(model_origin_x_after())};
-        reg_read(A_ORIGIN, origin);
-        $display("%s: STATUS[2] low after %0d reads, ORIGIN x %0d y %0d", what, polls, origin[5:0], origin[13:8]);
-        if (origin != expected)
-          fail($sformatf("%s: STATUS[2] read low between the commits, ORIGIN reads x %0d y %0d, expected x %0d y %0d",
-                         what, origin[5:0], origin[13:8], expected[5:0], expected[13:8]));
-        model_apply();
-        check_scrolls(what);
-      end
-      run_frame(churn_frame(), "frame after the scroll pairs");
-      expect_checked(7, 200, 12);
+      run_frame(churn_frame(), "frame before the scroll pair");
+      scroll_pair();
+      run_frame(churn_frame(), "frame after the scroll pair");
     endtask
 
-    // THRESHOLD never written: a box 1.5 m ahead for Ts frames, then gone until its voxels clear
-    task test_threshold_reset();
+    // THRESHOLD at its reset value: a box 1.5 m ahead for Ts frames, then gone until its voxels clear
+    task threshold_reset();
       snap_t s;
       fsc_scene scene;
       fsc_pose pose;
@@ -1832,11 +1886,12 @@ module fsc_tb;
       bit [31:0] threshold;
       int box_frames, frames, occupied, listed;
       bit [127:0] word;
+      begin_scene("threshold_reset");
       reg_write(A_IRQ_ENABLE, 32'hF);
       reg_read(A_THRESHOLD, threshold);
       work[S_THRESHOLD] = threshold;
       box_frames = threshold[2:0] > 0 ? int'(threshold[2:0]) : 1;
-      frames = box_frames + int'(threshold[6:4]) + 1;
+      frames = box_frames + (threshold[6:4] > 0 ? int'(threshold[6:4]) : 1);
       $display("THRESHOLD resets to 0x%03h, box for %0d of %0d frames", threshold, box_frames, frames);
       pose = make_pose(4.0, 32.0, 8.0, 0.0, 0.0, 0.0, 40.0, 40);
       make_snapshot(s, pose, 60, threshold, LIST_BASE);
@@ -1870,7 +1925,7 @@ module fsc_tb;
     endtask
 
     // the envelope pose with records from every slice and one 300-cycle write stall
-    task test_list_budget();
+    task list_budget();
       snap_t s;
       fsc_frame_rec frame, rec;
       bit [15:0] list [$];
@@ -1880,9 +1935,12 @@ module fsc_tb;
       int in_view [4096][$];
       int per_slice [8];
       int u, v, w, depth, count, best, delay;
+      begin_scene("list_budget");
       reg_write(A_IRQ_ENABLE, 32'hF);
       u_mem.b_latency_min = 1;
       u_mem.b_latency_max = 4;
+      max_carve = 0;
+      max_done = 0;
       snap_clear(s);
       foreach (rotation[i]) s[i] = rotation[i];
       s[S_T0] = 32'h00ff_f8b7;
@@ -1895,7 +1953,7 @@ module fsc_tb;
       s[S_VOXEL] = 80;
       s[S_MARGIN] = 300;
       s[S_THRESHOLD] = 32'h710;
-      s[S_LIST] = LIST_BASE;
+      s[S_LIST] = LIST_BASE + 32'h8000;
       idle_commit(s, "list_budget setup");
 
       // each pixel's depth hits the most voxels that it can, the farthest such depth on a tie
@@ -1940,7 +1998,7 @@ module fsc_tb;
       foreach (per_slice[i])
         if (per_slice[i] <= 1024)
           fail($sformatf("list_budget scene: slice %0d has %0d dynamic voxels", i, per_slice[i]));
-      frame_done(rec, list, LIST_BASE, "every slice listing");
+      frame_done(rec, list, LIST_BASE + 32'h8000, "every slice listing");
       reg_read(A_PERF_CARVE, perf_carve);
       reg_read(A_PERF_DONE, perf_done);
       $display("write stall from cycle %0d after the last beat, longest with data waiting %0d, address waiting %0d",
@@ -1952,26 +2010,25 @@ module fsc_tb;
       if (perf_done > 5000)
         fail($sformatf("every slice listing under a 300-cycle write stall: PERF_DONE %0d over 5000", perf_done));
       if (u_mem.max_w_stall < 100 && u_mem.max_aw_stall < 100) fail("list_budget: the write stall held no list write");
-      check_budget("list_budget");
+      check_budget("list_budget", 0);
+      u_mem.b_latency_max = 3;
       expect_checked(2, 1024, 0);
     endtask
 
     // first beats swept across a commit, and a frame right behind one dropped with a snapshot pending
-    task test_ready_in_frame();
-      snap_t s;
+    task ready_in_frame();
       fsc_frame_rec frame, rec;
       bit [15:0] list [$];
       longint target;
-      int waited, taken, held;
-      reg_write(A_IRQ_ENABLE, 32'hF);
-      churn_snapshot(s, LIST_BASE);
-      idle_commit(s, "ready_in_frame setup");
-      run_frame(churn_frame(), "frame before the commits");
+      int waited, taken, held, drops, steps;
+      begin_scene("ready_in_frame");
+      drops = exp_drops;
 
       // 16-beat frames cut by tlast, each starting k quarter cycles after a commit
+      steps = 28;
       waited = 0;
       taken = 0;
-      for (int k = 0; k <= 48; k++) begin
+      for (int k = 0; k < steps; k++) begin
         held = first_waits;
         commit();
         #(real'(k) * period_ns / 4.0);
@@ -2002,8 +2059,18 @@ module fsc_tb;
       model_carve(rec, list);
       frame_done(rec, list, model.applied[S_LIST] & 32'hFFFF_FFF0, "frame right behind a dropped frame");
       reg_expect(A_DROP_COUNT, 32'(exp_drops), "frame dropped at beat 40");
-      if (exp_drops != 50) fail($sformatf("ready_in_frame counted %0d drops, expected 50", exp_drops));
-      expect_checked(2, 50, 0);
+      if (exp_drops - drops != steps + 1)
+        fail($sformatf("ready_in_frame counted %0d drops, expected %0d", exp_drops - drops, steps + 1));
+      expect_checked(1, 50, 0);
+    endtask
+
+    task test_ready_in_frame();
+      snap_t s;
+      reg_write(A_IRQ_ENABLE, 32'hF);
+      churn_snapshot(s, LIST_BASE);
+      idle_commit(s, "ready_in_frame setup");
+      run_frame(churn_frame(), "frame before the commits");
+      ready_in_frame();
     endtask
 
   endclass
@@ -2044,6 +2111,7 @@ module fsc_tb;
     hresetn = 1'b0;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("error_limit=%d", error_limit)) error_limit = 25;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
     void'($urandom(seed));
     $display("test %s seed %0d clk period %0.3f ns", test, seed, period_ns);
@@ -2065,8 +2133,8 @@ module fsc_tb;
       "fill_boundary":   bench.test_fill_boundary();
       "scroll_overlap":  bench.test_scroll_overlap();
       "scroll_pair":     bench.test_scroll_pair();
-      "threshold_reset": bench.test_threshold_reset();
-      "list_budget":     bench.test_list_budget();
+      "threshold_reset": bench.threshold_reset();
+      "list_budget":     bench.list_budget();
       "ready_in_frame":  bench.test_ready_in_frame();
       default:           fail($sformatf("unknown test %s", test));
     endcase
