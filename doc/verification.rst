@@ -171,17 +171,21 @@ Runs
      - 60 fully occupied columns filled into plane 63 (slice 7, including
        its last column), then a frame that makes all 960 voxels dynamic while
        ``m_axi_wready`` is held low for 300 cycles from the first list write.
-       The same on plane 62 with ``m_axi_awready`` low. The list read at
-       ``irq`` must be complete, and carve and frame-done must stay within
-       budget. Then 60 columns in each of planes 61 to 58 with two occupied
-       voxels, 240 records of two indices, carved under a 3,000-cycle
+       Then 60 columns in each of planes 62 to 59 with two occupied voxels,
+       240 records of two indices, carved under a 3,000-cycle
        ``m_axi_wready`` stall. The record buffer, the chain and the slice's
        queue fill and the lanes wait, so ``PERF_CARVE`` must exceed the carve
-       of the first two frames by at least 500 cycles, and all 480 voxels
-       must be listed. After the stall ``m_axi_wready`` is high in 3% of
-       cycles until the frame is done. The records then drain more slowly than
-       the lanes make them, so slice 7's queue stays nearly full and every
-       column start depends on the queue's slot reservation. Then
+       of the first frame by at least 500 cycles, and all 480 voxels must be
+       listed. After the stall ``m_axi_wready`` is high in 3% of cycles until
+       the frame is done. The records then drain more slowly than the lanes
+       make them, so slice 7's queue stays nearly full and every column start
+       depends on the queue's slot reservation. This frame must be the second
+       carve after reset, because a reservation count that loses one slot at
+       each carve start lets the queue overflow only in the first two carves.
+       Then plane 58 is filled and carved as plane 63 was, with
+       ``m_axi_awready`` low for 300 cycles. The lists read at ``irq`` must be
+       complete, and carve and frame-done of the two 300-cycle stalls must
+       stay within budget. Then
        ``list_budget``: a pose inside the envelope (80 mm voxels, 40 px,
        principal point 1.98 px off centre, camera 12 voxels high, pitch -4
        degrees), a frame that puts at each pixel the depth that hits the most
@@ -469,6 +473,13 @@ survivors as before, 31, 92 and 96, and so did those of T22 in the clean
 ``make signoff`` of commit 1259f1b, whose slice run S17 again left 0, 100 and
 108.
 
+Commit 4e99dd3 moved six checks into the twelve runs. The slice's default
+draw on that bench left mutants 1 and 22 as well. Both make the up port's
+count of reserved slots run short, which overflows the queue under the long
+stall of ``axi_stall`` when the stall is the first or second carve after
+reset, but not as the third, where it was. It is now the second, and both are
+caught (table below).
+
 .. list-table::
    :header-rows: 1
 
@@ -487,6 +498,11 @@ survivors as before, 31, 92 and 96, and so did those of T22 in the clean
      - 29 of 30
      - 18 of 20
      - 0, 100, 108
+   * - Slice, default draw
+     - six checks moved into the twelve runs (4e99dd3)
+     - 27 of 30
+     - 18 of 20
+     - 0, 1, 22, 100, 108
    * - Slice, ``--seed 7``
      - without the seed-7 frames
      - 29 of 30
@@ -541,9 +557,37 @@ Caught by the bench
        g_lane[0].u_voxel_update.last stuck at 1 in 'if (last) begin', in the
        logic of g_lane[0].u_voxel_update.column_release``
      - ``column_release``
-     - ``axi_stall``, the 3,000-cycle stall over planes 61 to 58 with
+     - ``axi_stall``, the 3,000-cycle stall over planes 62 to 59 with
        ``m_axi_wready`` high in 3% of cycles after it, whose frame-done
        interrupt never comes
+   * - Slice, default draw on the bench of 4e99dd3, 1:
+       ``rtl/slice/fsc_voxel_update.v:158: the value after 'record_valid <=
+       1'b0;' stuck at 1 in 'record_valid <= 1'b1;', in the logic of
+       g_lane[0].u_voxel_update.record_valid``
+     - ``record_valid``
+     - ``axi_stall``, the same stall, whose frame-done interrupt never comes.
+       Lane 0 then queues a record with an empty mask for every column in
+       which no flag rose, and also releases the column's slot, so the count
+       of reserved slots loses one at each such column. A lane can then start
+       a column while its record has no free slot, and a held queue
+       overflows. The top's list writer adds no index for an empty mask, so
+       the list alone does not show it. The run fails with seeds 1 to 4, 6,
+       7 and 9 and passes with 5 and 8. At the slice's ports
+       ``config_order`` of the slice testbench fails on the 256 empty records
+       (``make mutant-slice-bench-record_valid``).
+   * - Slice, default draw on the bench of 4e99dd3, 22:
+       ``rtl/slice/fsc_voxel_update.v:140: bit 0 of a constant inverted in
+       'end else if (carve_start) begin', in the logic of
+       g_lane[1].u_voxel_update.column_release``
+     - ``release_start``
+     - ``axi_stall``, the same stall, whose frame-done interrupt never comes.
+       Lane 1 then releases a slot in the cycle after every carve start, so
+       after k carves the count of reserved slots is short by k modulo 8. A
+       count short by one or two lets the held queue overflow, after which
+       its count of words stays high and the lanes never start again. With
+       a larger shortfall the count wraps high and the lanes only wait
+       longer, which is why the stall, formerly the third carve after reset,
+       missed it. The run fails with every seed from 1 to 9.
    * - Slice, seed 7, 12: ``rtl/slice/fsc_frame_write.v:22:
        u_frame_write.write_data[45] stuck at 0 (Yosys's $dff, pin Q, bit 45
        of 64)``

@@ -53,6 +53,24 @@ MUTANTS = {
          "          column_release <= 1'b1;\n"),
     ],
 
+    # slice default draw on the bench of 4e99dd3, 1: the value after 'record_valid <= 1'b0;' stuck at 1
+    # in the logic of g_lane[0].u_voxel_update.record_valid
+    "record_valid": [
+        ("rtl/slice/fsc_voxel_update.v",
+         "            column_release <= 1'b1;\n        end\n",
+         "            column_release <= 1'b1;\n"
+         "          if (lane == 1'b0)\n"
+         "            record_valid <= 1'b1;\n        end\n"),
+    ],
+
+    # slice default draw on the bench of 4e99dd3, 22: bit 0 of a constant inverted under carve_start in
+    # the logic of g_lane[1].u_voxel_update.column_release
+    "release_start": [
+        ("rtl/slice/fsc_voxel_update.v",
+         "      column_release <= 1'b0;\n    end else begin\n",
+         "      column_release <= lane == 1'b1;\n    end else begin\n"),
+    ],
+
     # slice run S8, 100: reset_q stuck at 0 for the reset of g_lane[1].u_project.valid
     "project_valid": [
         ("rtl/slice/fsc_project.v",

@@ -1196,14 +1196,14 @@ module fsc_tb;
       s[S_FILL] = fill;
     endtask
 
-    // write stalls of 300 cycles while one slice lists 960 voxels, then one of 3,000 cycles
+    // write stalls of 300 cycles while one slice lists 960 voxels, with one of 3,000 cycles between them
     task test_axi_stall();
       snap_t s;
       fsc_frame_rec rec;
       bit [15:0] list [$];
       bit [31:0] value;
       bit last_found;
-      int carve_before;
+      int carve_before, done_before;
       reg_write(A_IRQ_ENABLE, 32'hF);
       make_snapshot(s, make_pose(50.5, 32.0, 8.0, 180.0, 0.0, 0.0, 40.0, 40), 0, thresholds(1, 1, 1), LIST_BASE);
       idle_commit(s, "axi_stall setup");
@@ -1222,25 +1222,19 @@ module fsc_tb;
       $display("longest wready stall with data waiting: %0d cycles", u_mem.max_w_stall);
       if (u_mem.max_w_stall < 100) fail("the wready stall did not hold any write data");
 
-      fill_plane(s, '{2, 19, 40, 57});
-      s[S_LIST] = LIST_BASE + 32'h1000;
-      idle_commit(s, "plane 62 filled");
-      u_mem.stall_aw_len = 300;
-      run_frame(flat_frame(65535), "960 voxels of slice 7 under an awready stall");
-      $display("longest awready stall with an address waiting: %0d cycles", u_mem.max_aw_stall);
-      if (u_mem.max_aw_stall < 100) fail("the awready stall did not hold any write address");
-      check_budget("axi_stall");
-
       // a stall far over the budget fills the record buffer, the chain and the slice's queue until
       // the lanes wait. each of the 240 columns gives a record of two indices, so that the list
       // stays below 1,024 indices and no record is dropped instead of held. after the stall wready
       // is high in 3% of cycles, which drains the records more slowly than the lanes make them, so
-      // the up port of slice 7 stays nearly full and each column start rests on its slot reservation
+      // the up port of slice 7 stays nearly full and each column start rests on its slot reservation.
+      // the scene is the second carve after reset, because a reservation count that slips by one at each
+      // carve start overflows the queue only while the slip is below the columns in flight
       carve_before = max_carve;
+      done_before = max_done;
       s[S_LIST] = LIST_BASE + 32'h2000;
       for (int k = 0; k < 4; k++) begin
         fill_plane(s, '{9, 26, 44, 63}, {{2{8'h40}}, 112'h0});
-        idle_commit(s, $sformatf("plane %0d filled", 61 - k));
+        idle_commit(s, $sformatf("plane %0d filled", 62 - k));
       end
       u_mem.stall_w_len = 3000;
       u_mem.max_w_stall = 0;
@@ -1252,6 +1246,18 @@ module fsc_tb;
       if (u_mem.max_w_stall < 1000) fail("the long wready stall did not hold any write data");
       if (int'(value) < carve_before + 500)
         fail($sformatf("carve of %0d cycles under the long stall, the lanes did not wait", value));
+      // the budget holds for the 300-cycle stalls alone
+      max_carve = carve_before;
+      max_done = done_before;
+
+      fill_plane(s, '{2, 19, 40, 57});
+      s[S_LIST] = LIST_BASE + 32'h1000;
+      idle_commit(s, "plane 58 filled");
+      u_mem.stall_aw_len = 300;
+      run_frame(flat_frame(65535), "960 voxels of slice 7 under an awready stall");
+      $display("longest awready stall with an address waiting: %0d cycles", u_mem.max_aw_stall);
+      if (u_mem.max_aw_stall < 100) fail("the awready stall did not hold any write address");
+      check_budget("axi_stall");
       expect_checked(3, 2400, 3);
 
       list_budget();
