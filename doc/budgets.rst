@@ -610,68 +610,71 @@ The first budgets were those of the 1.06 GHz grade, with ``up_taken`` at
 480 ps after its 424.3 ps there. Every budget now lies in
 ``constraints/grades.tcl`` under the grade's name, beside the period.
 
-Release 1.3
------------
+Layouts of the mended ports
+---------------------------
 
-Release 1.3 keeps every budget. They count from the slice's own mean register
-arrival, to which the top balances its registers, so a lower insertion delay
-leaves them in place. The flat run of T30 on S21 (1.06 GHz grade) measured
-what the top delivers against each budget. The figures are the latest arrival
-at the slice's pins (the slice index in brackets) and the worst flat slack over
-the eight slices, at SS.
+Every budget is kept. They count from the slice's own mean register arrival,
+to which the top balances its registers. The flat run of T32 on S22 (1.06 GHz
+grade) measured what the top delivers against each budget. The figures are
+the latest arrival at the slice's pins (the slice index in brackets) and the
+worst flat slack over the eight slices, at SS.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Max in the slice's SDC
-     - Measured, T30 and S21
-     - Flat slack, T30 and S21
+     - Measured, T32 and S22
+     - Flat slack, T32 and S22
    * - ``dn_beat_*``
      - 670
-     - 534.3 (7)
-     - 181.2
+     - 563.7 (7)
+     - 165.4
    * - ``dn_cmd_*``
      - 670
-     - 548.8 (7)
-     - 166.1
+     - 553.6 (7)
+     - 160.2
    * - ``rst``
      - 670
-     - 529.4 (7)
-     - 209.4
+     - 548.4 (7)
+     - 188.2
    * - ``up_hold``
      - 670
-     - 453.5 (6)
-     - 306.5
+     - 449.7 (5)
+     - 312.4
    * - ``up_taken``
      - 490
-     - 434.4 (3)
-     - 147.6
+     - 492.1 (3)
+     - 109.5
    * - ``scan_in``
      - 670
-     - 560.4 (7)
-     - 147.9
+     - 567.2 (6)
+     - 162.8
    * - ``up_valid``, ``up_kind``, ``up_tag``, ``up_data``
      - 663
-     - 297.0 (0)
-     - 459.9
+     - 288.1 (7)
+     - 426.8
    * - ``st_ready``, ``st_done``
      - 603
-     - 586.9 (7)
-     - 171.2
+     - 614.7 (7)
+     - 141.6
    * - ``scan_out``
      - 685
-     - 595.5 (6)
-     - 166.5
+     - 627.4 (7)
+     - 117.5
 
-Every port lies inside its budget, ``up_taken`` included (434.4 ps against
-490 ps, where T15 and S9 had read 552.7 ps). In the fast grade's flat run on
-FT14 and FS13, ``rst`` arrives at 482.0 ps (slice 6) against its 545 ps and
-``scan_in`` at 516.2 ps (slice 6) against its 580 ps, with 194.2 and 137.4 ps
-of flat slack; in the flat run of FT4 with FS9 they had arrived 19.8 and
-22.4 ps after those budgets. That flat run meets setup (+14.8 ps at SS) but
-misses hold at FF by 30.6 ps on the pass-through exit's credit inputs, as
-FT14's own sign-off run does.
+Two ports lie past their budgets in this layout: ``up_taken`` by 2.1 ps and
+``st_ready`` and ``st_done`` by 11.7 ps (slices 3 and 7), where T30 on
+S21 had measured 434.4 and 586.9 ps. The flat run still meets them with
+109.5 and 141.6 ps of slack, so the misses are in the budgets' split and not
+in the timing. The budgets were not derived again.
+
+In the fast grade's flat run of FT16 on FS14 every port lies inside the
+fast grade's budgets, the closest being ``scan_out`` (559.1 ps against 585)
+and ``up_taken`` (519.9 ps against 560, 65.9 ps of flat slack). That flat run
+misses setup by 7.2 ps at SS on the exit's output ``pt_out_data[83]`` and hold
+at FF by 26.5 ps on the exit's credit inputs, both on sign-off's parasitics of
+the clock spine, as FT16's own sign-off run does for hold.
 
 Static IR drop
 --------------

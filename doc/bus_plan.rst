@@ -33,12 +33,12 @@ Geometry
      - 0 to 79.92 um, repeaters at about 74 um
    * - Channel ``k``, west of slice ``k`` (``k`` = 1 to 7)
      - 12.26 um wide, repeaters within 3 um of 73.86 + 112.32 k um (within
-       4.0 um in FT14)
+       3.6 um in T32, 4.0 um in FT16)
    * - East strip
      - 966.22 to 978.48 um, no repeaters
    * - Run heights
-     - 31.35 to 181.4 um, as planned. The repeaters' rows lie at 30.8 to
-       182.0 um in T30 and at 31.1 to 184.9 um in FT14
+     - 31.35 to 181.4 um, as planned. The repeaters' rows lie at 31.3 to
+       185.0 um in T32 and at 31.3 to 204.4 um in FT16
    * - Nets longer than 100 um with up to 32 loads
      - M6 and M7, with M2 to M5 closed beside the slices
 
@@ -110,7 +110,7 @@ no runs, because a stage's word goes to the next stage one channel away with
 no channel between them, and a slice's word goes to the stage beside it. The
 census gives each net the bus of the pins that it reaches, so a run from the
 west region's logic to the stages' registers is counted under the up chain's
-words. T30 has seven such repeaters and FT14 six, each on one run that crosses
+words. T32 has ten such repeaters and FT16 twelve, each on one run that crosses
 channels 1 to 6.
 
 The repeaters keep their cell through the repairs, but the taps do not. The
@@ -157,8 +157,9 @@ table names the commit that wrote it and the runs.
 ``make bus-tables RUN=<top run> SLICE_RUN=<slice run>`` rewrites these tables
 from the flat run in ``build/``, and ``make handoff-tables`` runs the flat
 timing and port skew again first and rewrites the integration notes' tables
-too. The tables here were written from the flat runs of Release 1.3's
-layouts, T30 on S21 at commit 3128546 and FT14 on FS13 at commit 64e1f28. Where the flat folder keeps the flat
+too. The tables here were written from the flat runs of the layouts of the
+mended ports, T32 on S22 and FT16 on FS14, at the commits that their first
+lines name. Where the flat folder keeps the flat
 run on the global routes of T2, which the first rebudget used, the worst-path
 table shows that run's setup slack in a column of its own. The release build
 has no such run. Paths through the slices' SRAMs rest on the
@@ -180,11 +181,10 @@ after the fast top FT7 had missed by 67.1 ps at global routing on
 ``scan_in[28]`` to slice 7 with buffers, and FT8 by 5.4 ps with inverters
 (fast grade run record, section *Tops on the final slices*).
 
-The tables below are from the flat run of FT14 on FS13, written with
-``make bus-tables GRADE=fast`` into ``generated/fast``. In FT14 some repeaters
-of the broadcast and command runs stand in the north band, above the planned
-181.4 um: four in the west region at up to 184.7 um, and the highest in the
-channels at 185.0 um.
+The tables below are from the flat run of FT16 on FS14, written with
+``make bus-tables GRADE=fast`` into ``generated/fast``. In both tops some
+repeaters of the broadcast and command runs stand in the north band, above
+the planned 181.4 um, up to 204.4 um in FT16.
 
 .. include:: generated/fast/bus_repeaters.rst
 

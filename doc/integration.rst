@@ -182,24 +182,48 @@ its registers face the east-edge stage about 890 um from the ``clk`` pin.
 The interface budgets of the port budget document (section *Top*) hold only
 with this latency, at every corner.
 
-Release 1.3 changes this latency, and so the interface. The ``clk``
-registers of the 1.06 GHz grade's top arrive about 215 ps earlier at SS and
-about 190 ps earlier at FF than in Release 1.2 (445.2 and 285.2 ps in T30
-against 660.4 and 476.4 ps in T22), and those of the fast grade about 167 ps
-and 166 ps earlier (498.6 and 311.0 ps in FT14 against 666.0 and 477.0 ps in
-FT9). A chip built to Release 1.2's tables must give every neighbour the
-reference register's latency instead: with Release 1.2's latencies at the ISP
-and the NPU, the entry register captures that much before the ISP launches,
-and the NPU's hold on ``pt_out_*`` loses it. ``hclk`` is unchanged.
+The reference register's latency from the ``clk`` pin, in the layouts of
+this state, is given below in picoseconds, as the mean of the top's own
+``clk`` registers (the reference register lies nearest it). Sign-off times
+the ports with its own parasitics, and the block's clock is balanced on the
+layout flow's extraction, which prices the clock spine's 0.16 um M6 wire at
+its width. The neighbours' clocks should follow the flow's figures, as the
+block's own hold and port skew checks do (``make port-skew-top-flow``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Extraction
+     - SS
+     - FF
+   * - T32 (1.06 GHz grade)
+     - layout flow
+     - 466.3
+     - 295.5
+   * - T32 (1.06 GHz grade)
+     - sign-off
+     - 480.9
+     - 314.5
+   * - FT16 (fast grade)
+     - layout flow
+     - 475.4
+     - 301.6
+   * - FT16 (fast grade)
+     - sign-off
+     - 493.6
+     - 323.6
+
+These latencies are about 180 ps shorter than Release 1.2's (660.4 ps at SS
+in T22), so a chip built to Release 1.2's figures must move the neighbours'
+clocks. ``hclk`` is unchanged.
 
 The tables below give the clock arrival at each interface's own port
-registers in the flat runs with sign-off's parasitics (T30 on S21, and FT14 on
-FS13). They describe the layouts and are not latencies for the neighbours.
-Sign-off's extraction prices the clock spine's 0.16 um M6 wire as a
-least-width wire, so it places the east edge's registers later than the layout
-flow's extraction does, and sign-off's clocks check stays open on that
-difference. The block's own hold and port skew checks stand on the flow's
-extraction (``make port-skew-top-flow``).
+registers in the flat runs with sign-off's parasitics (T32 on S22, and FT16 on
+FS14). They describe the layouts and are not latencies for the neighbours.
+Sign-off's extraction places the east edge's registers later than the
+layout flow's extraction does, and sign-off's clocks check stays open on that
+difference.
 
 .. include:: generated/clock_latency.rst
 

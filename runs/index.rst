@@ -570,3 +570,57 @@ at 893 ps. Records of the runs that decided something follow the table.
      - 
      - 0
      - 
+   * - S22
+     - slice
+     - whole sign-off run, S21's RTL and scripts
+     - +26.7
+     - 0
+     - +11.2
+     - 
+     - 0
+     - 
+   * - T31
+     - top
+     - ECO, mended RTL, port skew missed at SS on the flow's extraction
+     - 
+     - 
+     - +10.0 (flow's view, FF alone)
+     - 
+     - 0
+     - 
+   * - T32
+     - top
+     - whole sign-off run, hold failed at FF on sign-off's parasitics
+     - +59.5
+     - 0
+     - -5.5
+     - 
+     - 0
+     - 
+   * - FS14
+     - slice, fast
+     - whole sign-off run, FS13's RTL and scripts
+     - +3.3
+     - 0
+     - +11.9
+     - 
+     - 0
+     - 
+   * - FT15
+     - top, fast
+     - ECO, mended RTL, port skew missed at SS on the flow's extraction
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - FT16
+     - top, fast
+     - whole sign-off run, hold open at FF on sign-off's parasitics
+     - +29.8
+     - 0
+     - -26.5
+     - 
+     - 0
+     - 

@@ -1,6 +1,6 @@
-.. written by scripts/integration_tables.py at commit 3128546 from run T30 (top) and run S21 (slice); make integration-tables rewrites it
+.. written by scripts/integration_tables.py at commit 7ea47e5 from run T32 (top) and run S22 (slice); make integration-tables rewrites it
 
-The routed top of run T30 has 1,674 signal pins on a die of 978.48 x 208.07 um. Positions are measured from the die's south-west corner.
+The routed top of run T32 has 1,674 signal pins on a die of 978.48 x 208.07 um. Positions are measured from the die's south-west corner.
 
 .. list-table::
    :header-rows: 1

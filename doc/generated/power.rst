@@ -1,6 +1,6 @@
-.. written by scripts/integration_tables.py at commit 3128546 from run T30 (top) and run S21 (slice); make integration-tables rewrites it
+.. written by scripts/integration_tables.py at commit 7ea47e5 from run T32 (top) and run S22 (slice); make integration-tables rewrites it
 
-The top's IR run of run T30 draws 317 mW at 0.70 V, of which the top's own cells take 22.5 mW. The slice's own run S21 draws 36.8 mW (53 mA) in each slice. A rail's current is its run's power over the supply, and the current per bump is that current spread evenly over the rail's bumps.
+The top's IR run of run T32 draws 318 mW at 0.70 V, of which the top's own cells take 23.6 mW. The slice's own run S22 draws 36.8 mW (53 mA) in each slice. A rail's current is its run's power over the supply, and the current per bump is that current spread evenly over the rail's bumps.
 
 .. list-table::
    :header-rows: 1
@@ -17,15 +17,15 @@ The top's IR run of run T30 draws 317 mW at 0.70 V, of which the top's own cells
      - 60 (3 rows of 20)
      - 345
      - 54.1, 104.1, 154.1
-     - 453
-     - 7.5
-     - 12.3 (1.76%)
+     - 454
+     - 7.6
+     - 13.4 (1.91%)
    * - VSS
      - 57 (3 rows of 19)
      - 315
      - 54.1, 104.1, 154.1
-     - 453
-     - 7.9
+     - 454
+     - 8.0
      - 11.0 (1.58%)
 
 .. list-table::
@@ -40,7 +40,7 @@ The top's IR run of run T30 draws 317 mW at 0.70 V, of which the top's own cells
      - 0.21% VDD, 0.21% VSS
    * - Top, bumps to the slices' pins
      - 2.7%
-     - 1.76% VDD, 1.58% VSS
+     - 1.91% VDD, 1.58% VSS
    * - Bump to any cell
      - 3.0%
-     - 1.97% (worst of each level added)
+     - 2.12% (worst of each level added)

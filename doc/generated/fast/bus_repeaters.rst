@@ -1,6 +1,6 @@
-.. written by scripts/bus_tables.py at commit 64e1f28 from run FT14 (top) and run FS13 (slice), the flat run of the top's final.def of 2026-12-25 01:38 UTC at commit 64e1f28; make bus-tables rewrites it
+.. written by scripts/bus_tables.py at commit 8cb98d0 from run FT16 (top) and run FS14 (slice), the flat run of the top's final.def of 2026-12-25 16:09 UTC at commit 8cb98d0; make bus-tables rewrites it
 
-The census of the routed top of run FT14 holds 6,301 repeaters and 1,577 taps on the buses below.
+The census of the routed top of run FT16 holds 6,311 repeaters and 1,601 taps on the buses below. It also holds repeaters that belong to no listed bus (other).
 
 .. list-table::
    :header-rows: 1
@@ -32,20 +32,20 @@ The census of the routed top of run FT14 holds 6,301 repeaters and 1,577 taps on
      - 4 4 4 4 4 4 4
    * - Beat broadcast
      - 75
-     - 551 ``INVx13_ASAP7_75t_SL``
-     - 206 INVx2, 168 BUFx2, 49 BUFx3, 86 of 6 other sizes; SL, L and R
-     - 57
+     - 563 ``INVx13_ASAP7_75t_SL``
+     - 239 INVx6, 206 BUFx6f, 30 INVx2, 48 of 7 other sizes; SL, L and R
+     - 69
      - 75 75 75 75 75 75 44
    * - Commands
      - 145
-     - 1,038 ``INVx13_ASAP7_75t_SL``
-     - 193 BUFx3, 186 INVx3, 145 INVx8, 491 of 14 other sizes; SL, L and R
-     - 23
+     - 1,035 ``INVx13_ASAP7_75t_SL``
+     - 164 INVx11, 156 INVx6, 144 BUFx6f, 550 of 16 other sizes; SL, L and R
+     - 20
      - 145 145 145 145 145 145 145
    * - Up chain, words
      - 1
      - 6 ``INVx13_ASAP7_75t_SL``
-     - 3 INVx2, 1 BUFx2; SL and L
+     - 2 BUFx16f, 2 CKINVDCx16, 1 BUFx12f, 1 INVx2; SL, L and R
      - 0
      - 1 1 1 1 1 1 0
    * - ``up_hold``, stage to slice
@@ -55,26 +55,26 @@ The census of the routed top of run FT14 holds 6,301 repeaters and 1,577 taps on
      - 0
      - 0 0 0 0 0 0 1
    * - Hold of the up chain
+     - 2
+     - 7 ``INVx13_ASAP7_75t_SL``
+     - 2 INVx6, 1 BUFx2, 1 BUFx8, 1 INVx2; SL and R
      - 1
-     - 6 ``INVx13_ASAP7_75t_SL``
-     - 2 INVx2, 1 BUFx2, 1 BUFx3, 1 INVx4; SL, L and R
-     - 0
      - 1 1 1 1 1 1 0
    * - Slice reset
      - 1
-     - 7 ``INVx13_ASAP7_75t_SL``
-     - 2 INVx5, 1 BUFx4, 1 BUFx4f, 3 of 3 other sizes; SL, L and R
-     - 0
+     - 8 ``INVx13_ASAP7_75t_SL``
+     - 3 INVx6, 2 BUFx6f, 1 BUFx3, 1 INVx3; SL and R
+     - 1
      - 1 1 1 1 1 1 1
    * - Status
      - 14
      - 56 ``INVx13_ASAP7_75t_SL``
-     - none
+     - 3 CKINVDCx16, 3 INVx13, 1 INVx1, 1 INVx5; SL, L and R
      - 0
      - 14 12 10 8 6 4 2
    * - Scan
-     - 74
-     - 372 ``INVx13_ASAP7_75t_SL``
-     - 11 INVx2, 11 INVx3, 5 INVx4, 9 of 4 other sizes; SL, L and R
-     - 65
-     - 68 60 52 44 36 27 20
+     - 73
+     - 371 ``INVx13_ASAP7_75t_SL``
+     - 22 INVx6, 5 INVx8, 3 INVx3, 7 of 4 other sizes; SL, L and R
+     - 63
+     - 68 60 52 44 36 28 20

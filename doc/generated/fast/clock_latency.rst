@@ -1,6 +1,6 @@
-.. written by scripts/integration_tables.py at commit 64e1f28 from run FT14 (top) and run FS13 (slice); make integration-tables rewrites it
+.. written by scripts/integration_tables.py at commit 8cb98d0 from run FT16 (top) and run FS14 (slice); make integration-tables rewrites it
 
-The latencies are from the clock pin to the registers on each interface's ports, in the routed top of run FT14 with the parasitics of its sign-off run. Each register's arrival is the midpoint of its early and late arrival under the 5% derate. Ports counts the ports with a register on their paths.
+The latencies are from the clock pin to the registers on each interface's ports, in the routed top of run FT16 with the parasitics of its sign-off run. Each register's arrival is the midpoint of its early and late arrival under the 5% derate. Ports counts the ports with a register on their paths.
 
 .. list-table::
    :header-rows: 1
@@ -18,39 +18,39 @@ The latencies are from the clock pin to the registers on each interface's ports,
      - ``clk``
      - 68
      - 91
-     - 515.4
-     - 514.2 to 519.2
-     - 322.0
-     - 320.7 to 324.1
+     - 481.4
+     - 479.4 to 483.1
+     - 313.3
+     - 312.2 to 314.9
    * - Registers, AHB-Lite (``ahb_*``, ``irq``)
      - ``hclk``
      - 84
-     - 538
-     - 89.9
-     - 88.0 to 93.3
-     - 54.3
-     - 52.3 to 57.4
+     - 535
+     - 90.0
+     - 87.9 to 92.7
+     - 55.3
+     - 53.3 to 57.7
    * - Memory master, AXI4 (``m_axi_*``)
      - ``clk``
      - 335
      - 331
-     - 518.9
-     - 515.3 to 522.4
-     - 323.9
-     - 320.3 to 326.8
+     - 483.4
+     - 480.0 to 485.6
+     - 313.7
+     - 310.2 to 316.4
    * - Pass-through entry, west edge (``pt_in_*``)
      - ``clk``
      - 533
      - 533
-     - 479.8
-     - 478.0 to 522.8
-     - 297.6
-     - 295.5 to 327.3
+     - 472.4
+     - 470.6 to 487.5
+     - 304.0
+     - 302.2 to 318.2
    * - Pass-through exit, east edge (``pt_out_*``)
      - ``clk``
      - 533
      - 533
-     - 547.7
-     - 543.5 to 560.8
-     - 417.3
-     - 412.6 to 436.0
+     - 543.6
+     - 539.7 to 550.4
+     - 412.6
+     - 407.3 to 425.6

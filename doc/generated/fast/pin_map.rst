@@ -1,6 +1,6 @@
-.. written by scripts/integration_tables.py at commit 64e1f28 from run FT14 (top) and run FS13 (slice); make integration-tables rewrites it
+.. written by scripts/integration_tables.py at commit 8cb98d0 from run FT16 (top) and run FS14 (slice); make integration-tables rewrites it
 
-The routed top of run FT14 has 1,674 signal pins on a die of 978.48 x 208.07 um. Positions are measured from the die's south-west corner.
+The routed top of run FT16 has 1,674 signal pins on a die of 978.48 x 208.07 um. Positions are measured from the die's south-west corner.
 
 .. list-table::
    :header-rows: 1
