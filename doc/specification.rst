@@ -471,7 +471,7 @@ and outputs on the south edge, on M5.
 .. figure:: images/fsc_slice.png
    :width: 250px
 
-   The routed slice of run S17 (1.06 GHz grade), north up, with wires, fill and taps left out
+   The routed slice of run S22 (1.06 GHz grade), north up, with wires, fill and taps left out
    (drawn by ``make pictures``). The frame banks stand on the west side and
    the voxel banks on the east side.
 
@@ -491,8 +491,8 @@ runs in the south of the row and the broadcast and command runs in the north.
 
 .. figure:: images/fsc_top.png
 
-   The routed top of run T22 (1.06 GHz grade), with wires, fill and taps left
-   out and each slice's SRAMs drawn from the slice of run S17
+   The routed top of run T32 (1.06 GHz grade), with wires, fill and taps left
+   out and each slice's SRAMs drawn from the slice of run S22
    (``make pictures``). The west
    region holds the top's logic, each channel its repeaters and up-chain
    stage, and the east strip the pass-through exit.
