@@ -276,6 +276,7 @@ run. Release 1.2's figures stay in its release record.
 | `make views VIEWS_RUN=NAME` | Hand-off views of both levels in `build/views` (`build/fast/views` with `GRADE=fast`): GDS, LEF, Liberty by corner, netlists, SPEF and the sign-off SDC, with a manifest that names the run |
 | `make views-check` | Reads the hand-off views back: the GDS in KLayout, and each level's netlist with its SPEF, SDC, LEF and Liberty in OpenROAD; `make views-check-fault` shows it refusing a cut Liberty file |
 | `make port-skew-top-flow`, `make hold-ff-top` | The top's port skew and its functional hold at FF on the flow's extraction, in sessions of one corner; they stand in for the sign-off items whose extraction misprices the clock spine |
+| `make reset-bound` | The layout flow's bound on the resets against the functional one, on the routed top at SS; `make reset-bound-fault` shows it refusing the old bound of two periods |
 | `make handoff-tables RUN=T15 SLICE_RUN=S9` | The flat timing and port skew of the layouts in `build/`, and the bus plan's and integration notes' tables in `doc/generated`, named after the given runs |
 
 The checkout needs the installed `signoff` command, which is the project's
