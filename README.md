@@ -103,7 +103,9 @@ Open besides the tool items:
   start) besides 0, 100 and 108, and the top's control survivors 93 and 97.
   Survivors 1 and 22 are caught by `axi_stall` since commit 8cb98d0
   (`make mutant-bench-record_valid`, `make mutant-bench-release_start`);
-  `signoff run signoff/fsc_slice.toml --only bench,coverage,mutants,gatesim` at that commit passed all four, with survivors 0, 100 and 108 alone (96.7% of the draw, 90% of the control draw). Survivors 93 and 97 were not yet answered.
+  `signoff run signoff/fsc_slice.toml --only bench,coverage,mutants,gatesim` at that commit passed all four, with survivors 0, 100 and 108 alone (96.7% of the draw, 90% of the control draw). The same four checks of the top on that bench passed as well (bench 16 of 16 items, coverage 99.8% and 99.1%, gate-level simulation, mutants 100% and 90%), again with control survivors 93 and 97, which were not answered this time.
+- `make proofs` was not run on the mended list writer; its chain proof's
+  harness was brought to the new widths only.
 - The fast flat run misses setup at SS by 7.2 ps on `pt_out_data[83]`, on
   the spine's extraction (`flat_timing` in `signoff/pending`).
 - Two boundary ports of T32 on S22 lie past the slice's budgets in the flat
