@@ -155,8 +155,34 @@ an early carve, so the long write stall became ``axi_stall``'s second carve,
 which catches both (``make mutant-bench-record_valid`` and
 ``make mutant-bench-release_start``).
 
+The hold trace (``make hold-trace``) on the sign-off parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Hold buffers
+     - Ahead of the entry
+     - A bit
+     - Entry's lead at FF
+   * - T30
+     - 2,791
+     - 1,231
+     - 2.3
+     -
+   * - T32
+     - 3,053
+     - 925
+     - 1.75
+     - 16.7 ps
+   * - FT16
+     - 2,927
+     - 1,082
+     - 2.05
+     - 7.4 ps
+
 Not checked
 -----------
 
-The tops' DRC draws beyond the whole runs' own were not run, and the hold
-trace of the entry's buffers was not repeated on T32 and FT16.
+The tops' DRC draws beyond the whole runs' own were not run, the hand-off
+views were not written from these layouts, and ``make proofs`` was not run.

@@ -96,8 +96,12 @@ Open besides the tool items:
 - The top's own logic is 28,769 cells against the 24,000 that the limits
   plan (sign-off's size bound is 36,000), because the record buffer holds
   128 records.
-- The entry's hold buffers per bit were not traced on T32 and FT16 (target
-  at most two a bit; Release 1.3 reached 2.3 and 2.1).
+- Hold buffers (`make hold-trace` on the sign-off parasitics): T32 has 3,053
+  (target at most 4,049), 925 of them ahead of the pass-through entry's 529
+  bits, 1.75 a bit, which meets the target of at most two a bit; FT16 has
+  2,927 (target at most 4,349), 1,082 ahead of the entry, 2.05 a bit, which
+  misses it. The lower entry gate of these tops leads the west region by
+  16.7 ps (T32) and 7.4 ps (FT16) at FF.
 - The slice's mutant draw in the whole runs left survivors 1 (a record-valid
   flag raised at every column end) and 22 (a column release after each carve
   start) besides 0, 100 and 108, and the top's control survivors 93 and 97.
