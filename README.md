@@ -116,11 +116,11 @@ Open besides the tool items:
   run, `up_taken` by 2.1 ps and `st_ready`/`st_done` by 11.7 ps, with flat
   slack of 109.5 and 141.6 ps (port budget document, section *Layouts of the
   mended ports*); the budgets were not derived again.
-- CI (`.ci/run` in a clean clone of 7ea47e5 with an empty environment and
-  `CI_JOBS=4`) passed 15 of 16 steps in 35 minutes. `handoff-tables-fault`
-  failed on a byte-code folder that made its clone dirty; with that folder
-  ignored (commit e4b6790) the step passed alone. A whole CI run was not
-  repeated.
+- CI (`.ci/run` in a clean clone with an empty environment and
+  `CI_JOBS=4`) passed 15 of 16 steps at 7ea47e5, where
+  `handoff-tables-fault` failed on a byte-code folder that made its clone
+  dirty. With that folder ignored (commit e4b6790), CI on a clean clone of
+  58e0a3c passed all 16 steps in 23 minutes.
 - DRC: each layout has its whole run's window draw alone (412 of 2,058
   windows at the top, clean).
 
